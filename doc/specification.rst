@@ -1,0 +1,764 @@
+Napoli-DSC specification
+========================
+
+Napoli-DSC decodes the compressed video stream of a 2560x1600 panel timing
+controller and upsamples its chroma to 4:4:4. The stream arrives from the eDP
+link layer on its own clock, is split by slice, is decoded by four slice
+decoders in parallel and leaves as four 30-bit YCbCr lanes, one for each
+quarter of the panel width. The slice decoder is a hardened partition
+(``dsc_slice``) placed four times in the top level (``napoli_dsc``). The block is
+built in IHP SG13G2 and closed at 8.4 ns on the core clock.
+
+The coding tools follow the structure of VESA DSC (modified-median adaptive
+prediction, block prediction, indexed color history, rate control with QP
+ranges and substream multiplexing), but the bitstream is the one defined
+here. Conformance to a published DSC version is not claimed.
+
+This page is the plan of the block. The ports and registers are tabled in
+:doc:`interface`, and the review findings are in :doc:`design_review`.
+
+.. contents::
+   :local:
+   :depth: 1
+
+
+Picture and stream format
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - picture
+     - up to 2560x1600, four slices across, so a slice is at most 640 pixels wide
+   * - slice width
+     - even, 96 to 640 pixels, equal for all four slices
+   * - picture height
+     - 2 to 1600 lines, even in 4:2:0
+   * - chroma format
+     - 4:2:2 or 4:2:0, chosen by the parameter set
+   * - bits per component
+     - 10
+   * - bits per pixel
+     - 6.0 to 7.5 in steps of 1/16 (``bpp16`` = 96 to 120)
+   * - chroma siting
+     - horizontally co-sited with even luma pixels; in 4:2:0 chroma line k is
+       coded with luma line 2k and lies half-way between luma lines 2k and 2k+1
+   * - output
+     - 4:4:4, 10 bits per component, 30 bits a pixel
+
+A chroma line carries one Cb and one Cr sample for every even luma pixel, so a
+slice line of width ``w`` has ``Wc = w/2`` chroma positions. In 4:2:2 every
+line is a chroma line. In 4:2:0 even lines are chroma lines and odd lines
+carry luma only.
+
+The 7.5 bpp ceiling comes from the dealing path. The dealer hands out one
+32-bit word a clock, and four slices at one pixel a clock consume
+4 x 7.5 x 640/642 = 29.9 bits a clock, which leaves 6.5% for chunk switches,
+headers and parameter sets.
+
+
+Link packets
+------------
+
+The link carries 64-bit words with ``link_last`` on the last word of each
+packet. The first word of a packet is its header, and the payload follows as
+32-bit words packed two to a link word (word 2j in bits 31:0 of link word j,
+word 2j+1 in bits 63:32). An odd count leaves the upper half of the last link
+word unused.
+
+.. list-table:: Packet header
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 63:60
+     - ``type``
+     - 1 parameter set, 2 panel configuration, 3 chunk, others malformed
+   * - 57:56
+     - ``slice``
+     - slice index of a chunk
+   * - 48
+     - ``first``
+     - the chunk belongs to line 0 of a frame
+   * - 15:0
+     - ``count``
+     - payload length in 32-bit words
+
+Other header bits are reserved and ignored. A packet is malformed when its
+type is unknown, when ``count`` is wrong for its type (10 for a parameter set,
+5 for a panel configuration, 1 to 255 for a chunk), when ``link_last`` comes
+before the last payload word (truncated) or when it does not come with it (too
+long). The parser then pulses ``irq_stream_error``, drops the rest of the
+packet up to ``link_last`` and waits for the next header. A truncated chunk is
+closed towards its slice with ``chunk_last`` on the last word received, and the
+slice treats the missing words as zero.
+
+A frame is sent as the parameter set and panel configuration (either may be
+left out, in which case the previous one stays), followed by its chunks in
+line order, and within a line in slice order 0 to 3. The chunk of slice 0 with
+``first`` set marks the start of a frame in the stream.
+
+
+Parameter set
+-------------
+
+A parameter set is ten 32-bit words. It is dealt to all four slices through
+their rate buffers and takes effect at the first group of the next frame that
+starts behind it in the stream. The parser keeps its own copy of the fields
+that the scheduler and the lanes need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+     - range
+     - reset value
+   * - 0
+     - 9:0
+     - ``slice_width``
+     - 96 to 640, even
+     - 640
+   * - 0
+     - 26:16
+     - ``pic_height``
+     - 2 to 1600, even in 4:2:0
+     - 1600
+   * - 1
+     - 6:0
+     - ``bpp16``
+     - 96 to 120
+     - 120
+   * - 1
+     - 8
+     - ``chroma_format``
+     - 0 for 4:2:2, 1 for 4:2:0
+     - 1
+   * - 1
+     - 15:12
+     - ``init_qp``
+     - 0 to 11
+     - 4
+   * - 1
+     - 19:16
+     - ``flat_qp``
+     - 0 to 11
+     - 2
+   * - 1
+     - 21:20
+     - ``chroma_qp_offset``
+     - 0 to 3
+     - 1
+   * - 2 to 5
+     - 12-bit fields at bits 11:0 and 27:16
+     - thresholds ``T0`` to ``T6``, signed, in bits (T6 in word 5 bits 11:0)
+     - any
+     - -96, -48, -16, 0, 16, 48, 96
+   * - 6 to 9
+     - 16-bit fields at bits 15:0 and 31:16
+     - ranges 0 to 7 (two per word): ``min_qp`` in 3:0, ``max_qp`` in 7:4,
+       ``step`` (signed, -4 to 3) in 10:8
+     - ``min_qp`` <= ``max_qp`` <= 11
+     - see below
+
+.. list-table:: Reset values of the QP ranges
+   :header-rows: 1
+
+   * - range
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``min_qp``
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - ``max_qp``
+     - 4
+     - 5
+     - 6
+     - 8
+     - 9
+     - 10
+     - 10
+     - 11
+   * - ``step``
+     - -2
+     - -1
+     - -1
+     - 0
+     - 0
+     - 1
+     - 1
+     - 2
+
+Derived values: ``N = ceil(w/3)`` groups a line, ``chunk_words =
+ceil(w * bpp16 / 512)``, ``chunk_bits = 32 * chunk_words``, and a target of
+``3 * bpp16 / 16`` bits a group. A parameter set with any field out of range
+is dropped whole, the slice pulses ``slice_error`` and the previous set stays.
+
+
+Slice bitstream
+---------------
+
+Each slice line is coded on its own into exactly one chunk of
+``chunk_words`` words, padded with zero bits. Nothing carries over from one
+line to the next except the reconstructed previous line, so a damaged chunk
+spoils one line of one slice and decoding is back in step at the next line.
+
+Groups and components
+~~~~~~~~~~~~~~~~~~~~~
+
+A line is decoded in ``N`` groups of three pixels, ``x0 = 3g``, ``x1 = 3g+1``
+and ``x2 = 3g+2``. The last group is padded when ``w`` is not a multiple of
+three. Pad pixels are decoded like the others but never leave the partition.
+
+In a chroma line a group also carries the chroma positions ``k`` with
+``3g <= 2k <= 3g+2``: two positions (``k0 = 3g/2`` and ``k0+1``) in an even
+group and one (``k0 = (3g+1)/2``) in an odd group. Positions at or beyond
+``Wc`` are pad positions.
+
+Substreams and multiplexing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The coded bits of a line form three substreams: Y (the group header and the
+luma residuals), Cb and Cr. A luma-only line has only the Y substream. Within
+a substream bits are read most significant first.
+
+The chunk is the sequence of 32-bit mux words in the order in which the
+decoder asks for them. The decoder keeps a bit count (fullness) for each
+substream, zero at the start of the line, and applies this rule before every
+group, including group 0:
+
+   For each active substream in the order Y, Cb, Cr, while its fullness is
+   below its threshold (50 for Y, 34 for Cb and Cr), the next word of the
+   chunk is appended to that substream and its fullness grows by 32.
+
+The thresholds are the largest number of bits that one group can take from
+each substream (50 and 34, see below), so a group never runs short. A word
+index at or beyond ``chunk_words`` reads as zero. At the end of the line the
+words of the chunk that were not asked for are discarded.
+
+Group syntax
+~~~~~~~~~~~~
+
+The Y substream starts each group with a two-bit mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - meaning
+     - Y substream after the mode
+     - Cb and Cr substreams
+   * - 00
+     - modified-median prediction
+     - Y unit
+     - Cb unit, Cr unit (chroma lines)
+   * - 01
+     - modified-median prediction, flat group
+     - Y unit
+     - Cb unit, Cr unit (chroma lines)
+   * - 10
+     - block prediction
+     - 3-bit vector ``v``, Y unit
+     - Cb unit, Cr unit (chroma lines)
+   * - 11
+     - color history
+     - three 5-bit indices ``i0``, ``i1``, ``i2``
+     - nothing
+
+A unit holds the quantized residuals of one component for the group: three
+for Y, and one or two for Cb and Cr, one for each chroma position of the
+group (pad positions included). It is a size prefix followed by the samples.
+
+* Each component keeps ``prev_size`` and ``prev_q``, the size and quantizer
+  level of its last unit in the line. At the start of a line they are 0 and
+  the component's level for ``init_qp``. A group without a unit of that
+  component (color history, or a luma-only line for chroma) leaves them as they
+  are.
+* The predicted size is 0 when the unit's level ``q`` is 11, else
+  ``clamp(prev_size + prev_q - q, 0, 11)``.
+* The prefix is ``d`` one bits and a zero bit, and the unit's size is
+  ``pred + d``. A size above 11, or twelve leading ones, is a coding error:
+  the decoder raises ``slice_error``, uses size 11 and takes ``min(d+1, 12)``
+  prefix bits.
+* Each sample is ``size`` bits in two's complement (size 0 means the value 0).
+
+A unit therefore takes at most 12 + 3 x 11 = 45 bits for Y and 12 + 2 x 11 = 34
+bits for a chroma component, and a group at most 50 bits from the Y
+substream (mode, vector and Y unit). The encoder codes each unit at
+``max(pred, required size)``.
+
+Quantization
+~~~~~~~~~~~~
+
+The group's QP (0 to 11) gives the quantizer levels ``qy = qp`` and
+``qc = min(11, qp + chroma_qp_offset)``. A quantized residual ``r`` is
+dequantized to ``R = r * 2^q`` and a sample is reconstructed as
+``clamp(P + R, 0, 1023)``. At level 11 every residual quantizes to zero.
+
+Prediction
+~~~~~~~~~~
+
+``Y[x]`` and ``C[k]`` are the reconstructed luma and chroma (Cb and Cr alike)
+of the current line. ``U[x]`` is the luma of the previous line and ``Uc[k]``
+the chroma of the previous chroma line, with indices clamped to the slice
+(``U[-1] = U[0]``, ``U[x] = U[w-1]`` for ``x >= w``, likewise ``Uc`` with
+``Wc``). The left neighbour is ``a = Y[x0-1]`` (``ac = C[k0-1]`` for chroma);
+at ``x0 = 0`` it is ``U[0]`` (``Uc[0]``), or 512 on the first line.
+
+**Modified median, luma.** With ``c = U[x0-1]``, ``b = U[x0]``,
+``d = U[x0+1]``, ``e = U[x0+2]`` and the dequantized residuals ``R0`` and ``R1``
+of the group::
+
+   P0 = clamp(a + b - c,           min(a, b),       max(a, b))
+   P1 = clamp(a + d - c + R0,      min(a, b, d),    max(a, b, d))
+   P2 = clamp(a + e - c + R0 + R1, min(a, b, d, e), max(a, b, d, e))
+
+**Modified median, chroma.** With ``c = Uc[k0-1]``, ``b = Uc[k0]``,
+``d = Uc[k0+1]``, ``P0`` and ``P1`` follow the first two lines above with ``ac``
+in place of ``a``.
+
+On line 0 of a frame (and on chroma line 0 for chroma) the previous line does
+not exist and ``b``, ``c``, ``d`` and ``e`` all equal the left neighbour, so
+every sample of the group is predicted as ``a``.
+
+**Block prediction.** Luma sample ``x`` is predicted as ``Y[x - (v+3)]`` and
+chroma position ``k`` as ``C[k - ((v+4) >> 1)]``, or 512 where the index is
+negative. Both offsets reach only into earlier groups.
+
+**Color history.** The history holds 32 entries of (Y, Cb, Cr), all set to
+(512, 512, 512) at the start of each line. In a color-history group pixel
+``xj`` takes the luma of entry ``ij``, and a chroma position ``k`` of the group
+takes the chroma of the entry of pixel ``2k``. After every group the history
+is updated:
+
+* after a color-history group the entries ``i2``, ``i1``, ``i0`` move to the
+  front in that order, followed by the other entries in their old order, and
+  the list is cut to 32 (a repeated index moves one copy for each use);
+* after any other group (E2, E1, E0) are put in front of the old entries 0
+  to 28, where ``Ej`` is ``(Y[xj], Cb[xj >> 1], Cr[xj >> 1])`` in a chroma line
+  and ``(Y[xj], 512, 512)`` in a luma-only line.
+
+Rate control
+~~~~~~~~~~~~
+
+The decoder keeps the rate-control state of the encoder. At the start of a
+line the fullness ``F`` (in 1/16 bit) and the used bit count are zero and the QP
+is ``init_qp``, unless the guard below applies to group 0. After group ``g``,
+which took ``bits`` bits from all its substreams:
+
+1. ``F = clamp(F + 16 * bits - 3 * bpp16, -32768, 32767)`` and
+   ``used = used + bits``.
+2. The range ``r`` is the number of thresholds ``Ti`` with ``(F >>> 4) >= Ti``.
+3. ``qp = clamp(qp + step[r], min_qp[r], max_qp[r])``.
+4. If group ``g`` was flat (mode 01), ``qp = min(qp, flat_qp)``.
+5. Guard: with ``B = chunk_bits - 224 - used`` and ``R = N - g - 2`` groups
+   after group ``g+1``, ``qp = 11`` when ``B < 130 + 6 * R``. For group 0 the
+   guard reads ``used = 0`` and ``R = N - 1``.
+
+The guard keeps every line inside its chunk, including the 214 bits that the
+multiplexing rule may ask for ahead of use. A group takes at most 118 bits,
+and a group at QP 11 coded with mode 00 takes at most 5, so a line that enters
+the guard with ``B >= 130 + 6R`` always finishes inside its chunk. The encoder
+must use mode 00 for every group at QP 11. The smallest slice (96 pixels at
+6.0 bpp, 576 chunk bits) still starts outside the guard.
+
+
+Slice decoder
+-------------
+
+Chunk input and rate buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chunk link carries 32-bit words with a kind and a last flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``chunk_kind``
+     - meaning
+   * - 0
+     - chunk word of a line
+   * - 1
+     - chunk word of line 0 of a frame
+   * - 2
+     - parameter-set word
+   * - 3
+     - flush (one word, ``chunk_last`` set, data ignored)
+
+Every word of an item has the same kind, and ``chunk_last`` marks its last
+word. Chunk and parameter-set words are written to the rate buffer, a two-port
+512x32 memory used as a FIFO (written on port A, read on port B). A small
+queue of item descriptors (kind and length, four entries) in flip-flops
+tells the reader where each item starts. ``chunk_ready`` is low while the
+memory or the queue is full and while the slice is in reset.
+
+A flush empties the rate buffer and the queue, ends the current frame without
+further output, and makes the slice wait for a chunk of kind 1. The active and
+pending parameter sets are kept.
+
+The reader takes items in order. A parameter set is read into the pending
+registers and becomes active at the next kind-1 chunk. A line chunk is read
+into a prefetch queue that feeds the substream demultiplexer, and at the end
+of the line the reader skips to the end of the chunk. A chunk whose length is
+not ``chunk_words`` raises ``slice_error``; missing words read as zero and extra
+words are skipped.
+
+A kind-1 chunk starts a frame at line 0. A kind-1 chunk that arrives before
+the frame's last line ends the frame early (the missing lines are never
+output) and raises ``slice_error``. A kind-0 chunk after the last line of a
+frame, or before any frame, is skipped and raises ``slice_error``.
+
+Group loop
+~~~~~~~~~~
+
+The parse, rate-control and reconstruction loop takes exactly three clocks
+for each group and cannot be pipelined further, because the next group's QP
+and size prediction need this group's bit count and sizes, and its prediction
+needs this group's last reconstructed pixel and history. The register stages
+are drawn in :ref:`group-loop-stages`.
+
+Lockstep with the scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decode scheduler starts a group in all four slices at once with a
+one-clock ``sched_advance``. The three clocks that start with the advance are
+a slot.
+
+* ``sched_ready`` is a registered output. When it is high in clock ``t`` the
+  slice can start its next group at an advance in clock ``t+1``.
+* After an advance in clock ``t`` the next advance comes at ``t+3`` at the
+  earliest, and the scheduler ignores ``sched_ready`` in clocks ``t`` and
+  ``t+1``.
+* The slice registers ``sched_advance`` at its pin, so the group's three loop
+  stages take clocks ``t+1`` to ``t+3``. Its three pixels leave on the ``dec_``
+  bus in clocks ``t+4``, ``t+5`` and ``t+6`` (pixel ``x0`` first), however long
+  the next advance is held. Pad pixels leave with ``dec_valid`` low.
+
+``dec_line_start`` is high with pixel 0 of every line and ``dec_frame_start``
+with pixel 0 of line 0. ``dec_chroma_valid`` is high with even pixels of
+chroma lines, and ``dec_cb`` and ``dec_cr`` are zero whenever it is low. Every
+``dec_`` output is zero while ``dec_valid`` is low.
+
+Line buffer
+~~~~~~~~~~~
+
+The previous line sits in a one-port 512x64 memory, two pixels a word:
+word ``m`` holds pixel ``2m`` in bits 29:0 (Y in 29:20, Cb in 19:10, Cr in 9:0,
+the chroma of position ``m``) and pixel ``2m+1`` in bits 61:32 (Y in 61:52, the
+chroma fields unused). The memory is read and written on alternate clocks,
+which gives one word each way in two clocks against the 1.5 words that a
+group of three clocks needs. In a luma-only line only the Y fields are
+written (bit mask), so the chroma of the previous chroma line stays in place.
+
+
+Top level
+---------
+
+Link FIFO, parser and dealer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The link FIFO holds eight words of 64 data bits and the ``link_last`` flag.
+Its pointers cross in Gray code through synchronizer wrappers.
+``link_ready`` is high when the FIFO has room and both domains are out of
+reset.
+
+The stream parser reads one link word a clock, checks each packet, and keeps
+its own copy of the parameter-set fields ``slice_width``, ``pic_height`` and
+``chroma_format`` and of the panel configuration. When it sees the chunk of
+slice 0 with ``first`` set it binds the latest of both to that frame and pushes
+them into a four-entry frame queue. The scheduler and the lanes take an entry
+at the start of the frame's decoding. A configuration sent between two frames
+therefore applies to the frame behind it in the stream, however far the
+parser runs ahead of the decoders. While the frame queue is full the parser
+waits.
+
+The chunk dealer sends each chunk to its slice and each parameter set to all
+four slices (slice 0 first), one 32-bit word a clock, in stream order. Each
+slice link has a two-entry skid buffer so that the dealer can run at full
+rate against a registered ``chunk_ready``.
+
+Decode scheduler
+~~~~~~~~~~~~~~~~
+
+The scheduler starts a frame when all four slices are ready with its first
+group and the lanes are empty. In a frame it sends an advance whenever all
+four ``sched_ready`` are high and three clocks have passed since the last
+advance. At full rate that is one group every three clocks, so a slice line of
+``N`` groups takes ``3N`` clocks (642 for 640 pixels).
+
+The lanes step in the clocks in which a slot's pixels are on the ``dec_``
+bus, that is the three clocks starting four clocks after each advance, and in
+drain clocks. After the frame's last group the scheduler sends no further
+advance and steps the lanes on their own, one step a clock, until the frame's
+last pixel has left the east pins. A frame therefore always leaves whole
+without further input, and the next frame starts after the drain. This costs
+about four slice lines a frame (0.25% at 1600 lines).
+
+When the dealer has waited on a full slice for 4096 clocks while no advance was
+sent, the stream is out of step with the slices. The dealer then drops the
+current chunk, sends a flush to all four slices, pulses ``irq_stream_error``,
+and the parser skips to the next chunk with ``first`` set. The frame queue is
+emptied, and the scheduler drains the lanes and waits for the next frame. A
+link reset has the same effect on the core side, without the pulse.
+
+Upsampler lanes
+~~~~~~~~~~~~~~~
+
+Lane ``i`` takes the ``dec_`` bus of slice ``i`` and produces the 4:4:4 output of
+its quarter of the picture on ``pix_data[30i+29:30i]`` (Y in the top ten bits,
+then Cb, then Cr). The filters are defined on the whole picture, so taps at
+a slice seam take samples of the neighbouring lane.
+
+**Vertical filter.** In 4:2:2, ``Cv[y][k] = C[y][k]``. In 4:2:0 output line ``y``
+is filtered from chroma lines ``j = (y >> 1) - 2 + (y & 1) + t`` for ``t = 0..3``,
+each clamped to ``0 .. pic_height/2 - 1``, with the coefficient set ``V0``
+(even ``y``) or ``V1`` (odd ``y``)::
+
+   Cv[y][k] = clamp((sum over t of Vp[t] * C[j][k] + 32) >>> 6, 0, 1023)
+
+**Horizontal filter.** With ``T = CHROMA_TAPS``, the centre tap
+``c = ceil(T/2) - 1`` and ``K`` the chroma position across the picture
+(``lane * Wc + k``, clamped to ``0 .. 4Wc - 1``), output pixel ``x`` of output line
+``y`` has, for Cb and Cr alike::
+
+   k = x >> 1, phase p = x & 1
+   out = clamp((sum over t of Hp[t] * Cv[y][K - c + t] + 32) >>> 6, 0, 1023)
+
+Coefficients are signed 8-bit registers loaded from the panel configuration.
+
+.. list-table:: Panel configuration payload (five words, signed bytes, tap t in bits 8t+7:8t)
+   :header-rows: 1
+
+   * - word
+     - contents
+   * - 0
+     - ``V0[0..3]``
+   * - 1
+     - ``V1[0..3]``
+   * - 2
+     - ``H0[0..3]`` (even phase)
+   * - 3
+     - ``H0[4..5]`` in bits 15:0, ``H1[4..5]`` in bits 31:16
+   * - 4
+     - ``H1[0..3]`` (odd phase)
+
+Taps at or beyond ``CHROMA_TAPS`` are ignored.
+
+.. list-table:: Reset coefficients
+   :header-rows: 1
+
+   * - set
+     - CHROMA_TAPS = 2
+     - 4
+     - 6
+   * - ``V0``
+     - -2, 18, 52, -4
+     - same
+     - same
+   * - ``V1``
+     - -4, 52, 18, -2
+     - same
+     - same
+   * - ``H0``
+     - 64, 0
+     - 0, 64, 0, 0
+     - 0, 0, 64, 0, 0, 0
+   * - ``H1``
+     - 32, 32
+     - -4, 36, 36, -4
+     - 2, -10, 40, 40, -10, 2
+
+For an odd CHROMA_TAPS the reset values are those of the next even count,
+cut to length.
+
+**Latency.** A pixel leaves the east pins exactly 2,573 lane steps after it
+left its partition, on every lane and in both formats. The budget is three
+slice lines of look-ahead (1,926 clocks, for output line 2k+1 in 4:2:0), the
+left seam (639 clocks, the time from a line's first pixel to its last chroma
+sample) and 8 clocks from the seam sample leaving lane i-1's partition to lane
+i's output pin. In 4:2:2 the chroma line buffer is a four-line chroma delay,
+so the latency is the same. The lane stages are drawn in
+:ref:`lane-stages`.
+
+**Memories.** The chroma line buffer holds four chroma lines, six samples (three
+Cb, three Cr) a word, so a slice line of chroma is 107 words and four lines
+take 428. For three chroma positions a lane reads four words and writes one. A
+new chroma line overwrites the oldest a few clocks after the last read of the
+same position. The delay buffer holds six luma samples a word and delays luma,
+line and frame marks by the lane latency.
+
+``pix_valid``, ``pix_line_start`` and ``pix_frame_start`` follow ``dec_valid``,
+``dec_line_start`` and ``dec_frame_start`` of the same pixel, and ``pix_data`` is
+zero while ``pix_valid`` is low.
+
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - relation
+   * - ``clk_core``
+     - 8.4 ns (119.05 MHz)
+     - 250 ps
+     - asynchronous to the others
+   * - ``clk_link``
+     - 11.111 ns (90 MHz)
+     - 300 ps
+     - asynchronous
+   * - ``jtag_tck``
+     - 50 ns (20 MHz)
+     - 300 ps
+     - asynchronous
+
+The core clock runs 1.2% above the 117.6 MHz in the requirements. A 640-pixel
+line is 214 groups of three clocks, so at 117.6 MHz four slices would give
+4 x 640/642 x 117.6 = 468.9 Mpx/s, short of the 470 needed. At 8.4 ns they give
+474.7 Mpx/s. Hold uncertainty is 50 ps on every clock. Timing is closed at the
+slow corner (1.08 V, 125 C) with 5% OCV, and hold at the fast corner too.
+
+Each domain has its own active-low reset, asserted asynchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - release
+     - effect
+   * - ``core_rst_n``
+     - synchronizer in ``clk_core``; the partitions take the synchronized reset on
+       ``rst_n``
+     - Clears all core logic, both sides of the link FIFO, the slices (rate
+       buffers, active parameter set back to reset values) and the lanes.
+       ``link_ready`` stays low until both domains are out of reset. If the link
+       side was inside a packet when the reset came, it drops words up to and
+       including the next ``link_last``, so the parser starts on a header.
+       Decoding restarts at the next frame start.
+   * - ``link_rst_n``
+     - synchronizer in ``clk_link``
+     - Clears the link side and both sides of the link FIFO. The parser drops
+       its packet, the dealer abandons its chunk and sends a flush to all four
+       slices, and the lanes end the frame being output. Parameter sets and
+       configuration are kept. Decoding restarts at the next frame start.
+   * - ``jtag_trst_n``
+     - none; the TAP controller is reset directly
+     - Puts the TAP in Test-Logic-Reset with IDCODE selected. A BIST run that is
+       under way goes on. TMS must be held high while ``jtag_trst_n`` is released.
+
+The link side keeps an in-packet flag, set by an accepted word without
+``link_last`` and cleared by an accepted word with it. Only ``link_rst_n`` clears
+it. No port accepts a transfer while the logic behind it is in reset:
+``link_ready`` is low during either reset, and ``chunk_ready`` is low while a
+slice is in reset.
+
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held
+   * - ``func``
+     - as above
+     - ``test_mode`` = 0, ``test_scan_en`` = 0, memories on their functional ports
+   * - ``shift``
+     - ``clk_core`` and ``clk_link`` at 50 ns from their own ports, ``jtag_tck`` at
+       50 ns
+     - ``test_mode`` = 1, ``test_scan_en`` = 1
+   * - ``mbist``
+     - as ``func``
+     - ``test_mode`` = 0, ``test_scan_en`` = 0, memories on their BIST ports
+
+Full scan covers every flip-flop of ``clk_core`` and ``clk_link``. The TAP is not
+scanned because it controls test. With ``test_mode`` at 1 the reset
+synchronizers pass their reset port straight through, so shifting cannot
+reset a domain. No chain ends on a synchronizer's first stage, and each chain
+stays in one clock domain with at most 2,000 flip-flops. Each partition has
+four chains. The top brings them out on ``scan_in[15:0]`` and ``scan_out[15:0]``
+(slice i on bits 4i+3 to 4i) and has its own chains on bits 18:16
+(``clk_core``) and 19 (``clk_link``). Scan outputs are tied low in the RTL
+until the flow stitches the chains.
+
+Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
+``SCE``. There is a gate on each slice's decode pipeline, each upsampler lane,
+each BIST engine and the parameter registers, and synthesis infers gates for
+wide enabled registers.
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST is started and read through the TAP (see :doc:`interface`). On a
+start the BIST controller first stops traffic: ``link_ready`` goes low and the
+scheduler sends no advance. It waits for the dealer and the slices' readers
+to go idle, keeps every memory's enables low for a clock on each side of each
+``BIST_EN`` change, as the memory datasheet requires, and runs a March C- test
+(up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all 16 memories
+at ``clk_core`` speed, each engine beside its memories. Read data is captured
+at the macro's pins and compared a clock later. The controller then reports
+done and one fail bit per memory. Traffic stays stopped until a core reset,
+which must follow BIST.
+
+.. list-table:: Fail bits
+   :header-rows: 1
+
+   * - bits
+     - memory
+   * - 2i (i = 0 to 3)
+     - rate buffer of slice i
+   * - 2i+1
+     - line buffer of slice i
+   * - 8+i
+     - chroma line buffer of lane i
+   * - 12+i
+     - delay buffer of lane i
+
+
+.. _group-loop-stages:
+
+Group loop stages
+-----------------
+
+.. include:: spec/group_loop.rst
+
+
+.. _lane-stages:
+
+Lane stages
+-----------
+
+.. include:: spec/lane.rst
+
+
+Partition floorplan
+-------------------
+
+.. include:: spec/floorplan_slice.rst
+
+
+Top floorplan
+-------------
+
+.. include:: spec/floorplan_top.rst
