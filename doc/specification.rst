@@ -348,7 +348,7 @@ takes the chroma of the entry of pixel ``2k``. After every group the history
 is updated:
 
 * after a color-history group the entries ``i2``, ``i1``, ``i0`` move to the
-  front in that order, followed by the other entries in their old order, and
+  front in that order (``i2`` at index 0), followed by the other entries in their old order, and
   the list is cut to 32 (a repeated index moves one copy for each use);
 * after any other group (E2, E1, E0) are put in front of the old entries 0
   to 28, where ``Ej`` is ``(Y[xj], Cb[xj >> 1], Cr[xj >> 1])`` in a chroma line
@@ -371,12 +371,17 @@ which took ``bits`` bits from all its substreams:
    after group ``g+1``, ``qp = 11`` when ``B < 130 + 6 * R``. For group 0 the
    guard reads ``used = 0`` and ``R = N - 1``.
 
-The guard keeps every line inside its chunk, including the 214 bits that the
-multiplexing rule may ask for ahead of use. A group takes at most 118 bits,
+The guard keeps every line inside its chunk, including the bits that the
+multiplexing rule may ask for ahead of use (at most 81 + 65 + 65 = 211, held
+back as 224). A group takes at most 118 bits,
 and a group at QP 11 coded with mode 00 takes at most 5, so a line that enters
 the guard with ``B >= 130 + 6R`` always finishes inside its chunk. The encoder
 must use mode 00 for every group at QP 11. The smallest slice (96 pixels at
-6.0 bpp, 576 chunk bits) still starts outside the guard.
+6.0 bpp, 576 chunk bits) still starts outside the guard, but it has little
+room: most of its groups are coded at QP 11.
+
+The thresholds ``T0`` to ``T6`` need not be in order, since the range is the
+number of thresholds that the fullness reaches.
 
 
 Slice decoder
@@ -423,6 +428,29 @@ A kind-1 chunk starts a frame at line 0. A kind-1 chunk that arrives before
 the frame's last line ends the frame early (the missing lines are never
 output) and raises ``slice_error``. A kind-0 chunk after the last line of a
 frame, or before any frame, is skipped and raises ``slice_error``.
+
+Errors
+~~~~~~
+
+``slice_error`` pulses once for each chunk of the wrong length, once for each
+group with a coding error (however many of its units are in error), once for
+each parameter set dropped (ten words are required and every field must be
+in range), once for each early kind-1 chunk and once for each line chunk
+outside a frame. A kind-1 chunk of the wrong length still starts its frame.
+A flush drops every item still in the rate buffer.
+
+The parser buffers a parameter set or a panel configuration and uses it only
+when the packet is whole. It applies the slices' range check to its own copy,
+so both keep their previous set when a set fails. A truncated or too long
+parameter set or configuration is dropped and no word of it is dealt. A too
+long chunk is dealt with its ``count`` words, the last one with
+``chunk_last``, and a chunk truncated before its first payload word is not
+dealt at all.
+
+``irq_stream_error`` gives one pulse for every event: each malformed packet,
+each stream time-out and each ``slice_error`` pulse of each slice. Events that
+come in the same clock are queued and pulsed one after another, so the
+number of pulses does not depend on timing.
 
 Group loop
 ~~~~~~~~~~
