@@ -68,7 +68,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -1,0 +1,1078 @@
+// Self-checking top-level testbench of napoli_dsc; runs are chosen with +test=NAME
+module napoli_tb;
+
+  localparam int LINK_WORDS_MAX    = 1 << 16;
+  localparam int PIXEL_ENTRIES_MAX = 1 << 17;
+  localparam int FRAMES_MAX        = 64;
+  localparam int WATCHDOG_CLOCKS   = 40000;
+  localparam int ERRORS_PRINTED    = 10;
+  localparam int ERRORS_MAX        = 1000;
+
+  localparam logic [31:0] IDCODE_VALUE = 32'h1D5C0001;
+  localparam logic [3:0]  IR_CAPTURE   = 4'b0101;
+  localparam logic [3:0]  IR_IDCODE    = 4'b0001;
+  localparam logic [3:0]  IR_BIST_CTRL = 4'b1000;
+  localparam logic [3:0]  IR_BIST_STAT = 4'b1001;
+  localparam logic [3:0]  IR_STATUS    = 4'b1010;
+  localparam logic [3:0]  IR_BYPASS    = 4'b1111;
+
+  // Design ports
+  logic         clk_core;
+  logic         clk_link;
+  logic         core_rst_n;
+  logic         link_rst_n;
+  logic         link_valid;
+  logic         link_ready;
+  logic [63:0]  link_data;
+  logic         link_last;
+  logic [3:0]   pix_valid;
+  logic [119:0] pix_data;
+  logic [3:0]   pix_line_start;
+  logic [3:0]   pix_frame_start;
+  logic         irq_stream_error;
+  logic         jtag_tck;
+  logic         jtag_trst_n;
+  logic         jtag_tms;
+  logic         jtag_tdi;
+  logic         jtag_tdo;
+  logic         test_mode;
+  logic         test_scan_en;
+  logic [19:0]  scan_in;
+  logic [19:0]  scan_out;
+
+  napoli_dsc dut (
+    .clk_core         (clk_core),
+    .clk_link         (clk_link),
+    .core_rst_n       (core_rst_n),
+    .link_rst_n       (link_rst_n),
+    .link_valid       (link_valid),
+    .link_ready       (link_ready),
+    .link_data        (link_data),
+    .link_last        (link_last),
+    .pix_valid        (pix_valid),
+    .pix_data         (pix_data),
+    .pix_line_start   (pix_line_start),
+    .pix_frame_start  (pix_frame_start),
+    .irq_stream_error (irq_stream_error),
+    .jtag_tck         (jtag_tck),
+    .jtag_trst_n      (jtag_trst_n),
+    .jtag_tms         (jtag_tms),
+    .jtag_tdi         (jtag_tdi),
+    .jtag_tdo         (jtag_tdo),
+    .test_mode        (test_mode),
+    .test_scan_en     (test_scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // Run selection and case data
+  string test_name;
+  string case_name;
+  string fault_list;
+  int    throttle_seed;
+
+  logic [67:0]  link_words    [LINK_WORDS_MAX];
+  logic [127:0] pixel_entries [PIXEL_ENTRIES_MAX];
+  logic [31:0]  frame_table   [3 * FRAMES_MAX];
+  logic [31:0]  case_info     [8];
+
+  int link_count;
+  int entry_count;
+  int frame_count;
+  int expected_irq_pulses;
+  int slice_width;
+
+  // Error counting. $finish takes effect at the end of the time step, so once the verdict is printed
+  // every later message and error is dropped to keep the verdict on the last line.
+  int   errors;
+  logic run_over;
+  int   entries_compared;
+  int   irq_pulses;
+  int   link_taken;
+
+  function automatic void note(string message);
+    if (!run_over)
+      $display("%s", message);
+  endfunction
+
+  function automatic void report_error(string message);
+    if (run_over)
+      return;
+    errors++;
+    if (errors <= ERRORS_PRINTED)
+      $display("error at %0.3f ns: %s", $realtime, message);
+    if (errors == ERRORS_MAX) begin
+      $display("stopping after %0d errors", errors);
+      end_run();
+    end
+  endfunction
+
+  function automatic void end_run();
+    if (run_over)
+      return;
+    $display("%s: %0d errors, %0d pixel entries compared, %0d irq_stream_error pulses, %0d link words taken",
+             test_name, errors, entries_compared, irq_pulses, link_taken);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    run_over = 1'b1;
+    $finish;
+  endfunction
+
+  // Ends the calling thread with the run
+  task automatic stop_run();
+    end_run();
+    forever
+      @(posedge clk_core);
+  endtask
+
+  // Clocks; the core period comes from +period_ns
+  real core_period_ns;
+
+  initial begin
+    clk_core = 1'b0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 8.4;
+    forever begin
+      #(core_period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // Link and test clocks start off the core's edges
+  initial begin
+    clk_link = 1'b0;
+    #1.3;
+    forever begin
+      #5.5555;
+      clk_link = ~clk_link;
+    end
+  end
+
+  initial begin
+    jtag_tck = 1'b0;
+    #3.1;
+    forever begin
+      #25.0;
+      jtag_tck = ~jtag_tck;
+    end
+  end
+
+  // Case tables
+  function automatic int frame_link(int frame);
+    return int'(frame_table[3 * frame]);
+  endfunction
+
+  function automatic int frame_first(int frame);
+    return int'(frame_table[3 * frame + 1]);
+  endfunction
+
+  function automatic int frame_entries(int frame);
+    return int'(frame_table[3 * frame + 2]);
+  endfunction
+
+  function automatic bit is_header(int index);
+    return index == 0 || link_words[index - 1][64];
+  endfunction
+
+  // Frame whose packets hold link word index, or -1 before the first frame
+  function automatic int frame_of_link(int index);
+    int found;
+    found = -1;
+    for (int f = 0; f < frame_count; f++)
+      if (frame_link(f) <= index)
+        found = f;
+    return found;
+  endfunction
+
+  function automatic int frame_of_entry(int entry);
+    for (int f = 0; f < frame_count; f++)
+      if (entry >= frame_first(f) && entry < frame_first(f) + frame_entries(f))
+        return f;
+    return -1;
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic load_case(string name);
+    string directory;
+    directory = {"tests/cases/", name, "/"};
+    foreach (case_info[i])
+      case_info[i] = '0;
+    if (!file_exists({directory, "info.hex"}) || !file_exists({directory, "link.hex"}) ||
+        !file_exists({directory, "pixels.hex"}) || !file_exists({directory, "frames.hex"})) begin
+      report_error($sformatf("case %s is incomplete in %s", name, directory));
+      stop_run();
+    end
+    $readmemh({directory, "info.hex"}, case_info);
+    link_count = int'(case_info[0]);
+    entry_count = int'(case_info[1]);
+    frame_count = int'(case_info[2]);
+    expected_irq_pulses = int'(case_info[3]);
+    slice_width = int'(case_info[4]);
+    if (link_count < 1 || link_count > LINK_WORDS_MAX || entry_count > PIXEL_ENTRIES_MAX ||
+        frame_count < 1 || frame_count > FRAMES_MAX) begin
+      report_error($sformatf("case %s: sizes out of the bench's range (%0d link words, %0d entries, %0d frames)",
+                             name, link_count, entry_count, frame_count));
+      stop_run();
+    end
+    $readmemh({directory, "link.hex"}, link_words, 0, link_count - 1);
+    if (entry_count > 0)
+      $readmemh({directory, "pixels.hex"}, pixel_entries, 0, entry_count - 1);
+    $readmemh({directory, "frames.hex"}, frame_table, 0, 3 * frame_count - 1);
+
+    // Each listed frame must begin with a frame-start entry inside the pixel file
+    for (int f = 0; f < frame_count; f++) begin
+      if (frame_first(f) + frame_entries(f) > entry_count || frame_link(f) >= link_count)
+        report_error($sformatf("case %s: frame %0d lies outside the case files", name, f));
+      else if (frame_entries(f) > 0 && pixel_entries[frame_first(f)][31] !== 1'b1)
+        report_error($sformatf("case %s: entry %0d, the first of frame %0d, has no frame start", name, frame_first(f), f));
+    end
+    note($sformatf("case %s: %0d link words, %0d pixel entries, %0d frames, %0d irq pulses, slice width %0d",
+             name, link_count, entry_count, frame_count, expected_irq_pulses, slice_width));
+  endtask
+
+  // Link layer: offers the case's words in order and holds each until it is taken. A link reset
+  // restarts it at restart_index. With throttling, an idle cycle offers a word with probability 1/3.
+  logic        link_enable;
+  logic        link_throttle;
+  int          restart_index;
+  int          offer_index;
+  logic [15:0] throttle_lfsr;
+
+  function automatic logic [15:0] lfsr_step(logic [15:0] value);
+    return {value[14:0], value[15] ^ value[13] ^ value[12] ^ value[10]};
+  endfunction
+
+  always @(posedge clk_link or negedge link_rst_n) begin
+    if (!link_rst_n) begin
+      link_valid <= 1'b0;
+      link_data <= '0;
+      link_last <= 1'b0;
+      offer_index <= restart_index;
+    end else begin
+      int next_index;
+      logic offer;
+      throttle_lfsr <= lfsr_step(throttle_lfsr);
+      next_index = (link_valid && link_ready) ? offer_index + 1 : offer_index;
+      offer = link_enable && next_index < link_count && (!link_throttle || throttle_lfsr[7:0] < 8'd85);
+      if (!(link_valid && !link_ready)) begin
+        offer_index <= next_index;
+        link_valid <= offer;
+        link_data <= offer ? link_words[next_index][63:0] : 64'h0;
+        link_last <= offer ? link_words[next_index][64] : 1'b0;
+      end
+    end
+  end
+
+  // Link checks: link_ready is low during either reset, and a transfer happens only while traffic may flow.
+  // After each reset the first cycle with link_ready high must take the word on offer.
+  int   link_clock;
+  logic link_activity;
+  logic link_stop_required;
+  logic await_first_transfer;
+  int   first_transfer_index;
+  int   release_link_clock;
+  int   first_ready_delay;
+
+  always @(posedge clk_link) begin
+    link_clock++;
+    if (link_clock > 2 && (!core_rst_n || !link_rst_n) && link_ready)
+      report_error("link_ready is high during a reset");
+    if (link_valid && link_ready && core_rst_n && link_rst_n) begin
+      link_taken++;
+      link_activity = 1'b1;
+      if (link_stop_required)
+        report_error($sformatf("link word %0d taken while traffic is stopped for BIST", offer_index));
+    end
+    if (await_first_transfer && core_rst_n && link_rst_n && link_ready) begin
+      await_first_transfer = 1'b0;
+      first_ready_delay = link_clock - release_link_clock;
+      if (!link_valid)
+        report_error("the bench offered no word in the first cycle of link_ready");
+      else
+        first_transfer_index = offer_index;
+    end
+  end
+
+  function automatic bit link_done();
+    return offer_index >= link_count && !link_valid;
+  endfunction
+
+  // Output checks
+  typedef enum {
+    COMPARE,    // every valid pixel is the next expected entry
+    IGNORE,     // output is not compared
+    CLOSED,     // no valid pixel may appear
+    HUNT,       // waiting for the frame start of hunt_frame
+    TRIAL       // inside a frame that began like hunt_frame
+  } monitor_mode_t;
+
+  monitor_mode_t monitor_mode;
+  logic          monitor_on;
+  int            expect_next;
+  int            expect_end;
+  int            hunt_frame;
+  int            core_clock;
+  int            idle_clocks;
+  int            position_line;
+  int            position_pixel;
+
+  // Line timing of the workload
+  logic          timing_check;
+  logic          timing_in_frame;
+  int            timing_clock;
+  int            line_period;
+  int            first_pixel_clock;
+  int            last_pixel_clock;
+  int            valid_clocks;
+  int            stall_frames;
+
+  function automatic logic [127:0] seen_entry();
+    logic [127:0] seen;
+    for (int lane = 0; lane < 4; lane++) begin
+      seen[32 * lane + 31] = pix_frame_start[lane];
+      seen[32 * lane + 30] = pix_line_start[lane];
+      seen[32 * lane +: 30] = pix_data[30 * lane +: 30];
+    end
+    return seen;
+  endfunction
+
+  function automatic string lane_text(logic [31:0] lane_word);
+    return $sformatf("Y %0d Cb %0d Cr %0d frame_start %0d line_start %0d",
+                     lane_word[29:20], lane_word[19:10], lane_word[9:0], lane_word[31], lane_word[30]);
+  endfunction
+
+  function automatic void step_position(logic [127:0] entry);
+    if (entry[31]) begin
+      position_line = 0;
+      position_pixel = 0;
+    end else if (entry[30]) begin
+      position_line++;
+      position_pixel = 0;
+    end else begin
+      position_pixel++;
+    end
+  endfunction
+
+  function automatic void compare_entry(logic [127:0] seen);
+    logic [127:0] expected;
+    if (expect_next >= expect_end) begin
+      report_error($sformatf("valid pixel after the last expected entry: %h", seen));
+      return;
+    end
+    expected = pixel_entries[expect_next];
+    step_position(expected);
+    entries_compared++;
+    if (seen !== expected) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (seen[32 * lane +: 32] !== expected[32 * lane +: 32]) begin
+          report_error($sformatf("pixel mismatch in frame %0d line %0d pixel %0d lane %0d (entry %0d): expected %s, seen %s",
+                                 frame_of_entry(expect_next), position_line, position_pixel, lane, expect_next,
+                                 lane_text(expected[32 * lane +: 32]), lane_text(seen[32 * lane +: 32])));
+          break;
+        end
+      end
+    end
+    expect_next++;
+  endfunction
+
+  function automatic void hunt_entry(logic [127:0] seen);
+    int first;
+    first = frame_first(hunt_frame);
+    if (monitor_mode == TRIAL) begin
+      if (seen === pixel_entries[expect_next]) begin
+        expect_next++;
+        entries_compared++;
+        if (expect_next == first + frame_entries(hunt_frame)) begin
+          note($sformatf("frame %0d matched whole after the reset", hunt_frame));
+          monitor_mode = COMPARE;
+        end
+        return;
+      end
+      monitor_mode = HUNT;
+    end
+    if (seen[31] && seen === pixel_entries[first]) begin
+      monitor_mode = TRIAL;
+      entries_compared++;
+      expect_next = first + 1;
+      position_line = 0;
+      position_pixel = 0;
+    end
+  endfunction
+
+  // Workload line timing: inside a frame each line is slice_width valid clocks and then its pad clocks
+  function automatic void check_line_timing(logic valid, logic frame_start);
+    if (valid && frame_start) begin
+      timing_in_frame = 1'b1;
+      timing_clock = 0;
+    end else if (timing_in_frame) begin
+      timing_clock++;
+    end
+    if (timing_in_frame && valid != ((timing_clock % line_period) < slice_width)) begin
+      stall_frames++;
+      report_error($sformatf("stall in frame %0d: valid %0d at clock %0d of line %0d",
+                             frame_of_entry(expect_next - 1), valid, timing_clock % line_period, timing_clock / line_period));
+      timing_in_frame = 1'b0;
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    logic [127:0] seen;
+    logic         lane_valid;
+    core_clock++;
+    idle_clocks++;
+    if (link_activity) begin
+      link_activity = 1'b0;
+      idle_clocks = 0;
+    end
+
+    if (monitor_on) begin
+      lane_valid = pix_valid[0];
+      if (pix_valid != {4{lane_valid}} || pix_line_start != {4{pix_line_start[0]}} || pix_frame_start != {4{pix_frame_start[0]}})
+        report_error($sformatf("lanes out of step: valid %b line_start %b frame_start %b", pix_valid, pix_line_start, pix_frame_start));
+      if (core_rst_n && !lane_valid && (pix_data != '0 || pix_line_start != '0 || pix_frame_start != '0))
+        report_error($sformatf("pix_data or a strobe is not zero while pix_valid is low: data %h line_start %b frame_start %b",
+                               pix_data, pix_line_start, pix_frame_start));
+      if (core_rst_n && irq_stream_error)
+        irq_pulses++;
+
+      if (lane_valid) begin
+        idle_clocks = 0;
+        seen = seen_entry();
+        if (valid_clocks == 0)
+          first_pixel_clock = core_clock;
+        last_pixel_clock = core_clock;
+        valid_clocks++;
+        case (monitor_mode)
+          COMPARE: compare_entry(seen);
+          CLOSED:  report_error($sformatf("valid pixel while the design must be silent: %h", seen));
+          HUNT:    hunt_entry(seen);
+          TRIAL:   hunt_entry(seen);
+          default: ;
+        endcase
+      end
+
+      if (timing_check && monitor_mode == COMPARE) begin
+        check_line_timing(lane_valid, pix_frame_start[0]);
+        if (lane_valid && expect_next > 0 && frame_of_entry(expect_next - 1) >= 0) begin
+          int frame;
+          frame = frame_of_entry(expect_next - 1);
+          if (expect_next == frame_first(frame) + frame_entries(frame))
+            timing_in_frame = 1'b0;
+        end
+      end
+    end
+
+    if (idle_clocks == WATCHDOG_CLOCKS) begin
+      report_error($sformatf("watchdog: no pixel and no link word for %0d clocks", WATCHDOG_CLOCKS));
+      end_run();
+    end
+  end
+
+  // TAP model of the bench, for the rule that jtag_tdo is zero outside Shift-IR and Shift-DR
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET, RUN_TEST_IDLE,
+    SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
+    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state;
+  logic       tdo_check_armed;
+
+  // IEEE 1149.1 transitions, by state in enum order, for TMS 0 and TMS 1
+  tap_state_t tap_next_zero [16] = '{
+    RUN_TEST_IDLE, RUN_TEST_IDLE,
+    CAPTURE_DR, SHIFT_DR, SHIFT_DR, PAUSE_DR, PAUSE_DR, SHIFT_DR, RUN_TEST_IDLE,
+    CAPTURE_IR, SHIFT_IR, SHIFT_IR, PAUSE_IR, PAUSE_IR, SHIFT_IR, RUN_TEST_IDLE
+  };
+  tap_state_t tap_next_one [16] = '{
+    TEST_LOGIC_RESET, SELECT_DR,
+    SELECT_IR, EXIT1_DR, EXIT1_DR, UPDATE_DR, EXIT2_DR, UPDATE_DR, SELECT_DR,
+    TEST_LOGIC_RESET, EXIT1_IR, EXIT1_IR, UPDATE_IR, EXIT2_IR, UPDATE_IR, SELECT_DR
+  };
+
+  always @(negedge jtag_tck)
+    tdo_check_armed <= jtag_trst_n && monitor_on;
+
+  always @(posedge jtag_tck or negedge jtag_trst_n) begin
+    if (!jtag_trst_n) begin
+      tap_state <= TEST_LOGIC_RESET;
+    end else begin
+      if (tdo_check_armed && tap_state != SHIFT_DR && tap_state != SHIFT_IR && jtag_tdo)
+        report_error($sformatf("jtag_tdo is high in TAP state %s", tap_state.name()));
+      if (jtag_tms)
+        tap_state <= tap_next_one[tap_state];
+      else
+        tap_state <= tap_next_zero[tap_state];
+    end
+  end
+
+  // JTAG access: TMS and TDI change on the falling edge, TDO is taken on the rising edge
+  task automatic jtag_step(input logic tms, input logic tdi, output logic tdo);
+    @(negedge jtag_tck);
+    jtag_tms = tms;
+    jtag_tdi = tdi;
+    @(posedge jtag_tck);
+    tdo = jtag_tdo;
+  endtask
+
+  // Shift length bits from Shift-IR or Shift-DR, leave through Exit1 and Update to Run-Test/Idle
+  task automatic jtag_shift(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic tdo;
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      jtag_step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // As jtag_shift, with a stop in Pause after the first split bits
+  task automatic jtag_shift_paused(input int length, input int split, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic tdo;
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      jtag_step(i == split - 1 || i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+      if (i == split - 1) begin
+        jtag_step(1'b0, 1'b0, tdo);
+        jtag_step(1'b0, 1'b0, tdo);
+        jtag_step(1'b1, 1'b0, tdo);
+        jtag_step(1'b0, 1'b0, tdo);
+      end
+    end
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // From Run-Test/Idle
+  task automatic ir_scan(input logic [3:0] instruction);
+    logic        tdo;
+    logic [63:0] captured;
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_shift(4, 64'(instruction), captured);
+    if (captured[3:0] !== IR_CAPTURE)
+      report_error($sformatf("Capture-IR gave %b, expected %b", captured[3:0], IR_CAPTURE));
+  endtask
+
+  task automatic dr_scan(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic tdo;
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_shift(length, data_in, data_out);
+  endtask
+
+  task automatic read_register(input logic [3:0] instruction, input int length, output logic [63:0] value);
+    ir_scan(instruction);
+    dr_scan(length, 64'h0, value);
+  endtask
+
+  task automatic check_idcode(string when);
+    logic [63:0] value;
+    read_register(IR_IDCODE, 32, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      report_error($sformatf("IDCODE %s reads %h, expected %h", when, value[31:0], IDCODE_VALUE));
+  endtask
+
+  // Scans that stop in Pause-IR and Pause-DR, an unlisted code that must act as BYPASS, and a
+  // Test-Logic-Reset reached with TMS alone that must select IDCODE again
+  task automatic walk_tap();
+    logic        tdo;
+    logic [63:0] value;
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_shift_paused(4, 2, 64'(IR_IDCODE), value);
+    if (value[3:0] !== IR_CAPTURE)
+      report_error($sformatf("Capture-IR gave %b in a paused scan, expected %b", value[3:0], IR_CAPTURE));
+    jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    jtag_shift_paused(32, 16, 64'h0, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      report_error($sformatf("IDCODE read with a pause gives %h, expected %h", value[31:0], IDCODE_VALUE));
+
+    ir_scan(4'b0110);
+    dr_scan(9, 64'h0b5, value);
+    if (value[8:0] !== 9'h16a)
+      report_error($sformatf("unlisted instruction 0110 shifted out %b, expected BYPASS %b", value[8:0], 9'h16a));
+
+    for (int i = 0; i < 5; i++)
+      jtag_step(1'b1, 1'b0, tdo);
+    jtag_step(1'b0, 1'b0, tdo);
+    dr_scan(32, 64'h0, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      report_error($sformatf("IDCODE after Test-Logic-Reset by TMS reads %h, expected %h", value[31:0], IDCODE_VALUE));
+  endtask
+
+  // STATUS: bits 7:0 malformed packets, 15:8 slice errors, 16 link_ready, 17 traffic stopped. Both
+  // counts together must equal the irq pulses, and an idle design has link_ready high.
+  task automatic check_status_counts();
+    logic [63:0] value;
+    read_register(IR_STATUS, 18, value);
+    if (int'(value[7:0]) + int'(value[15:8]) != expected_irq_pulses)
+      report_error($sformatf("STATUS counts %0d malformed packets and %0d slice errors, expected %0d events together",
+                             value[7:0], value[15:8], expected_irq_pulses));
+    if (value[17:16] !== 2'b01)
+      report_error($sformatf("STATUS at the end shows link_ready %0d and traffic stopped %0d, expected 1 and 0",
+                             value[16], value[17]));
+  endtask
+
+  // With BIST_CTRL already in the instruction register
+  task automatic start_bist();
+    logic [63:0] value;
+    dr_scan(1, 64'h1, value);
+    if (value[0] !== 1'b0)
+      report_error("BIST_CTRL captured 1, expected 0");
+  endtask
+
+  // Fail bit of each memory, as BIST_STATUS reports it
+  function automatic string memory_name(int bit_index);
+    if (bit_index < 8)
+      return $sformatf("u_slice%0d.%s", bit_index / 2, bit_index % 2 == 0 ? "u_rate_buffer" : "u_line_buffer");
+    if (bit_index < 12)
+      return $sformatf("u_lane%0d.u_chroma_buffer", bit_index - 8);
+    return $sformatf("u_lane%0d.u_delay_buffer", bit_index - 12);
+  endfunction
+
+  function automatic logic [15:0] fault_mask(string list);
+    logic [15:0] mask;
+    int          start;
+    string       item;
+    logic        known;
+    mask = '0;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        if (i > start) begin
+          item = list.substr(start, i - 1);
+          known = 1'b0;
+          for (int b = 0; b < 16; b++) begin
+            if (item == memory_name(b)) begin
+              mask[b] = 1'b1;
+              known = 1'b1;
+            end
+          end
+          if (!known)
+            report_error($sformatf("+fault_mem names no memory: %s", item));
+        end
+        start = i + 1;
+      end
+    end
+    return mask;
+  endfunction
+
+  // Poll BIST_STATUS until done; bits 15:0 fail, 16 done, 17 running
+  task automatic run_bist(input logic [15:0] expected_fail, input logic during_traffic);
+    logic [63:0] status;
+    logic        was_running;
+    int          polls;
+    ir_scan(IR_BIST_CTRL);
+    if (during_traffic) begin
+      wait_mid_traffic(100, 1'b0);
+      note($sformatf("BIST start at link word %0d (frame %0d), %0d pixel clocks out", offer_index,
+                     frame_of_link(offer_index), valid_clocks));
+      monitor_mode = IGNORE;
+    end
+    start_bist();
+    if (during_traffic) begin
+      repeat (64) @(posedge clk_link);
+      if (link_ready)
+        report_error("link_ready is still high 64 link clocks after the BIST start");
+      link_stop_required = 1'b1;
+    end
+    read_register(IR_STATUS, 18, status);
+    if (status[17] !== 1'b1 || status[16] !== 1'b0)
+      report_error($sformatf("STATUS after the BIST start: stopped %0d link_ready %0d, expected 1 and 0", status[17], status[16]));
+
+    ir_scan(IR_BIST_STAT);
+    dr_scan(18, 64'h0, status);
+    was_running = status[17];
+
+    // Any instruction is served while BIST runs, and a second start is ignored
+    if (status[17] === 1'b1) begin
+      check_idcode("while BIST runs");
+      ir_scan(IR_BIST_CTRL);
+      start_bist();
+      ir_scan(IR_BIST_STAT);
+    end
+
+    polls = 0;
+    while (status[16] !== 1'b1 && polls < 200) begin
+      dr_scan(18, 64'h0, status);
+      if (status[17] === 1'b1)
+        was_running = 1'b1;
+      polls++;
+    end
+    note($sformatf("BIST done after %0d polls at %0.1f ns: BIST_STATUS %h", polls, $realtime, status[17:0]));
+    if (status[16] !== 1'b1)
+      report_error("BIST not done after 200 polls of BIST_STATUS");
+    else if (status[17] !== 1'b0)
+      report_error("BIST_STATUS shows running together with done");
+    if (!was_running)
+      report_error("BIST_STATUS never showed running");
+    if (status[15:0] !== expected_fail)
+      report_error($sformatf("BIST fail bits %b, expected %b", status[15:0], expected_fail));
+    for (int b = 0; b < 16; b++)
+      if (status[b] !== expected_fail[b])
+        note($sformatf("  fail bit %0d (%s) is %0d", b, memory_name(b), status[b]));
+  endtask
+
+  // Mid-traffic point: output has begun (or the link has reached the second-last frame), a later frame is
+  // still to come at least margin words ahead, and, for a reset, the link layer is held inside a chunk
+  // packet with the FIFO full.
+  task automatic wait_mid_traffic(input int margin, input logic inside_packet);
+    int frame;
+    for (int i = 0; i < 200000; i++) begin
+      @(posedge clk_link);
+      frame = frame_of_link(offer_index);
+      if (frame >= 0 && frame <= frame_count - 2 && frame_link(frame + 1) - offer_index >= margin &&
+          (valid_clocks > 0 || frame == frame_count - 2) &&
+          (!inside_packet || (link_valid && !link_ready && !is_header(offer_index) &&
+                              link_words[packet_start(offer_index)][63:60] == 4'd3)))
+        return;
+    end
+    report_error("no mid-traffic point with a later frame to come");
+    stop_run();
+  endtask
+
+  function automatic int packet_start(int index);
+    int start;
+    start = index;
+    while (!is_header(start))
+      start--;
+    return start;
+  endfunction
+
+  function automatic bit is_frame_chunk(int index);
+    return link_words[index][63:60] == 4'd3 && link_words[index][57:56] == 2'd0 && link_words[index][48];
+  endfunction
+
+  // After a core reset the design drops the rest of a packet it was inside, and decodes from the next chunk
+  // of slice 0 with first set. That frame is compared whole when all of its packets follow the first word
+  // taken. When its parameter set or configuration went before the reset, its output cannot be predicted,
+  // so the bench hunts for the frame after it.
+  task automatic resume_after_core_reset();
+    int start;
+    int frame;
+    await_first_transfer = 1'b1;
+    release_link_clock = link_clock;
+    monitor_mode = CLOSED;
+    for (int i = 0; i < 2000 && await_first_transfer; i++)
+      @(posedge clk_link);
+    if (await_first_transfer) begin
+      report_error("link_ready did not rise within 2000 link clocks after the reset");
+      stop_run();
+    end
+    start = first_transfer_index;
+    if (!is_header(start)) begin
+      while (start < link_count && !link_words[start][64])
+        start++;
+      start++;
+    end
+    frame = -1;
+    for (int i = start; i < link_count && frame < 0; i++)
+      if (is_header(i) && is_frame_chunk(i))
+        frame = frame_of_link(i);
+    note($sformatf("reset released: link word %0d taken %0d link clocks later, the design restarts with frame %0d",
+             first_transfer_index, first_ready_delay, frame));
+    if (frame >= 0 && frame_link(frame) < start) begin
+      note($sformatf("frame %0d lost its leading packets in the reset, so the bench hunts for frame %0d", frame, frame + 1));
+      frame++;
+      if (frame < frame_count) begin
+        hunt_frame = frame;
+        monitor_mode = HUNT;
+        return;
+      end
+    end
+    if (frame < 0 || frame >= frame_count) begin
+      report_error("no whole frame follows the reset");
+      stop_run();
+    end
+    if (link_words[frame_link(frame)][63:60] != 4'd1)
+      note($sformatf("frame %0d sends no parameter set, so it relies on the reset values", frame));
+    expect_next = frame_first(frame);
+    position_line = 0;
+    position_pixel = 0;
+    monitor_mode = COMPARE;
+  endtask
+
+  task automatic core_reset_pulse();
+    @(negedge clk_core);
+    monitor_mode = CLOSED;
+    link_stop_required = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (16) @(negedge clk_core);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_for_end(input int tail_clocks);
+    while (!(monitor_mode == COMPARE && expect_next >= expect_end && link_done()))
+      @(posedge clk_core);
+    repeat (tail_clocks) @(posedge clk_core);
+  endtask
+
+  // Watchdog on the whole run, scaled to the case
+  int run_limit_us;
+
+  initial begin
+    #1000;
+    #(real'(run_limit_us) * 1000.0);
+    report_error($sformatf("watchdog: run longer than %0d us", run_limit_us));
+    stop_run();
+  end
+
+  initial begin
+    logic [63:0] value;
+    logic [15:0] expected_fail;
+    logic        tdo;
+    int          frame;
+
+    errors = 0;
+    run_over = 1'b0;
+    link_taken = 0;
+    link_clock = 0;
+    link_activity = 1'b0;
+    link_stop_required = 1'b0;
+    await_first_transfer = 1'b0;
+    first_transfer_index = -1;
+    release_link_clock = 0;
+    first_ready_delay = 0;
+    link_enable = 1'b0;
+    link_throttle = 1'b0;
+    restart_index = 0;
+    offer_index = 0;
+    monitor_mode = COMPARE;
+    monitor_on = 1'b0;
+    expect_next = 0;
+    expect_end = 0;
+    hunt_frame = 0;
+    entries_compared = 0;
+    irq_pulses = 0;
+    core_clock = 0;
+    idle_clocks = 0;
+    position_line = 0;
+    position_pixel = 0;
+    timing_check = 1'b0;
+    timing_in_frame = 1'b0;
+    timing_clock = 0;
+    line_period = 3;
+    first_pixel_clock = 0;
+    last_pixel_clock = 0;
+    valid_clocks = 0;
+    stall_frames = 0;
+    tdo_check_armed = 1'b0;
+    run_limit_us = 3000;
+    link_count = 0;
+    entry_count = 0;
+    frame_count = 0;
+    expected_irq_pulses = 0;
+    slice_width = 0;
+
+    // Inputs at rest, resets asserted with a falling edge just after time zero
+    core_rst_n = 1'b1;
+    link_rst_n = 1'b1;
+    jtag_trst_n = 1'b1;
+    jtag_tms = 1'b1;
+    jtag_tdi = 1'b0;
+    test_mode = 1'b0;
+    test_scan_en = 1'b0;
+    scan_in = '0;
+    #1;
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    jtag_trst_n = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", throttle_seed))
+      throttle_seed = 1;
+    throttle_lfsr = 16'(throttle_seed) ^ 16'hace1;
+    if (throttle_lfsr == 16'h0)
+      throttle_lfsr = 16'h1;
+
+    case (test_name)
+      "workload", "format_422", "format_420", "frame_change", "malformed": case_name = test_name;
+      "core_reset", "link_reset", "jtag_reset", "bist":                    case_name = "three_frames";
+      "throttled":                                                         case_name = "format_420";
+      "bist_fault":                                                        case_name = "";
+      default: begin
+        report_error($sformatf("unknown test %s", test_name));
+        stop_run();
+      end
+    endcase
+    note($sformatf("test %s, core clock %0.3f ns", test_name, core_period_ns));
+
+    if (case_name != "") begin
+      load_case(case_name);
+      expect_end = entry_count;
+      run_limit_us = 1000 + link_count / 10 + entry_count / 20;
+      link_enable = 1'b1;
+    end
+
+    // Release the link first and hold the core in reset a while, so that link_ready must stay low
+    // with one domain out of reset; then the core, then the TAP with TMS high
+    repeat (24) @(negedge clk_core);
+    #2.0;
+    link_rst_n = 1'b1;
+    repeat (16) @(negedge clk_link);
+    core_rst_n = 1'b1;
+    monitor_on = 1'b1;
+    @(posedge jtag_tck);
+    #12.5;
+    jtag_trst_n = 1'b1;
+
+    // Test-Logic-Reset selects IDCODE
+    jtag_step(1'b0, 1'b0, tdo);
+    dr_scan(32, 64'h0, value);
+    if (value[31:0] !== IDCODE_VALUE)
+      report_error($sformatf("IDCODE after reset reads %h, expected %h", value[31:0], IDCODE_VALUE));
+
+    case (test_name)
+
+      // Saturated link, one slice width: every pixel, no stall inside a frame, throughput
+      "workload": begin
+        timing_check = 1'b1;
+        line_period = 3 * ((slice_width + 2) / 3);
+        wait_for_end(1000);
+        if (irq_pulses != expected_irq_pulses)
+          report_error($sformatf("%0d irq_stream_error pulses, expected %0d", irq_pulses, expected_irq_pulses));
+        check_status_counts();
+        if (valid_clocks > 0)
+          note($sformatf("FIGURE mpix_per_s %0.1f",
+                   4.0 * real'(valid_clocks) * 1000.0 / (real'(last_pixel_clock - first_pixel_clock + 1) * core_period_ns)));
+        note($sformatf("%0d stalled frames, %0d valid clocks over %0d clocks; without stalls frame 0 takes %0d clocks",
+                       stall_frames, valid_clocks, last_pixel_clock - first_pixel_clock + 1,
+                       (frame_entries(0) / slice_width - 1) * line_period + slice_width));
+      end
+
+      // Both chroma formats, a frame change, a throttled link: every pixel, strobe and idle output,
+      // and the irq count of the case
+      "format_422", "format_420", "frame_change", "throttled", "malformed": begin
+        if (test_name == "throttled")
+          link_throttle = 1'b1;
+        wait_for_end(test_name == "malformed" ? 2000 : 1000);
+        if (irq_pulses != expected_irq_pulses)
+          report_error($sformatf("%0d irq_stream_error pulses, expected %0d", irq_pulses, expected_irq_pulses));
+        check_status_counts();
+      end
+
+      // Core reset alone inside a packet with the FIFO full; the link layer holds its word
+      "core_reset": begin
+        wait_mid_traffic(0, 1'b1);
+        note($sformatf("core reset at link word %0d (frame %0d), %0d pixel clocks out", offer_index,
+                 frame_of_link(offer_index), valid_clocks));
+        core_reset_pulse();
+        resume_after_core_reset();
+        wait_for_end(1000);
+      end
+
+      // Link reset alone in mid-frame; the link layer restarts with the next frame's first packet
+      "link_reset": begin
+        wait_mid_traffic(0, 1'b1);
+        frame = frame_of_link(offer_index);
+        restart_index = frame_link(frame + 1);
+        note($sformatf("link reset at link word %0d (frame %0d), restart at word %0d", offer_index, frame, restart_index));
+        #2.0;
+        monitor_mode = IGNORE;
+        link_rst_n = 1'b0;
+        repeat (6) @(posedge clk_link);
+        #2.0;
+        link_rst_n = 1'b1;
+        await_first_transfer = 1'b1;
+        release_link_clock = link_clock;
+        hunt_frame = frame + 1;
+        monitor_mode = HUNT;
+        for (int i = 0; i < 2000 && await_first_transfer; i++)
+          @(posedge clk_link);
+        if (await_first_transfer)
+          report_error("link_ready did not rise within 2000 link clocks after the link reset");
+        else if (first_transfer_index != restart_index)
+          report_error($sformatf("first word after the link reset is %0d, expected %0d", first_transfer_index, restart_index));
+        note($sformatf("link reset released: word %0d taken %0d link clocks later", first_transfer_index, first_ready_delay));
+        wait_for_end(1000);
+      end
+
+      // TAP reset alone in mid-traffic, in the middle of a BYPASS scan; IDCODE must follow at once
+      "jtag_reset": begin
+        ir_scan(IR_BYPASS);
+        while (valid_clocks == 0)
+          @(posedge clk_core);
+        jtag_step(1'b1, 1'b0, tdo);
+        jtag_step(1'b0, 1'b0, tdo);
+        jtag_step(1'b0, 1'b0, tdo);
+        value = '0;
+        for (int i = 0; i < 3; i++) begin
+          jtag_step(1'b0, i == 0, tdo);
+          value[i] = tdo;
+        end
+        if (value[1:0] !== 2'b10)
+          report_error($sformatf("BYPASS shifted out %b, expected a captured 0 and then the first bit in", value[1:0]));
+        @(negedge jtag_tck);
+        jtag_tms = 1'b1;
+        #5.0;
+        jtag_trst_n = 1'b0;
+        repeat (2) @(posedge jtag_tck);
+        #12.5;
+        jtag_trst_n = 1'b1;
+        jtag_step(1'b0, 1'b0, tdo);
+        jtag_step(1'b1, 1'b0, tdo);
+        jtag_step(1'b0, 1'b0, tdo);
+        jtag_step(1'b0, 1'b0, tdo);
+        jtag_shift(32, 64'h0, value);
+        if (value[31:0] !== IDCODE_VALUE)
+          report_error($sformatf("IDCODE right after the TAP reset reads %h, expected %h", value[31:0], IDCODE_VALUE));
+        walk_tap();
+        wait_for_end(1000);
+        check_status_counts();
+        if (irq_pulses != expected_irq_pulses)
+          report_error($sformatf("%0d irq_stream_error pulses, expected %0d", irq_pulses, expected_irq_pulses));
+      end
+
+      // BIST in mid-traffic: traffic stops, every memory passes, and a core reset brings traffic back
+      "bist": begin
+        run_bist(16'h0, 1'b1);
+        core_reset_pulse();
+        resume_after_core_reset();
+        read_register(IR_BIST_STAT, 18, value);
+        if (value[17:16] !== 2'b00)
+          report_error($sformatf("BIST_STATUS after the core reset shows done %0d running %0d", value[16], value[17]));
+        read_register(IR_STATUS, 18, value);
+        if (value[17] !== 1'b0)
+          report_error("STATUS still shows traffic stopped after the core reset");
+        wait_for_end(1000);
+      end
+
+      // BIST with stuck bits planted by the memory models: exactly those memories fail
+      "bist_fault": begin
+        if (!$value$plusargs("fault_mem=%s", fault_list))
+          report_error("bist_fault needs +fault_mem=NAME");
+        expected_fail = fault_mask(fault_list);
+        monitor_mode = CLOSED;
+        run_bist(expected_fail, 1'b0);
+        if (link_ready)
+          report_error("link_ready is high after BIST");
+      end
+
+      default: ;
+    endcase
+
+    stop_run();
+  end
+
+endmodule
