@@ -884,7 +884,8 @@ module napoli_tb;
     expected_irq_pulses = 0;
     slice_width = 0;
 
-    // Inputs at rest, resets asserted with a falling edge just after time zero
+    // Inputs at rest. The resets are released for a few clocks and then asserted, so that every
+    // reset synchronizer's output falls and resets the flip-flops behind closed clock gates too.
     core_rst_n = 1'b1;
     link_rst_n = 1'b1;
     jtag_trst_n = 1'b1;
@@ -893,6 +894,10 @@ module napoli_tb;
     test_mode = 1'b0;
     test_scan_en = 1'b0;
     scan_in = '0;
+    fork
+      repeat (4) @(posedge clk_core);
+      repeat (4) @(posedge clk_link);
+    join
     #1;
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;
