@@ -38,12 +38,15 @@ Here ``L`` is the step in which pixel 0 of line ``y`` arrived, ``P = 3N``
 is the line period in steps (642 at a width of 640), ``c = ceil(T/2) - 1``
 is the centre tap of the horizontal filter and ``G = T - 1 - c`` is the
 number of positions the window reaches right of its centre. The vertical
-timer starts at ``f = 2479 - 2G`` on a priming line ``-1`` with ``q = P -
-84``, so that word 0 and the seam samples of line 0 are read before line 0
-begins. The horizontal timer starts at ``f = 2568``, and the first pixel
-goes into the output registers at ``f = 2571``. Line sizes follow from the
-slice width: ``Wc = w/2`` chroma positions, ``Lw = ceil(Wc/3)`` chroma words
-and ``P = 3 ceil(w/3)`` steps a line.
+timer starts at ``f = 2479 - 2G`` on a priming line ``-1``, 84 steps before
+its end, so that word 0 and the seam samples of line 0 are read before line
+0 begins. Beside ``q`` it counts the steps left in its line, ``P - 1 - q``,
+and the turns near the end of a line are fixed values of that count, so no
+sizes other than ``P - 1`` are kept. The horizontal timer starts at ``f =
+2568``, and the first pixel goes into the output registers at ``f = 2571``.
+Line sizes follow from the slice width: ``Wc = w/2`` chroma positions, ``Lw
+= ceil(Wc/3)`` chroma words and ``P = 3 ceil(w/3)`` steps a line. ``Wc`` is
+divided by 3 bit by bit at the frame start.
 
 Delay buffer
 ~~~~~~~~~~~~
@@ -79,14 +82,15 @@ pixel of a group whose position in the line is below the slice width.
    * - 5
      - write word ``f div 6`` with the sixth sample from the input register
    * - 0
-     - read word ``f div 6 - 428``
+     - read the word at address ``(f div 6) mod 428``, written 428 words before
    * - 2
      - the read word is registered and feeds the output in the next six steps
 
-The addresses wrap at 512, and 428 words of six steps are 2,568 steps. A
-sample thus reaches the output registers 2,571 steps after it was in the
-input register, and the pins one step later, 2,573 steps after it was on
-the ``dec_`` bus.
+The buffer is a ring of 428 words, so a turn reads the word that its own
+write replaces five steps later, and both use the address ``(f div 6) mod
+428``. 428 words of six steps are 2,568 steps. A sample thus reaches the
+output registers 2,571 steps after it was in the input register, and the
+pins one step later, 2,573 steps after it was on the ``dec_`` bus.
 
 Chroma line buffer
 ~~~~~~~~~~~~~~~~~~
@@ -117,28 +121,34 @@ positions. The port takes one access a step, in this order of priority:
    * - ``m >= 1`` of line ``y``
      - ``6m - 4 + t``
      - ``6m - 2 + t``
-   * - 0 of line ``y + 1``, ``P`` even
+   * - last word ``m`` of line ``y`` if it holds one position (``P`` odd)
+     - ``6m - 5 + t``
+     - ``6m - 3 + t``, into slot 0 only
+   * - 0 of line ``y + 1``
      - ``P - 4 + t``
      - ``P - 2 + t``
-   * - 0 of line ``y + 1``, ``P`` odd
-     - ``P - 3 + t`` (tap 3 at count 0 of line ``y + 1``)
-     - ``P - 1 + t``
 
-The filter takes tap ``t`` of position ``k`` at count ``2k + t``, so each
-word is taken in at the end of the step in which the tap uses the last
-position of the word before, and counts ``6m`` and ``6m + 1`` are free. At a
-width of 640 in 4:2:0 a chroma input line thus needs 428 reads, 107 writes
-and up to eight seam reads, 543 of the 642 turns.
+The filter takes tap ``t`` of position ``k`` at count ``2k + t - 1`` for Cb
+and ``2k + t`` for Cr. A word is taken in at the end of the step in which
+the tap takes the Cr of the last position of the word before, and the Cb of
+its own first position follows in the next step. A last word with a single
+position is read a step early, so that word 0 of the next line can be read
+in the same counts in either parity of ``P``. It goes into slot 0 of the tap
+register alone, whose old position has been used by then, while slots 1 and
+2 still serve the two positions before it. Counts ``6m`` and ``6m + 1`` are
+free, except count ``6m - 5`` before such a word ``m``. At a width of 640 in
+4:2:0 a chroma input line thus needs 428 reads, 107 writes and up to eight
+seam reads, 543 of the 642 turns.
 
 Two things make the write side more than a single register. When ``P`` is
 odd (``w = 6n + 2``) the last word of a line holds one position, and the
-reads around the line change fill eight steps in a row. A finished word
-therefore goes into one of two collect buffers, which it can leave in the
-step it is finished (bypassing the buffer) or in any of the eight steps
-after, before the next word but one starts to fill the same buffer. A
-single-position word goes to a separate 20-bit tail register instead, so
-that in 4:2:2 the next line's first word never meets a buffer that is still
-waiting.
+reads around the line change fill eight steps in a row (counts ``P - 8`` to
+``P - 1``). A finished word therefore goes into one of two collect buffers,
+which it can leave in the step it is finished (bypassing the buffer) or in
+any of the eight steps after, before the next word but one starts to fill
+the same buffer. A single-position word goes to a separate 20-bit tail
+register instead, so that in 4:2:2 the next line's first word never meets a
+buffer that is still waiting.
 
 A read issued in step ``s`` is taken in step ``s + 2``. The wrapper keeps its
 read data only until the next read's data arrive, which can be before step
@@ -150,8 +160,9 @@ stalls.
 Vertical filter
 ~~~~~~~~~~~~~~~
 
-The filter takes the four taps one step apart and carries the sum from
-stage to stage:
+The filter produces one chroma position every second step, so Cb and Cr
+share its four multipliers. An item is one component of one position. It
+takes the four taps one step apart and carries the sum from stage to stage:
 
 .. list-table::
    :header-rows: 1
@@ -167,22 +178,70 @@ stage to stage:
    * - ``s + 3``
      - product of tap 3, sum plus product 2
    * - ``s + 4``
-     - ``clamp((sum + product 3) >>> 6)`` into the output register
+     - ``clamp((sum + product 3) >>> 6)``
 
-Staggering the taps spreads the four reads of a word over four steps and
-lets the newest chroma line enter last. Each stage has its own multipliers
-for Cb and Cr, eight in all. Own positions start at even counts (``s = 2k``)
-and the ``c`` seam positions for the right neighbour at odd counts (``s = 2G
-- 1 - 2d`` for position ``Wc - 1 - d``), so the two kinds never meet in a
-stage. In 4:2:2 every tap reads line ``y`` and the weights are 0, 0, 0 and 64,
-which passes the chroma through unchanged.
+The Cb item of position ``k`` starts at ``s = 2k - 1`` and the Cr item at
+``s = 2k``, so every stage takes one item a step. Cb waits a step in a
+ten-bit register, and both go into the output register at the end of count
+``2k + 4``. Staggering the taps spreads the four reads of a word over four
+steps and lets the newest chroma line enter last. In 4:2:2 every tap reads
+line ``y`` and the weights are 0, 0, 0 and 64, which passes the chroma
+through unchanged.
 
-Taps 0 to 2 of a seam position come from seam registers filled by the seam
-reads. Tap 3 comes from the arrival registers, which keep the last ``c``
-chroma samples of the newest chroma line as they arrive, whenever the line
-of tap 3 is the newest line that has started. At a width of 640 this is the
-only way in time, and at small widths the line has long been replaced in the
-arrival registers and is read from memory.
+At a width of 640 the own positions fill the stages in 640 of the 642
+steps, which leaves no room for the ``c`` seam positions that the right
+neighbour needs at the start of the line (position ``Wc - 1 - d`` of line
+``y``, ``d < c``). A seam stage with one multiplier and one adder for each
+component filters them. Tap 3 of position ``d`` is taken in count ``2G + 2 -
+2d``, because its sample may only just have reached the arrival register, and
+the sum is clamped into the output register at the end of count ``2G + 3 -
+2d``. Taps 0 to 2 come from the seam registers and fill the counts from -1
+on around those, the position with the highest ``d`` first, each into a
+running sum of its own position. Count -1 is the last count of the line before, or of the
+priming line, and the schedule starts in the count before it, which also
+fixes the coefficient phase of the new line.
+
+.. list-table:: Counts of the seam products
+   :header-rows: 1
+
+   * - CHROMA_TAPS
+     - taps 0 to 2 of ``d = 1``
+     - taps 0 to 2 of ``d = 0``
+     - tap 3 of ``d = 1``
+     - tap 3 of ``d = 0``
+   * - 3
+     -
+     - -1, 0, 1
+     -
+     - 4
+   * - 4
+     -
+     - -1, 0, 1
+     -
+     - 6
+   * - 5
+     - -1, 0, 1
+     - 2, 3, 5
+     - 4
+     - 6
+   * - 6
+     - -1, 0, 1
+     - 2, 3, 4
+     - 6
+     - 8
+
+The last seam read goes out with four steps left in the line before, so the
+seam registers hold their samples from count -2. Own positions finish in
+even counts, apart from the last one of a line with ``P`` odd, which
+finishes in count 1 of the next line, and seam positions finish in odd counts
+from 5 on, so the two never meet in the output register.
+
+Tap 3 of a seam position comes from the arrival registers, which keep the
+last ``c`` chroma samples of the newest chroma line as they arrive, whenever
+the line of tap 3 is the newest line that has started (sampled four counts
+before tap 3 is taken). At a width of 640 this is the only way in time, and
+at small widths the line has long been replaced in the arrival registers and
+is read from memory.
 
 Seam exchange
 ~~~~~~~~~~~~~
@@ -236,9 +295,9 @@ last position.
    * - ``x + 1``
      - ``2T`` products with the phase ``x & 1``
    * - ``x + 2``
-     - sum plus 32
+     - sum plus 32, clamp
    * - ``x + 3``
-     - clamp, luma and marks into the output registers
+     - luma and marks into the output registers
 
 The output registers run on the core clock, so a pixel is on the pins for
 exactly one clock, and ``pix_data`` is zero whenever ``pix_valid`` is low.
@@ -266,7 +325,7 @@ pixel, and the eight clocks below bring it to lane ``i``'s pins in step
      - none, into the arrival register
    * - 2
      - lane ``i - 1`` arrival register
-     - product of tap 3 with ``V1[3]``
+     - product of tap 3 with ``V1[3]`` in the seam stage
    * - 3
      - product register, with the sum of taps 0 to 2
      - add, shift, clamp
@@ -305,6 +364,12 @@ low in any clock. Apart from the landing of read data a stall changes
 nothing, because every register but the landing register, the output
 registers and two flags moves only in steps.
 
+Registers that load only now and then (the tap, seam and arrival samples,
+the collect buffers, the window, the seam registers, the luma being
+collected for the delay buffer and some others) have clock gates of their
+own under the lane clock, so that they hold their value without a
+multiplexer. The landing register is gated from the core clock.
+
 ``empty`` is low while a pixel that has reached the input register is still
 on its way, and high again from the clock after the last one has left the
 pins. It is high after reset. The scheduler's drain steps the lane until
@@ -329,36 +394,78 @@ The contract leaves the following open, and the lane does this:
 * Functional requests to the memories go out only in step clocks, so no
   access meets a change of ``BIST_EN`` while the scheduler is held for BIST.
   ``bist_done`` is high when both engines are done.
+* The synthesis settings infer no clock gates, so the lane instantiates the
+  clock-gate wrapper for its wide registers that load now and then, as the
+  partition does. Their test enable is ``test_scan_en``.
+* The seam stage's schedule covers CHROMA_TAPS from 2 to 6, the range that
+  the specification allows.
 
 Size
 ~~~~
 
-The lane has ``8 + 2T`` multipliers of ten by eight bits, each about 400
-cells, and they set its size. ORFS synthesis with the top level's settings
-(area mapping, slow corner, buffers left out) gives:
+The lane has ``4 + 2T`` multipliers of ten by eight bits, four in the
+vertical filter, two in its seam stage when ``T > 2`` and ``2T`` in the
+horizontal filter, each about 500 cells. ORFS synthesis with the top level's
+settings (area mapping, slow corner, buffers left out of the count) gives
+the following, before and after the changes below.
 
 .. list-table::
    :header-rows: 1
 
    * - CHROMA_TAPS
-     - cells
-     - flip-flops
-     - area (um2)
+     - cells before
+     - cells after
+     - flip-flops before, after
+     - clock gates after
+     - area before, after (um2)
    * - 2
      - 13,868
-     - 1,610
-     - 192,700
+     - 9,751
+     - 1,610, 1,471
+     - 34
+     - 192,700, 149,300
    * - 4
      - 18,208
-     - 1,925
-     - 242,900
+     - 13,980
+     - 1,925, 1,873
+     - 42
+     - 243,000, 206,700
    * - 6
      - 21,196
-     - 2,200
-     - 284,900
+     - 17,046
+     - 2,200, 2,197
+     - 50
+     - 284,600, 249,300
 
-Four lanes thus take 55,000 to 85,000 cells, well above the 16,000 that the
-plan gave the whole top level, and CHROMA_TAPS cannot bring them near it.
-At ``T = 2`` there is no left seam, and the vertical filter could share four
-multipliers between Cb and Cr, which would save about 1,600 cells a lane.
-This is not done.
+The cells are standard cells without buffers, the memories left out. The
+savings come from these changes:
+
+* Cb and Cr share the vertical filter's four multipliers and its running
+  sum, one component a step, in place of eight multipliers. The seam
+  positions, for which the four stages have no room, take a seam stage of
+  two multipliers when ``T > 2``.
+* Wide registers that load now and then have their own clock gates, which
+  removes a hold multiplexer from every bit.
+* The vertical timer counts the steps left in its line, which replaces the
+  registers and comparators of ``P - 5``, ``P - 81`` and the start of the
+  priming line. ``Wc`` is divided by 3 bit by bit instead of by a multiplier.
+* The taps' line bases move down by one at each advance in 4:2:0, so only
+  tap 3 has an adder and a clamp.
+* The delay buffer is a ring of 428 words, so that its read and write share
+  one address.
+* The write data of the chroma line buffer come from the buffer that
+  ``write_sel`` points to, with the bypassed position put in, and the
+  horizontal sum is clamped into a 20-bit register.
+* The running sums of the vertical filter and its seam stage ripple, because
+  each has most of a clock to itself.
+
+Four lanes thus take about 39,000 cells at ``T = 2`` and 56,000 at ``T = 4``,
+still well above the 16,000 that the plan gave the whole top level.
+
+The worst flip-flop to flip-flop slack before placement (OpenSTA, slow
+corner, 8.4 ns with 250 ps of uncertainty) is 3.4 ns at ``T = 2``, 3.0 ns at
+``T = 4`` and 3.0 ns at ``T = 6``, against 3.4, 3.2 and 3.1 ns before. At
+``T = 2`` and 4 the worst path runs from ``h_count[0]`` through the phase
+multiplexer of the horizontal coefficients into a product register, and at
+``T = 6`` from the seam item count into ``seam_addr``. Neither path changed,
+and the differences come from the mapping.

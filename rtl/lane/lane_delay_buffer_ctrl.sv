@@ -1,10 +1,12 @@
 // Delay buffer control. Six luma samples and the marks of two slots make a
 // word, written when the sixth sample is in the input register and read back
 // 428 words later, so that each sample reaches the output registers 2,571
-// steps after it was taken in.
+// steps after it was taken in. The ring is 428 words long, so a turn reads
+// the word at its own write address just before writing it.
 
 module lane_delay_buffer_ctrl (
   input  logic        clk,
+  input  logic        test_scan_en,
   input  logic        step,
   input  logic        framing,
   input  logic [2:0]  phase6,
@@ -26,8 +28,6 @@ module lane_delay_buffer_ctrl (
   output logic        out_first
 );
 
-  localparam logic [8:0] DELAY_WORDS = 9'd428;
-
   // Slot marks: 0 no group, 1 group, 2 group starting a line, 3 group
   // starting the frame.
   logic [49:0] luma;
@@ -38,27 +38,52 @@ module lane_delay_buffer_ctrl (
 
   assign in_mark = ~in_valid ? 2'd0 : (in_frame_start ? 2'd3 : (in_line_start ? 2'd2 : 2'd1));
 
-  always_ff @(posedge clk) begin
-    if (phase6 != 3'd5) begin
-      luma[10 * phase6 +: 10] <= in_luma;
+  // Samples of the word
+  for (genvar j = 0; j < 5; j++) begin : g_sample
+    logic        sample_clk;
+    logic [9:0]  sample;
+
+    napoli_clock_gate u_sample_gate (
+      .clk         (clk),
+      .enable      (phase6 == 3'(j)),
+      .test_enable (test_scan_en),
+      .gated_clk   (sample_clk)
+    );
+
+    always_ff @(posedge sample_clk) begin
+      sample <= in_luma;
     end
-    if (phase6 == 3'd0) begin
-      mark[0] <= in_mark;
-    end
-    if (phase6 == 3'd3) begin
-      mark[1] <= in_mark;
+
+    assign luma[10 * j +: 10] = sample;
+
+    // The slot marks are taken with the first sample of each slot.
+    if (j == 0 || j == 3) begin : g_mark
+      logic [1:0] slot_mark;
+
+      always_ff @(posedge sample_clk) begin
+        slot_mark <= in_mark;
+      end
+
+      assign mark[j / 3] = slot_mark;
     end
   end
 
   assign mem_req   = step & framing & ((phase6 == 3'd5) | (phase6 == 3'd0));
   assign mem_write = (phase6 == 3'd5);
-  assign mem_addr  = (phase6 == 3'd5) ? word_count : word_count - DELAY_WORDS;
+  assign mem_addr  = word_count;
   assign mem_wdata = {mark[1], mark[0], in_luma, luma};
 
-  always_ff @(posedge clk) begin
-    if (phase6 == 3'd2) begin
-      word <= mem_rdata;
-    end
+  logic word_clk;
+
+  napoli_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (phase6 == 3'd2),
+    .test_enable (test_scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= mem_rdata;
   end
 
   // Sample of this step's output

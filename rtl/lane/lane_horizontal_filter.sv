@@ -8,6 +8,7 @@ module lane_horizontal_filter #(
   parameter int CHROMA_TAPS = 4
 ) (
   input  logic        clk,
+  input  logic        test_scan_en,
 
   input  logic        is_left_edge,
   input  logic        is_right_edge,
@@ -23,7 +24,7 @@ module lane_horizontal_filter #(
   input  logic [19:0] head [CHROMA_TAPS - 1 - (CHROMA_TAPS - 1) / 2],
   input  logic [19:0] right [CHROMA_TAPS - 1 - (CHROMA_TAPS - 1) / 2],
 
-  output logic signed [21:0] sum [2]
+  output logic [19:0] filtered
 );
 
   localparam int TAPS   = CHROMA_TAPS;
@@ -36,6 +37,7 @@ module lane_horizontal_filter #(
   logic        own;
   logic [9:0]  right_offset;
   logic [19:0] entering;
+  logic        window_clk;
 
   // Window
   // Loads come in even counts below the slice width, K = h_count / 2. The
@@ -58,27 +60,33 @@ module lane_horizontal_filter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      if (line_start) begin
-        for (int i = 0; i < CENTRE; i++) begin
-          window[i] <= is_left_edge ? head[0] : seam_left[i];
-        end
-        for (int k = 0; k < AHEAD; k++) begin
-          window[CENTRE + k] <= head[k];
-        end
-        window[TAPS - 1] <= chroma;
-      end else begin
-        for (int i = 0; i < TAPS - 1; i++) begin
-          window[i] <= window[i + 1];
-        end
-        window[TAPS - 1] <= entering;
+  napoli_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (test_scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (line_start) begin
+      for (int i = 0; i < CENTRE; i++) begin
+        window[i] <= is_left_edge ? head[0] : seam_left[i];
       end
+      for (int k = 0; k < AHEAD; k++) begin
+        window[CENTRE + k] <= head[k];
+      end
+      window[TAPS - 1] <= chroma;
+    end else begin
+      for (int i = 0; i < TAPS - 1; i++) begin
+        window[i] <= window[i + 1];
+      end
+      window[TAPS - 1] <= entering;
     end
   end
 
   // Products and sum
   // The product stage works on pixel x = h_count - 1, whose phase is x & 1.
+  // Up to six products of ten by eight bits and 32 fit in 22 bits.
   logic                odd;
   logic signed [7:0]   weight [TAPS];
   logic signed [17:0]  product [TAPS][2];
@@ -109,8 +117,19 @@ module lane_horizontal_filter #(
   end
 
   always_ff @(posedge clk) begin
-    sum[0] <= total[0];
-    sum[1] <= total[1];
+    filtered <= {clamp_sample(total[0]), clamp_sample(total[1])};
   end
+
+  function automatic logic [9:0] clamp_sample(input logic signed [21:0] value);
+    logic signed [15:0] scaled;
+    scaled = 16'(value >>> 6);
+    if (scaled < 0) begin
+      return 10'd0;
+    end
+    if (scaled > 16'sd1023) begin
+      return 10'd1023;
+    end
+    return scaled[9:0];
+  endfunction
 
 endmodule

@@ -11,7 +11,7 @@ module lane_output_regs (
   input  logic [9:0]  out_luma,
   input  logic [1:0]  out_mark,
   input  logic        out_first,
-  input  logic signed [21:0] sum [2],
+  input  logic [19:0] chroma,
   input  logic        in_valid,
 
   output logic        pix_valid,
@@ -53,7 +53,7 @@ module lane_output_regs (
       pix_frame_start <= 1'b0;
     end else begin
       pix_valid       <= valid;
-      pix_data        <= valid ? {out_luma, clamp_sample(sum[0]), clamp_sample(sum[1])} : 30'd0;
+      pix_data        <= valid ? {out_luma, chroma} : 30'd0;
       pix_line_start  <= valid & line_start;
       pix_frame_start <= valid & line_start & (out_mark == 2'd3);
     end
@@ -71,17 +71,5 @@ module lane_output_regs (
   end
 
   assign empty = (idle == IN_FLIGHT) & ~pix_valid;
-
-  function automatic logic [9:0] clamp_sample(input logic signed [21:0] value);
-    logic signed [15:0] scaled;
-    scaled = 16'(value >>> 6);
-    if (scaled < 0) begin
-      return 10'd0;
-    end
-    if (scaled > 16'sd1023) begin
-      return 10'd1023;
-    end
-    return scaled[9:0];
-  endfunction
 
 endmodule

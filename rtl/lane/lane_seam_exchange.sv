@@ -7,6 +7,7 @@ module lane_seam_exchange #(
   parameter int CHROMA_TAPS = 4
 ) (
   input  logic        clk,
+  input  logic        test_scan_en,
 
   input  logic        v_active,
   input  logic        v_prime,
@@ -31,22 +32,48 @@ module lane_seam_exchange #(
   // The own and the right neighbour's position k are both in the vertical
   // filter's output register in count 2k + 5 of the line.
   for (genvar k = 0; k < AHEAD; k++) begin : g_head
-    always_ff @(posedge clk) begin
-      if (capture && v_count == 10'(2 * k + 5)) begin
-        head[k]  <= chroma;
-        right[k] <= seam_from_right;
-      end
+    logic        head_clk;
+    logic [19:0] own;
+    logic [19:0] next;
+
+    napoli_clock_gate u_head_gate (
+      .clk         (clk),
+      .enable      (capture & (v_count == 10'(2 * k + 5))),
+      .test_enable (test_scan_en),
+      .gated_clk   (head_clk)
+    );
+
+    always_ff @(posedge head_clk) begin
+      own  <= chroma;
+      next <= seam_from_right;
     end
+
+    assign head[k]  = own;
+    assign right[k] = next;
   end
 
   // The left neighbour's seam position Wc-1-d is in its output register in
   // count 2 * AHEAD + 4 - 2d.
   for (genvar d = 0; d < CENTRE; d++) begin : g_left
-    always_ff @(posedge clk) begin
-      if (capture && v_count == 10'(2 * AHEAD + 4 - 2 * d)) begin
-        seam_left[CENTRE - 1 - d] <= seam_from_left;
-      end
+    logic        left_clk;
+    logic [19:0] kept;
+
+    napoli_clock_gate u_left_gate (
+      .clk         (clk),
+      .enable      (capture & (v_count == 10'(2 * AHEAD + 4 - 2 * d))),
+      .test_enable (test_scan_en),
+      .gated_clk   (left_clk)
+    );
+
+    always_ff @(posedge left_clk) begin
+      kept <= seam_from_left;
     end
+
+    assign seam_left[CENTRE - 1 - d] = kept;
+  end
+
+  if (CENTRE == 0) begin : g_no_left
+    assign seam_left[0] = '0;
   end
 
 endmodule

@@ -2,7 +2,9 @@
 // The frame count follows the pixel in the input register from the frame's
 // first pixel on. The vertical timer starts on a priming line, so that word 0
 // and the seam samples of line 0 are fetched before line 0 begins, and the
-// horizontal timer starts with the window of line 0 and then runs free.
+// horizontal timer starts with the window of line 0 and then runs free. The
+// vertical timer counts the steps left in its line as well, so that the turns
+// near the line end are fixed counts of that number.
 
 module lane_sequencer #(
   parameter int CHROMA_TAPS = 4
@@ -19,9 +21,6 @@ module lane_sequencer #(
   output logic [2:0]  phase6,
   output logic [8:0]  word_count,
 
-  output logic [9:0]  word0_start,
-  output logic [9:0]  seam_open,
-  output logic [9:0]  seam_close,
   output logic [6:0]  line_words,
   output logic [1:0]  last_slot,
   output logic [8:0]  last_position,
@@ -31,8 +30,10 @@ module lane_sequencer #(
   output logic        v_prime,
   output logic        v_last,
   output logic        v_odd,
+  output logic        v_near_wrap,
   output logic        v_wrap,
   output logic [9:0]  v_count,
+  output logic [9:0]  v_left,
 
   output logic        h_active,
   output logic [9:0]  h_count
@@ -41,12 +42,14 @@ module lane_sequencer #(
   localparam int CENTRE = (CHROMA_TAPS - 1) / 2;
   localparam int AHEAD  = CHROMA_TAPS - 1 - CENTRE;
 
-  // The vertical timer starts on the priming line at count P - 84, in the
-  // frame's step 2479 - 2 * AHEAD, and the horizontal one in step 2568. The
-  // frame's first pixel leaves in step 2572.
-  localparam logic [11:0] V_START   = 12'(2478 - 2 * AHEAD);
-  localparam logic [11:0] H_START   = 12'd2567;
-  localparam logic [11:0] FIRST_OUT = 12'd2571;
+  // The vertical timer starts on the priming line with 83 steps left (count
+  // P - 84), in the frame's step 2479 - 2 * AHEAD, and the horizontal one in
+  // step 2568. The frame's first pixel leaves in step 2572.
+  localparam logic [11:0] V_START     = 12'(2478 - 2 * AHEAD);
+  localparam logic [11:0] H_START     = 12'd2567;
+  localparam logic [11:0] FIRST_OUT   = 12'd2571;
+  localparam logic [9:0]  PRIME_LEFT  = 10'd83;
+  localparam logic [8:0]  DELAY_WORDS = 9'd428;
 
   logic [11:0] frame_count;
   logic [10:0] v_line;
@@ -54,32 +57,39 @@ module lane_sequencer #(
 
   // Sizes of the frame
   // With Wc = 3q + r a line takes P = 6q + 3r steps and Lw = q + (r != 0)
-  // chroma words. q is Wc * 171 >> 9, exact for Wc up to 320. The settings
-  // hold still for the whole frame, so the three stages below have settled
-  // by the frame's fourth step.
+  // chroma words. q and r come from a long division by 3, one bit of Wc at a
+  // time. The settings hold still for the whole frame, so the two stages
+  // below have settled by the frame's third step.
   logic [8:0]  chroma_width;
-  logic [16:0] third_product;
+  logic [8:0]  quotient;
+  logic [1:0]  rest;
   logic [6:0]  third;
   logic [1:0]  remainder;
-  logic [9:0]  period;
 
-  assign chroma_width  = slice_width[9:1];
-  assign third_product = chroma_width * 9'd171;
-  assign period        = 10'(third * 6) + 10'(remainder * 3);
+  assign chroma_width = slice_width[9:1];
+
+  always_comb begin
+    logic [2:0] partial;
+    rest = '0;
+    for (int i = 8; i >= 0; i--) begin
+      partial     = {rest, chroma_width[i]};
+      quotient[i] = (partial >= 3'd3);
+      rest        = quotient[i] ? 2'(partial - 3'd3) : partial[1:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    third         <= third_product[15:9];
-    remainder     <= 2'(chroma_width - 9'(third * 3));
-    period_last   <= period - 10'd1;
-    word0_start   <= period - 10'd5 + 10'(remainder == 2'd1);
-    seam_open     <= period - 10'd81;
-    seam_close    <= period - 10'd5;
+    third         <= quotient[6:0];
+    remainder     <= rest;
+    period_last   <= 10'(third * 6) + 10'(remainder * 3) - 10'd1;
     line_words    <= third + 7'(remainder != 2'd0);
     last_slot     <= (remainder == 2'd0) ? 2'd2 : remainder - 2'd1;
     last_position <= chroma_width - 9'd1;
   end
 
   // Frame step count of the pixel in the input register
+  // The delay buffer is a ring of 428 words, so the word read back in a
+  // turn is the one that the same turn's write replaces.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       framing     <= 1'b0;
@@ -100,7 +110,7 @@ module lane_sequencer #(
       end
       if (phase6 == 3'd5) begin
         phase6     <= '0;
-        word_count <= word_count + 9'd1;
+        word_count <= (word_count == DELAY_WORDS - 9'd1) ? 9'd0 : word_count + 9'd1;
       end else begin
         phase6 <= phase6 + 3'd1;
       end
@@ -110,26 +120,31 @@ module lane_sequencer #(
   assign armed = framing & (frame_count >= FIRST_OUT);
 
   // Vertical timer
-  assign v_begin = framing & (frame_count == V_START);
-  assign v_wrap  = v_active & (v_count == period_last);
-  assign v_last  = ~v_prime & (v_line == pic_height - 11'd1);
-  assign v_odd   = v_prime | v_line[0];
+  // The count of the priming line is not used, so it starts from 0.
+  assign v_begin     = framing & (frame_count == V_START);
+  assign v_wrap      = v_active & (v_left == 10'd0);
+  assign v_near_wrap = v_active & (v_left == 10'd1);
+  assign v_last      = ~v_prime & (v_line == pic_height - 11'd1);
+  assign v_odd       = v_prime | v_line[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       v_active <= 1'b0;
       v_prime  <= 1'b0;
       v_count  <= '0;
+      v_left   <= '0;
       v_line   <= '0;
     end else if (restart) begin
       v_active <= 1'b0;
     end else if (v_begin) begin
       v_active <= 1'b1;
       v_prime  <= 1'b1;
-      v_count  <= seam_open - 10'd3;
+      v_count  <= '0;
+      v_left   <= PRIME_LEFT;
       v_line   <= '0;
     end else if (v_wrap) begin
       v_count <= '0;
+      v_left  <= period_last;
       if (v_prime) begin
         v_prime <= 1'b0;
       end else if (v_last) begin
@@ -139,6 +154,7 @@ module lane_sequencer #(
       end
     end else if (v_active) begin
       v_count <= v_count + 10'd1;
+      v_left  <= v_left - 10'd1;
     end
   end
 

@@ -118,9 +118,6 @@ module upsampler_lane #(
   logic        armed;
   logic [2:0]  phase6;
   logic [8:0]  word_count;
-  logic [9:0]  word0_start;
-  logic [9:0]  seam_open;
-  logic [9:0]  seam_close;
   logic [6:0]  line_words;
   logic [1:0]  last_slot;
   logic [8:0]  last_position;
@@ -129,8 +126,10 @@ module upsampler_lane #(
   logic        v_prime;
   logic        v_last;
   logic        v_odd;
+  logic        v_near_wrap;
   logic        v_wrap;
   logic [9:0]  v_count;
+  logic [9:0]  v_left;
   logic        h_active;
   logic [9:0]  h_count;
 
@@ -145,9 +144,6 @@ module upsampler_lane #(
     .armed            (armed),
     .phase6           (phase6),
     .word_count       (word_count),
-    .word0_start      (word0_start),
-    .seam_open        (seam_open),
-    .seam_close       (seam_close),
     .line_words       (line_words),
     .last_slot        (last_slot),
     .last_position    (last_position),
@@ -156,8 +152,10 @@ module upsampler_lane #(
     .v_prime          (v_prime),
     .v_last           (v_last),
     .v_odd            (v_odd),
+    .v_near_wrap      (v_near_wrap),
     .v_wrap           (v_wrap),
     .v_count          (v_count),
+    .v_left           (v_left),
     .h_active         (h_active),
     .h_count          (h_count)
   );
@@ -177,6 +175,7 @@ module upsampler_lane #(
     .clk             (lane_clk),
     .core_clk        (clk),
     .rst_n           (rst_n),
+    .test_scan_en    (test_scan_en),
     .step            (step),
     .last_step       (last_step),
     .restart         (restart),
@@ -185,15 +184,13 @@ module upsampler_lane #(
     .line_words      (line_words),
     .last_slot       (last_slot),
     .last_position   (last_position),
-    .word0_start     (word0_start),
-    .seam_open       (seam_open),
-    .seam_close      (seam_close),
     .v_begin         (v_begin),
     .v_active        (v_active),
     .v_prime         (v_prime),
     .v_last          (v_last),
     .v_wrap          (v_wrap),
     .v_count         (v_count),
+    .v_left          (v_left),
     .in_chroma_valid (in_chroma_valid),
     .in_line_start   (in_line_start),
     .in_frame_start  (in_frame_start),
@@ -221,6 +218,7 @@ module upsampler_lane #(
 
   lane_delay_buffer_ctrl u_delay_ctrl (
     .clk            (lane_clk),
+    .test_scan_en   (test_scan_en),
     .step           (step),
     .framing        (framing),
     .phase6         (phase6),
@@ -244,11 +242,12 @@ module upsampler_lane #(
   logic [19:0]        seam_left [SEAMS];
   logic [19:0]        head [AHEAD];
   logic [19:0]        right [AHEAD];
-  logic signed [21:0] horizontal [2];
+  logic [19:0]        horizontal;
 
   lane_vertical_filter #(.CHROMA_TAPS(CHROMA_TAPS)) u_vertical (
     .clk           (lane_clk),
     .rst_n         (rst_n),
+    .test_scan_en  (test_scan_en),
     .chroma_format (chroma_format),
     .coef_v0       (coef_v0),
     .coef_v1       (coef_v1),
@@ -256,7 +255,7 @@ module upsampler_lane #(
     .v_active      (v_active),
     .v_prime       (v_prime),
     .v_last        (v_last),
-    .v_wrap        (v_wrap),
+    .v_near_wrap   (v_near_wrap),
     .v_odd         (v_odd),
     .v_count       (v_count),
     .tap_word      (tap_word),
@@ -271,6 +270,7 @@ module upsampler_lane #(
 
   lane_seam_exchange #(.CHROMA_TAPS(CHROMA_TAPS)) u_seams (
     .clk             (lane_clk),
+    .test_scan_en    (test_scan_en),
     .v_active        (v_active),
     .v_prime         (v_prime),
     .v_count         (v_count),
@@ -284,6 +284,7 @@ module upsampler_lane #(
 
   lane_horizontal_filter #(.CHROMA_TAPS(CHROMA_TAPS)) u_horizontal (
     .clk           (lane_clk),
+    .test_scan_en  (test_scan_en),
     .is_left_edge  (is_left_edge),
     .is_right_edge (is_right_edge),
     .last_position (last_position),
@@ -295,7 +296,7 @@ module upsampler_lane #(
     .seam_left     (seam_left),
     .head          (head),
     .right         (right),
-    .sum           (horizontal)
+    .filtered      (horizontal)
   );
 
   lane_output_regs u_output (
@@ -308,7 +309,7 @@ module upsampler_lane #(
     .out_luma        (out_luma),
     .out_mark        (out_mark),
     .out_first       (out_first),
-    .sum             (horizontal),
+    .chroma          (horizontal),
     .in_valid        (in_valid),
     .pix_valid       (pix_valid),
     .pix_data        (pix_data),

@@ -36,6 +36,11 @@ RUNS := \
   w100_420_two:4:--width=100--height=6--format=420--frames=2--seed=8:+stall=15 \
   taps2_w640_420:2:--width=640--height=6--format=420--seed=9:+stall=20 \
   taps2_format_422:2:--case=format_422: \
+  taps2_w98_420:2:--width=98--height=20--format=420--seed=20:+stall=20 \
+  taps3_w640_420:3:--width=640--height=6--format=420--seed=16:+stall=20 \
+  taps3_w98_422:3:--width=98--height=20--format=422--seed=17:+hold=20 \
+  taps5_w640_420:5:--width=640--height=6--format=420--seed=18:+stall=20 \
+  taps5_w626_422:5:--width=626--height=6--format=422--seed=19: \
   taps6_w640_420:6:--width=640--height=6--format=420--seed=10:+stall=20 \
   taps6_w638_422:6:--width=638--height=6--format=422--seed=11: \
   taps6_three_frames:6:--case=three_frames:+stall=10
