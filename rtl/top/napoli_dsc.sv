@@ -2,7 +2,7 @@
 // decoders, four upsampler lanes, BIST control and the TAP.
 
 module napoli_dsc #(
-  parameter int CHROMA_TAPS = 4
+  parameter int CHROMA_TAPS = 2
 ) (
   input  logic         clk_core,
   input  logic         clk_link,
