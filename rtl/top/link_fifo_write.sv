@@ -78,9 +78,14 @@ module link_fifo_write (
   end
 
   // Storage
+  // Each entry has its own write enable and a constant slice, because a
+  // variable part-select on the left was read by Yosys as a bitwise mux that
+  // did not keep the other entries.
   always_ff @(posedge clk) begin
-    if (write) begin
-      entries[write_pointer[2:0]*65 +: 65] <= {link_last, link_data};
+    for (int entry = 0; entry < 8; entry++) begin
+      if (write && write_pointer[2:0] == 3'(entry)) begin
+        entries[entry*65 +: 65] <= {link_last, link_data};
+      end
     end
   end
 
