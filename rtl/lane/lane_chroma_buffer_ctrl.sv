@@ -387,10 +387,15 @@ module lane_chroma_buffer_ctrl #(
 
   // A word written in the step in which it is finished is the buffer that
   // write_sel points to, with its last position still in the input register.
+  // The slot is chosen by a compare for each constant slice, because Yosys
+  // reads a variable part-select on the left as a bitwise mux that drops the
+  // other slots.
   always_comb begin
     write_word = collect[write_sel];
-    if (write_bypass) begin
-      write_word[20 * this_slot +: 20] = in_chroma;
+    for (int slot_index = 0; slot_index < 3; slot_index++) begin
+      if (write_bypass && this_slot == 2'(slot_index)) begin
+        write_word[20 * slot_index +: 20] = in_chroma;
+      end
     end
   end
 
