@@ -1,0 +1,143 @@
+# Napoli-DSC build
+#
+#   make slice-synth        synthesis of the dsc_slice partition
+#   make slice-floorplan    floorplan, memories, pins, keep-outs and grid
+#   make slice-gpl          through global placement, with the CI checks
+#   make slice-place        through detailed placement, with reports and picture
+#   make slice-early        signoff --early on the placed partition
+#   make ci                 the CI steps of every landing
+#
+# A stage reruns only when the content of its inputs changes. Each stage has
+# a stamp holding the checksums of its own inputs and of the stamp of the
+# stage before it, and the stamp is rewritten only when that text changes.
+
+SHELL := /usr/bin/env bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+export NUM_CORES ?= 8
+
+BUILD := build
+
+.PHONY: all
+all: slice-place
+
+# The top level's targets; they read FLOW_HOME and TOP_PARTITION_DEF
+TOP_PARTITION_DEF ?= $(abspath $(BUILD))/dsc_slice/results/3_5_place_dp.def
+include flow/napoli_dsc/rules.mk
+
+.PHONY: FORCE
+FORCE:
+
+# $(call stamp,FILES) writes the checksums of FILES to the target and keeps
+# its date unless they changed
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call orfs,CONFIG,FOLDER) runs ORFS on one design, with its results, logs,
+# reports and objects in FOLDER
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(1)) \
+  WORK_HOME=$(abspath $(2)) RESULTS_DIR=$(abspath $(2))/results LOG_DIR=$(abspath $(2))/logs \
+  REPORTS_DIR=$(abspath $(2))/reports OBJECTS_DIR=$(abspath $(2))/objects
+
+# ------------------------------------------------------------------------------
+# dsc_slice partition
+
+SLICE := $(BUILD)/dsc_slice
+SLICE_CONFIG := flow/dsc_slice/config.mk
+SLICE_RESULTS := $(SLICE)/results
+SLICE_REPORTS := $(SLICE)/reports
+SLICE_ORFS = $(call orfs,$(SLICE_CONFIG),$(SLICE))
+SLICE_MODES := func shift mbist
+
+# Inputs of each stage
+SLICE_RTL = $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+SLICE_SYNTH_INPUTS = $(SLICE_RTL) $(SLICE_CONFIG) constraints/dsc_slice/func.sdc
+SLICE_FLOORPLAN_INPUTS = flow/common/make_tracks.tcl flow/common/scan_replace.tcl \
+  flow/common/floorplan_helpers.tcl flow/dsc_slice/fastroute.tcl flow/dsc_slice/macro_place.tcl \
+  flow/dsc_slice/loop_region.tcl flow/dsc_slice/post_macro_place.tcl flow/dsc_slice/keepouts.tcl \
+  flow/dsc_slice/pins.tcl flow/dsc_slice/pdn.tcl
+SLICE_GPL_INPUTS = flow/dsc_slice/post_global_place.tcl flow/common/scan_stitch.tcl \
+  flow/common/check_macros.tcl flow/common/check_supplies.tcl flow/common/check_constraints.tcl \
+  $(foreach mode,$(SLICE_MODES),constraints/dsc_slice/$(mode).sdc) scripts/check_floorplan.py
+SLICE_PLACE_INPUTS = flow/dsc_slice/pre_detail_place.tcl flow/dsc_slice/post_detail_place.tcl \
+  flow/common/report_placement.tcl flow/common/save_layout_image.tcl
+
+$(SLICE)/stamps/synth: FORCE
+	$(call stamp,$(SLICE_SYNTH_INPUTS))
+
+$(SLICE)/stamps/floorplan: $(SLICE)/stamps/synth FORCE
+	$(call stamp,$< $(SLICE_FLOORPLAN_INPUTS))
+
+$(SLICE)/stamps/gpl: $(SLICE)/stamps/floorplan FORCE
+	$(call stamp,$< $(SLICE_GPL_INPUTS))
+
+$(SLICE)/stamps/place: $(SLICE)/stamps/gpl FORCE
+	$(call stamp,$< $(SLICE_PLACE_INPUTS))
+
+.PHONY: slice-synth slice-floorplan slice-gpl slice-place slice-image slice-early
+slice-synth: $(SLICE_RESULTS)/1_synth.odb
+slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
+slice-gpl: $(SLICE)/gpl.ok
+slice-place: $(SLICE)/place.ok
+
+# The netlist is also kept as 1_synth.v, the name the sign-off reads
+$(SLICE_RESULTS)/1_synth.odb: $(SLICE)/stamps/synth
+	$(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_RESULTS)/1_synth.v
+
+$(SLICE_RESULTS)/2_floorplan.odb: $(SLICE)/stamps/floorplan $(SLICE_RESULTS)/1_synth.odb
+	$(SLICE_ORFS) do-floorplan
+
+$(SLICE_RESULTS)/3_3_place_gp.odb: $(SLICE)/stamps/gpl $(SLICE_RESULTS)/2_floorplan.odb
+	$(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# The CI gate: each mode's constraints on the stitched netlist, then the
+# floorplan and scan targets on the globally placed partition
+$(SLICE)/gpl.ok: $(SLICE_RESULTS)/3_3_place_gp.odb
+	for mode in $(SLICE_MODES); do \
+	  ODB=$(abspath $<) SDC=$(abspath constraints/dsc_slice/$$mode.sdc) \
+	  REPORT=$(abspath $(SLICE_REPORTS))/constraints_$$mode.rpt \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/check_constraints.tcl) \
+	    RUN_LOG_NAME_STEM=constraints_$$mode; \
+	done
+	$(PYTHON) scripts/check_floorplan.py --stage global \
+	  --def $(SLICE_RESULTS)/3_3_place_gp.def --config $(SLICE_CONFIG) \
+	  --report $(SLICE_REPORTS)/floorplan_gpl.rpt
+	touch $@
+
+$(SLICE_RESULTS)/3_place.odb: $(SLICE)/stamps/place $(SLICE)/gpl.ok
+	$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(SLICE)/place.ok: $(SLICE_RESULTS)/3_place.odb $(SLICE_REPORTS)/3_place.png
+	$(PYTHON) scripts/check_floorplan.py --stage detailed \
+	  --def $(SLICE_RESULTS)/3_5_place_dp.def --config $(SLICE_CONFIG) \
+	  --report $(SLICE_REPORTS)/floorplan_place.rpt
+	touch $@
+
+slice-image: $(SLICE_REPORTS)/3_place.png
+$(SLICE_REPORTS)/3_place.png: $(SLICE_RESULTS)/3_place.odb
+	ODB=$(abspath $<) IMAGE=$(abspath $@) \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/save_layout_image.tcl) RUN_LOG_NAME_STEM=image
+	test -s $@
+
+# Early sign-off of the placed partition: constraints and taps in every mode
+slice-early: $(SLICE)/place.ok
+	signoff run signoff/dsc_slice.toml --early $(SLICE_RESULTS)/3_place.odb
+
+.PHONY: slice-early-gpl
+slice-early-gpl: $(SLICE)/gpl.ok
+	signoff run signoff/dsc_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb
+
+# ------------------------------------------------------------------------------
+# CI: the steps and their order are in scripts/ci_steps.sh
+
+.PHONY: ci
+ci:
+	bash scripts/ci_steps.sh

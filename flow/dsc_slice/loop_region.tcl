@@ -1,0 +1,74 @@
+# Group loop region
+# The first placement pulled rate control west towards the parameter
+# registers, 1.2 mm from prediction, although the three loop stages close in
+# three clocks. The loop's modules are therefore held in one region that
+# straddles the line buffer's west edge: a third of the line buffer's width
+# under it, and enough full-height rows west of it to hold the loop's cells
+# at half fill. The rest of the line buffer's width stays free
+# for its controller, its capture registers and the pixel output. The region
+# is inclusive, so other cells may share it. It guides global placement only
+# and is removed before legalization, because the detailed placer's region
+# handling fails on it (DPL-0017) while legalization moves cells only a few
+# microns anyway.
+source $::env(COMMON_FLOW)/floorplan_helpers.tcl
+
+set ::loop_modules {u_core/u_parser u_core/u_rate_control u_core/u_predictor u_core/u_reconstruct
+  u_core/u_history}
+
+proc in_loop {inst} {
+  foreach module $::loop_modules {
+    if {[string match $module/* [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc create_loop_region {} {
+  set block [ord::get_db_block]
+  set members {}
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[in_loop $inst]} {
+      lappend members $inst
+      set master [$inst getMaster]
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  if {[llength $members] == 0} {
+    utl::error FLW 771 "No cell of the group loop found."
+  }
+
+  lassign [core_edges] core_llx core_lly core_urx core_ury
+  set line_buffer [memory_instance RM_IHPSG13_1P_512x64_c2_bm_bist]
+  lassign [instance_box $line_buffer] buffer_llx buffer_lly buffer_urx buffer_ury
+  set under_width [expr {($buffer_urx - $buffer_llx) / 3}]
+  set under_height [expr {$buffer_lly - $::env(MEMORY_KEEPOUT_PIN_EDGE) - $core_lly}]
+  # Half fill, below the placement density of 0.65, leaves room for design
+  # repair's buffers and for the cells that join at legalization.
+  set rows_needed [expr {$area / 0.5}]
+  set west_width [expr {($rows_needed - $under_width * $under_height) / ($core_ury - $core_lly)}]
+  set x1 [expr {$buffer_llx - $west_width}]
+  set x2 [expr {$buffer_llx + $under_width}]
+
+  set region [odb::dbRegion_create $block group_loop]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $x1] [ord::microns_to_dbu $core_lly] \
+    [ord::microns_to_dbu $x2] [ord::microns_to_dbu $core_ury]
+  set group [odb::dbGroup_create $region group_loop]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  utl::info FLW 772 [format "Group loop: %d cells, %.0f um2, region x %.1f to %.1f um." \
+    [llength $members] $area $x1 $x2]
+}
+
+proc remove_loop_region {} {
+  set block [ord::get_db_block]
+  set group [$block findGroup group_loop]
+  set region [$group getRegion]
+  set members [llength [$group getInsts]]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+  utl::info FLW 773 "Group loop region removed from its $members cells before legalization."
+}
