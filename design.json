@@ -14,7 +14,9 @@
     "rtl/slice/slice_item_queue.sv",
     "rtl/slice/slice_line_buffer_ctrl.sv",
     "rtl/slice/slice_median_predict.sv",
+    "rtl/slice/slice_median_setup.sv",
     "rtl/slice/slice_median_terms.sv",
+    "rtl/slice/slice_neighbour_terms.sv",
     "rtl/slice/slice_neighbours.sv",
     "rtl/slice/slice_param_regs.sv",
     "rtl/slice/slice_pixel_output.sv",
@@ -25,11 +27,13 @@
     "rtl/slice/slice_residual_decoder.sv",
     "rtl/slice/slice_substream_demux.sv",
     "rtl/slice/slice_unit_decoder.sv",
+    "rtl/lane/lane_adder.sv",
     "rtl/lane/lane_chroma_buffer_ctrl.sv",
     "rtl/lane/lane_delay_buffer_ctrl.sv",
     "rtl/lane/lane_horizontal_filter.sv",
     "rtl/lane/lane_output_regs.sv",
     "rtl/lane/lane_seam_exchange.sv",
+    "rtl/lane/lane_seam_filter.sv",
     "rtl/lane/lane_sequencer.sv",
     "rtl/lane/lane_vertical_filter.sv",
     "rtl/lane/upsampler_lane.sv",

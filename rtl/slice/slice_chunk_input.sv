@@ -35,9 +35,11 @@ module slice_chunk_input (
   logic        accept_flush;
   logic        flush_waiting;
   logic [9:0]  write_pointer;
+  logic [9:0]  write_pointer_step;
   logic [9:0]  write_pointer_next;
-  logic [9:0]  used_next;
-  logic [2:0]  items_next;
+  logic [9:0]  used_stay;
+  logic [9:0]  used_grow;
+  logic [2:0]  items_stay;
   logic [7:0]  item_length;
   logic        stage_last;
   logic        buffer_room;
@@ -49,12 +51,15 @@ module slice_chunk_input (
   assign flush_waiting = chunk_valid & ~chunk_ready & (chunk_kind == KIND_FLUSH);
 
   // Occupancy a clock ahead
-  assign write_pointer_next = write_pointer + {9'd0, accept_word};
-  assign used_next          = write_pointer_next - read_pointer;
-  assign items_next         = item_count + {2'd0, push} - {2'd0, item_pop & (item_count != 3'd0)}
-                            + {2'd0, accept_word & chunk_last};
-  assign buffer_room        = used_next < 10'd512;
-  assign queue_room         = items_next < 3'd4;
+  // Both outcomes are counted from registers, and the word on the link only
+  // picks one, because the link inputs arrive late in the clock.
+  assign write_pointer_step = write_pointer + 10'd1;
+  assign write_pointer_next = accept_word ? write_pointer_step : write_pointer;
+  assign used_stay          = write_pointer - read_pointer;
+  assign used_grow          = write_pointer_step - read_pointer;
+  assign items_stay         = item_count + {2'd0, push} - {2'd0, item_pop & (item_count != 3'd0)};
+  assign buffer_room        = accept_word ? (used_grow < 10'd512) : (used_stay < 10'd512);
+  assign queue_room         = (accept_word & chunk_last) ? (items_stay < 3'd3) : (items_stay < 3'd4);
 
   // A flush must get through even when the FIFO is full, because it is sent
   // exactly when a full slice has stopped the stream. chunk_ready is therefore

@@ -1,13 +1,16 @@
 // 32-entry color history. The three indices of a history group sit at a fixed
 // place in the luma funnel, so the indexed entries are read, and the indices
-// sorted, while stage 1 parses the group; both are registered. Stage 3 then
-// puts three entries in front: the group's pixels, or after a history group
-// the entries that were read. Every later position takes the old entry 0 to
-// 3 places further on, that is the number of used indices it has passed:
-// with the distinct used indices u1 < u2 < u3, position 3 + m takes entry
-// m + k, where k counts m >= u1, m >= u2 - 1 and m >= u3 - 2. A valid bit per
-// entry stands for the line-start value (512, 512, 512), so a line start
-// clears 32 bits instead of loading 960.
+// sorted, while stage 1 parses the group; both are registered. The history
+// loads its own copy of the index fields when the funnel loads its parse
+// window. Stage 3 then puts three entries in front: the group's pixels, or
+// after a history group the entries that were read. Every later position
+// takes the old entry 0 to 3 places further on, that is the number of used
+// indices it has passed: with the distinct used indices u1 < u2 < u3,
+// position 3 + m takes entry m + k, where k counts m >= u1, m >= u2 - 1 and
+// m >= u3 - 2. These shifts and the group's mode are registered in stage 2,
+// so stage 3 is a plain four-way select. A valid bit per entry stands for
+// the line-start value (512, 512, 512), so a line start clears 32 bits
+// instead of loading 960.
 
 module slice_color_history (
   input  logic        clk,
@@ -15,7 +18,9 @@ module slice_color_history (
   input  logic        test_scan_en,
   input  logic        read,
   input  logic        clear,
-  input  logic [14:0] read_indices,
+  input  logic        indices_load,
+  input  logic [14:0] indices_next,
+  input  logic        plan,
   input  logic        update,
   input  logic        history_group,
   input  logic [89:0] front,
@@ -28,7 +33,11 @@ module slice_color_history (
   logic [29:0] entry [32];
   logic [31:0] valid;
 
+  logic [14:0] read_indices;
   logic [4:0]  index [3];
+  logic [31:0] select [3];
+  logic [29:0] picked [3];
+  logic [2:0]  found;
   logic [4:0]  pair_low;
   logic [4:0]  pair_high;
   logic [4:0]  sorted_low;
@@ -40,8 +49,25 @@ module slice_color_history (
   logic [5:0]  second_threshold;
   logic [5:0]  third_threshold;
   logic [1:0]  skip [29];
+  logic [1:0]  shift [29];
+  logic        from_history;
+  logic        index_clk;
   logic        read_clk;
+  logic        plan_clk;
   logic        entry_clk;
+
+  // Index fields of the next parse, loaded together with the luma funnel's
+  // parse window
+  napoli_clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (indices_load),
+    .test_enable (test_scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge index_clk) begin
+    read_indices <= indices_next;
+  end
 
   assign index[0] = read_indices[14:10];
   assign index[1] = read_indices[9:5];
@@ -86,9 +112,22 @@ module slice_color_history (
     .gated_clk   (read_clk)
   );
 
+  // Each index is decoded to one select line per entry, which keeps the
+  // fanout of the funnel bits to the 32-way read small.
+  always_comb begin
+    for (int j = 0; j < 3; j++) begin
+      picked[j] = '0;
+      for (int m = 0; m < 32; m++) begin
+        select[j][m] = (index[j] == 5'(m)) & valid[m];
+        picked[j]    = picked[j] | (entry[m] & {30{select[j][m]}});
+      end
+      found[j] = |select[j];
+    end
+  end
+
   always_ff @(posedge read_clk) begin
     for (int j = 0; j < 3; j++) begin
-      entries_read[30*j +: 30] <= (valid[index[j]] && !clear) ? entry[index[j]] : MID_ENTRY;
+      entries_read[30*j +: 30] <= (found[j] && !clear) ? picked[j] : MID_ENTRY;
     end
     first_threshold  <= {1'b0, sorted_low};
     second_threshold <= (second_used == NONE) ? NONE : second_used - 6'd1;
@@ -102,6 +141,21 @@ module slice_color_history (
                                    : 2'd0;
   end
 
+  // Shifts of the update, registered in stage 2
+  napoli_clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (plan),
+    .test_enable (test_scan_en),
+    .gated_clk   (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    from_history <= history_group;
+    for (int m = 0; m < 29; m++) begin
+      shift[m] <= skip[m];
+    end
+  end
+
   // Update
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,7 +165,7 @@ module slice_color_history (
     end else if (update) begin
       valid[2:0] <= 3'b111;
       for (int m = 0; m < 29; m++) begin
-        valid[3+m] <= valid[m + 32'(skip[m])];
+        valid[3+m] <= valid[m + 32'(shift[m])];
       end
     end
   end
@@ -124,11 +178,11 @@ module slice_color_history (
   );
 
   always_ff @(posedge entry_clk) begin
-    entry[0] <= history_group ? entries_read[89:60] : front[89:60];
-    entry[1] <= history_group ? entries_read[59:30] : front[59:30];
-    entry[2] <= history_group ? entries_read[29:0] : front[29:0];
+    entry[0] <= from_history ? entries_read[89:60] : front[89:60];
+    entry[1] <= from_history ? entries_read[59:30] : front[59:30];
+    entry[2] <= from_history ? entries_read[29:0] : front[29:0];
     for (int m = 0; m < 29; m++) begin
-      entry[3+m] <= entry[m + 32'(skip[m])];
+      entry[3+m] <= entry[m + 32'(shift[m])];
     end
   end
 

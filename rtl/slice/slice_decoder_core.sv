@@ -50,8 +50,6 @@ module slice_decoder_core (
   input  logic [63:0]    lb_rdata
 );
 
-  localparam logic [9:0] MID = 10'd512;
-
   typedef enum logic [1:0] {
     IDLE,
     SETTLE,
@@ -118,12 +116,6 @@ module slice_decoder_core (
   logic [2:0]   stage3_pixels;
   logic [9:0]   stage3_x;
   logic         stage3_tag;
-  logic         store_valid;
-  logic         store_odd;
-  logic         store_second;
-  logic         store_luma_only;
-  logic [8:0]   store_word;
-  logic         store_tag;
 
   // Clock gate
   logic         gated_clk;
@@ -135,9 +127,12 @@ module slice_decoder_core (
   logic         fetch_granted;
   logic [2:0]   fetch_bound;
   logic [49:0]  luma_top;
+  logic [14:0]  indices_next;
   logic [33:0]  cb_top;
   logic [33:0]  cr_top;
-  logic [1:0]   mode;
+  logic         flat_group;
+  logic         block_group;
+  logic         history_group;
   logic [2:0]   vector;
   logic [32:0]  luma_residuals;
   logic [21:0]  cb_residuals;
@@ -161,13 +156,6 @@ module slice_decoder_core (
   // Neighbours and prediction
   logic [119:0] window;
   logic         lb_busy;
-  logic [9:0]   luma_first;
-  logic [66:0]  luma_second;
-  logic [66:0]  luma_third;
-  logic [9:0]   cb_first;
-  logic [66:0]  cb_second;
-  logic [9:0]   cr_first;
-  logic [66:0]  cr_second;
   logic [99:0]  luma_recent;
   logic [49:0]  cb_recent;
   logic [49:0]  cr_recent;
@@ -182,12 +170,7 @@ module slice_decoder_core (
   logic [29:0]  pixel_luma;
   logic [19:0]  pixel_cb;
   logic [19:0]  pixel_cr;
-  logic [9:0]   store_cb_first;
-  logic [9:0]   store_cr_first;
   logic         line_begin;
-  logic [9:0]   luma_left;
-  logic [9:0]   cb_left;
-  logic [9:0]   cr_left;
 
   // Derived sizes
   // w mod 3 is the sum of the base-4 digits of w, mod 3.
@@ -339,10 +322,11 @@ module slice_decoder_core (
 
   // Scheduler readiness
   // Ready in clock t lets the next group parse at t+3, so its words must be
-  // fetched by t+2 and its window words read by t (they arrive two clocks
-  // later). While a group is parsed its fetch is not yet known, so we ask
-  // for as many words as it can take. After the parse the fetch is decided,
-  // and its grant is exact.
+  // fetched by t+2 and its window words read by t-1: they arrive two clocks
+  // after the read, and the neighbour setup registers the window a clock
+  // before the parse. While a group is parsed its fetch is not yet known, so
+  // we ask for as many words as it can take. After the parse the fetch is
+  // decided, and its grant is exact.
   assign words_ready  = word_count >= 4'd6;
   assign funnel_ready = ~(stage2_valid & ~stage2_last) & ~line_start & ~fetch_pending
                       | fetch_now | fetch_granted | words_ready;
@@ -370,7 +354,7 @@ module slice_decoder_core (
 
   // Clock gate of the decode pipeline
   assign pipeline_enable = (line_state != IDLE) | line_start | advance | stage2_valid | stage3_valid
-                         | store_valid | fetch_pending | lb_busy | frame_abort;
+                         | fetch_pending | lb_busy | frame_abort;
 
   napoli_clock_gate u_pipeline_gate (
     .clk         (clk),
@@ -384,15 +368,12 @@ module slice_decoder_core (
     if (!rst_n) begin
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
-      store_valid  <= 1'b0;
     end else if (frame_abort) begin
       stage2_valid <= 1'b0;
       stage3_valid <= 1'b0;
-      store_valid  <= 1'b0;
     end else begin
       stage2_valid <= advance;
       stage3_valid <= stage2_valid;
-      store_valid  <= stage3_valid;
     end
   end
 
@@ -426,13 +407,6 @@ module slice_decoder_core (
       stage3_x      <= stage2_x;
       stage3_tag    <= stage2_tag;
     end
-    if (stage3_valid) begin
-      store_odd       <= stage3_odd;
-      store_second    <= stage3_pixels[2];
-      store_luma_only <= ~stage3_chroma;
-      store_word      <= stage3_x[9:1];
-      store_tag       <= stage3_tag;
-    end
   end
 
   // Substream funnels
@@ -455,6 +429,7 @@ module slice_decoder_core (
     .fetch_granted (fetch_granted),
     .fetch_bound   (fetch_bound),
     .luma_top      (luma_top),
+    .indices_next  (indices_next),
     .cb_top        (cb_top),
     .cr_top        (cr_top)
   );
@@ -472,7 +447,9 @@ module slice_decoder_core (
     .cr_predicted   (cr_predicted),
     .chroma_line    (line_chroma),
     .even_group     (~group_x[0]),
-    .mode           (mode),
+    .flat_group     (flat_group),
+    .block_group    (block_group),
+    .history_group  (history_group),
     .vector         (vector),
     .luma_residuals (luma_residuals),
     .cb_residuals   (cb_residuals),
@@ -485,35 +462,6 @@ module slice_decoder_core (
     .cr_used        (cr_used),
     .group_bits     (group_bits),
     .group_error    (group_error)
-  );
-
-  // Left neighbours
-  // Group 0 takes U[0] (Uc[0]), or 512 on the first line of a frame.
-  assign line_begin = advance & group_first;
-  assign luma_left  = ~group_first ? luma_recent[9:0] : line_top ? MID : window[39:30];
-  assign cb_left    = ~group_first ? cb_recent[9:0] : line_top ? MID : window[19:10];
-  assign cr_left    = ~group_first ? cr_recent[9:0] : line_top ? MID : window[9:0];
-
-  slice_neighbours u_neighbours (
-    .clk          (gated_clk),
-    .test_scan_en (test_scan_en),
-    .capture      (advance),
-    .window       (window),
-    .luma_left    (luma_left),
-    .cb_left      (cb_left),
-    .cr_left      (cr_left),
-    .first_line   (line_top),
-    .first_group  (group_first),
-    .odd_group    (group_x[0]),
-    .clamp_e      (group_last & (frame_mod3 == 2'd2)),
-    .clamp_de     (group_last & (frame_mod3 == 2'd1)),
-    .luma_first   (luma_first),
-    .luma_second  (luma_second),
-    .luma_third   (luma_third),
-    .cb_first     (cb_first),
-    .cb_second    (cb_second),
-    .cr_first     (cr_first),
-    .cr_second    (cr_second)
   );
 
   // Stages 2 and 3: rate control
@@ -534,8 +482,8 @@ module slice_decoder_core (
     .update           (stage2_valid),
     .step_qp          (stage3_valid & ~stage3_last),
     .group_bits       (group_bits),
-    .flat             (mode == 2'b01),
-    .history          (mode == 2'b11),
+    .flat             (flat_group),
+    .history          (history_group),
     .chroma_line      (stage2_chroma),
     .luma_size        (luma_size),
     .cb_size          (cb_size),
@@ -548,49 +496,55 @@ module slice_decoder_core (
   );
 
   // Stage 2: prediction
+  // The history clears with the parse of a line's first group.
+  assign line_begin = advance & group_first;
+
   slice_color_history u_history (
     .clk           (gated_clk),
     .rst_n         (rst_n),
     .test_scan_en  (test_scan_en),
     .read          (advance),
     .clear         (line_begin),
-    .read_indices  (luma_top[47:33]),
+    .indices_load  (fetch_now),
+    .indices_next  (indices_next),
+    .plan          (stage2_valid),
     .update        (stage3_valid),
-    .history_group (mode == 2'b11),
+    .history_group (history_group),
     .front         (history_front),
     .entries_read  (history_entries)
   );
 
   slice_predictor u_predictor (
-    .clk              (gated_clk),
-    .test_scan_en     (test_scan_en),
-    .capture          (stage2_valid),
-    .mode             (mode),
-    .vector           (vector),
-    .luma_residuals   (luma_residuals),
-    .cb_residuals     (cb_residuals),
-    .cr_residuals     (cr_residuals),
-    .luma_level       (luma_level),
-    .chroma_level     (chroma_level),
-    .first_group      (stage2_first),
-    .odd_group        (stage2_odd),
-    .luma_first       (luma_first),
-    .luma_second      (luma_second),
-    .luma_third       (luma_third),
-    .cb_first         (cb_first),
-    .cb_second        (cb_second),
-    .cr_first         (cr_first),
-    .cr_second        (cr_second),
-    .luma_recent      (luma_recent),
-    .cb_recent        (cb_recent),
-    .cr_recent        (cr_recent),
-    .history_entries  (history_entries),
-    .luma_predicted   (luma_predicted_group),
-    .cb_predicted     (cb_predicted_group),
-    .cr_predicted     (cr_predicted_group),
-    .luma_dequantized (luma_dequantized),
-    .cb_dequantized   (cb_dequantized),
-    .cr_dequantized   (cr_dequantized)
+    .clk               (gated_clk),
+    .test_scan_en      (test_scan_en),
+    .parse             (advance),
+    .capture           (stage2_valid),
+    .block_group       (block_group),
+    .history_group     (history_group),
+    .vector            (vector),
+    .luma_residuals    (luma_residuals),
+    .cb_residuals      (cb_residuals),
+    .cr_residuals      (cr_residuals),
+    .luma_level        (luma_level),
+    .chroma_level      (chroma_level),
+    .first_group       (stage2_first),
+    .odd_group         (stage2_odd),
+    .window            (window),
+    .first_line        (line_top),
+    .next_first        (group_first),
+    .next_odd          (group_x[0]),
+    .clamp_e           (group_last & (frame_mod3 == 2'd2)),
+    .clamp_de          (group_last & (frame_mod3 == 2'd1)),
+    .luma_recent       (luma_recent),
+    .cb_recent         (cb_recent),
+    .cr_recent         (cr_recent),
+    .history_entries   (history_entries),
+    .luma_predicted    (luma_predicted_group),
+    .cb_predicted      (cb_predicted_group),
+    .cr_predicted      (cr_predicted_group),
+    .luma_dequantized  (luma_dequantized),
+    .cb_dequantized    (cb_dequantized),
+    .cr_dequantized    (cr_dequantized)
   );
 
   // Stage 3: reconstruction
@@ -617,10 +571,6 @@ module slice_decoder_core (
   );
 
   // Line buffer
-  // The stored group's first chroma position is the newest recent one in an
-  // odd group and the one before it in an even group.
-  assign store_cb_first = store_odd ? cb_recent[9:0] : cb_recent[19:10];
-  assign store_cr_first = store_odd ? cr_recent[9:0] : cr_recent[19:10];
 
   slice_line_buffer_ctrl u_line_buffer_ctrl (
     .clk             (gated_clk),
@@ -630,20 +580,20 @@ module slice_decoder_core (
     .frame_start     (line_start & line_top),
     .half_width      (frame_width[9:1]),
     .frame_lines     (frame_lines),
-    .consume         (advance & ~line_top),
-    .consume_count   (window_step),
+    .advance         (advance),
+    .drop            (line_top ? 2'd0 : window_step),
     .window          (window),
     .window_supply   (window_supply),
-    .store           (store_valid & (store_tag == frame_tag)),
-    .store_odd       (store_odd),
-    .store_second    (store_second),
-    .store_luma_only (store_luma_only),
-    .store_address   (store_word),
+    .group_done      (stage3_valid),
+    .group_odd       (stage3_odd),
+    .group_second    (stage3_pixels[2]),
+    .group_luma_only (~stage3_chroma),
+    .group_address   (stage3_x[9:1]),
+    .group_tag       (stage3_tag),
+    .frame_tag       (frame_tag),
     .store_luma      ({luma_recent[9:0], luma_recent[19:10], luma_recent[29:20]}),
-    .store_cb_first  (store_cb_first),
-    .store_cr_first  (store_cr_first),
-    .store_cb_second (cb_recent[9:0]),
-    .store_cr_second (cr_recent[9:0]),
+    .store_cb        (cb_recent[19:0]),
+    .store_cr        (cr_recent[19:0]),
     .busy            (lb_busy),
     .lb_req          (lb_req),
     .lb_write        (lb_write),

@@ -7,7 +7,10 @@
 // words, two pixels each, assembled from the reconstructed groups.
 
 module slice_line_buffer_ctrl #(
-  parameter int DEPTH       = 5,
+  // Six words, three beyond the window. With five, a two-word drop on a
+  // write turn leaves the next window a word short, and slices whose turn
+  // flags differ in phase then stall the lockstep by turns.
+  parameter int DEPTH       = 6,
   parameter int WRITE_DEPTH = 2
 ) (
   input  logic         clk,
@@ -18,21 +21,21 @@ module slice_line_buffer_ctrl #(
   input  logic [8:0]   half_width,
   input  logic [10:0]  frame_lines,
 
-  input  logic         consume,
-  input  logic [1:0]   consume_count,
+  input  logic         advance,
+  input  logic [1:0]   drop,
   output logic [119:0] window,
   output logic [2:0]   window_supply,
 
-  input  logic         store,
-  input  logic         store_odd,
-  input  logic         store_second,
-  input  logic         store_luma_only,
-  input  logic [8:0]   store_address,
+  input  logic         group_done,
+  input  logic         group_odd,
+  input  logic         group_second,
+  input  logic         group_luma_only,
+  input  logic [8:0]   group_address,
+  input  logic         group_tag,
+  input  logic         frame_tag,
   input  logic [29:0]  store_luma,
-  input  logic [9:0]   store_cb_first,
-  input  logic [9:0]   store_cr_first,
-  input  logic [9:0]   store_cb_second,
-  input  logic [9:0]   store_cr_second,
+  input  logic [19:0]  store_cb,
+  input  logic [19:0]  store_cr,
 
   output logic         busy,
 
@@ -68,10 +71,30 @@ module slice_line_buffer_ctrl #(
   logic [39:0]           entry [DEPTH];
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] kept;
+  logic [COUNT_BITS-1:0] kept_after_drop;
+  logic [1:0]            drop_held;
+  logic                  drop_one;
+  logic                  drop_two;
+  logic                  consume;
+  logic                  shift_one;
+  logic                  shift_two;
+  logic [DEPTH-1:0]      insert_plain;
+  logic [DEPTH-1:0]      insert_after_drop;
+  logic [DEPTH-1:0]      insert;
   logic [COUNT_BITS+1:0] occupancy;
   logic [39:0]           arriving;
 
   // Write queue
+  logic                  store_valid;
+  logic                  store_odd;
+  logic                  store_second;
+  logic                  store_luma_only;
+  logic [8:0]            store_address;
+  logic                  store_tag;
+  logic                  store;
+  logic [9:0]            store_cb_first;
+  logic [9:0]            store_cr_first;
+  logic                  group_clk;
   logic [49:0]           pending [WRITE_DEPTH];
   logic [QUEUE_BITS-1:0] pending_count;
   logic [QUEUE_BITS-1:0] pending_kept;
@@ -93,19 +116,49 @@ module slice_line_buffer_ctrl #(
     assign window[40*i +: 40] = entry[i];
   end
 
+  // The supply counts the words held and those arriving in the next two
+  // clocks, but not a read issued in this clock, which would reach the
+  // window too late for the neighbour setup.
   assign read_issued   = lb_req & ~lb_write;
-  assign window_supply = 3'(count + COUNT_BITS'(read_second) + COUNT_BITS'(read_first) + COUNT_BITS'(read_issued));
+  assign window_supply = 3'(count + COUNT_BITS'(read_second) + COUNT_BITS'(read_first));
+
+  // Drops of the group being parsed
+  // The group's drop is registered in every clock. The group position stays
+  // still in the clock before an advance, because the advances come at
+  // least three clocks apart and a new line opens at least two clocks before
+  // its first advance, so at the advance the register holds the drop of
+  // that group. The advance then only selects between decodes that are
+  // ready, which keeps it off the queue's adders.
+  always_ff @(posedge clk) begin
+    drop_held <= drop;
+    drop_one  <= drop == 2'd1;
+    drop_two  <= drop == 2'd2;
+  end
+
+  assign consume         = advance & (drop_one | drop_two);
+  assign shift_one       = advance & drop_one;
+  assign shift_two       = advance & drop_two;
+  assign kept_after_drop = count - COUNT_BITS'(drop_held);
+  assign kept            = advance ? kept_after_drop : count;
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      insert_plain[i]      = read_second & (count == COUNT_BITS'(i));
+      insert_after_drop[i] = read_second & (kept_after_drop == COUNT_BITS'(i));
+    end
+  end
+
+  assign insert = advance ? insert_after_drop : insert_plain;
 
   // Room is counted for every word in flight, so the queue never overflows.
   // Words that stage 1 drops in this clock are not counted as free yet.
-  assign kept        = consume ? count - COUNT_BITS'(consume_count) : count;
   assign occupancy   = (COUNT_BITS+2)'(count) + (COUNT_BITS+2)'(read_second) + (COUNT_BITS+2)'(read_first)
                      + (COUNT_BITS+2)'(read_issued);
   assign read_wanted = read_active & (read_total != write_total) & (occupancy < (COUNT_BITS+2)'(DEPTH));
   assign read_go     = ~write_turn & read_wanted;
   assign write_go    = write_turn & (pending_count != '0);
 
-  assign busy = lb_req | read_first | read_second | read_wanted | (pending_count != '0);
+  assign busy = lb_req | read_first | read_second | read_wanted | store_valid | (pending_count != '0);
 
   // Memory requests
   always_ff @(posedge clk or negedge rst_n) begin
@@ -200,15 +253,50 @@ module slice_line_buffer_ctrl #(
 
   always_ff @(posedge entry_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (read_second && COUNT_BITS'(i) == kept) begin
+      if (insert[i]) begin
         entry[i] <= arriving;
-      end else if (consume && consume_count == 2'd2) begin
+      end else if (shift_two) begin
         entry[i] <= (i + 2 < DEPTH) ? entry[(i + 2) % DEPTH] : entry[i];
-      end else if (consume) begin
+      end else if (shift_one) begin
         entry[i] <= (i + 1 < DEPTH) ? entry[(i + 1) % DEPTH] : entry[i];
       end
     end
   end
+
+  // Reconstructed group
+  // The group's position is registered here, next to the write queue, in the
+  // clock after stage 3. The recent pixels still hold the group then. A
+  // group of a frame that has since ended is not stored.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_valid <= 1'b0;
+    end else if (abort) begin
+      store_valid <= 1'b0;
+    end else begin
+      store_valid <= group_done;
+    end
+  end
+
+  napoli_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_done),
+    .test_enable (test_scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    store_odd       <= group_odd;
+    store_second    <= group_second;
+    store_luma_only <= group_luma_only;
+    store_address   <= group_address;
+    store_tag       <= group_tag;
+  end
+
+  // The group's first chroma position is the newest recent one in an odd
+  // group and the one before it in an even group.
+  assign store          = store_valid & (store_tag == frame_tag);
+  assign store_cb_first = store_odd ? store_cb[9:0] : store_cb[19:10];
+  assign store_cr_first = store_odd ? store_cr[9:0] : store_cr[19:10];
 
   // Words of a reconstructed group
   // An even group completes the word of its first two pixels and leaves its
@@ -236,7 +324,7 @@ module slice_line_buffer_ctrl #(
   );
 
   always_ff @(posedge carry_clk) begin
-    carry <= {store_luma[29:20], store_cb_second, store_cr_second};
+    carry <= {store_luma[29:20], store_cb[9:0], store_cr[9:0]};
   end
 
   // Write queue

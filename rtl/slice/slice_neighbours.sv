@@ -1,7 +1,13 @@
-// Stage 1 neighbour terms. The previous-line neighbours of the group are
-// picked from the line-buffer window, and together with the left neighbour
-// they give the first sample of each unit outright and the clamp terms of
-// the others, which stage 2 finishes with the residuals.
+// Neighbour setup, a clock ahead of stage 1. The previous-line neighbours of
+// the next group are picked from the line-buffer window, and everything that
+// does not involve the left neighbour is worked out and registered: the
+// comparisons and differences of b, c, d and e for each sample, and the left
+// neighbour of group 0. Stage 1 then only adds the left neighbour (see
+// slice_neighbour_terms). The registers follow the window in every clock;
+// the readiness rule makes sure that the window of a group is complete one
+// clock before its parse, and it does not change in that clock. The group's
+// position is decoded into select lines a clock earlier still, which is safe
+// because it stands still from one advance to the next.
 //
 // The window holds three line-buffer words, E0 at the lowest address, each
 // {Y of the even pixel, Y of the odd pixel, Cb, Cr}. Slice edges are resolved
@@ -11,26 +17,26 @@
 
 module slice_neighbours (
   input  logic         clk,
-  input  logic         test_scan_en,
-  input  logic         capture,
   input  logic [119:0] window,
-  input  logic [9:0]   luma_left,
-  input  logic [9:0]   cb_left,
-  input  logic [9:0]   cr_left,
   input  logic         first_line,
   input  logic         first_group,
   input  logic         odd_group,
   input  logic         clamp_e,
   input  logic         clamp_de,
 
-  output logic [9:0]   luma_first,
-  output logic [66:0]  luma_second,
-  output logic [66:0]  luma_third,
-  output logic [9:0]   cb_first,
-  output logic [66:0]  cb_second,
-  output logic [9:0]   cr_first,
-  output logic [66:0]  cr_second
+  output logic         setup_first_line,
+  output logic         setup_first_group,
+  output logic [29:0]  line_start_left,
+  output logic [31:0]  luma_first_setup,
+  output logic [56:0]  luma_second_setup,
+  output logic [56:0]  luma_third_setup,
+  output logic [31:0]  cb_first_setup,
+  output logic [56:0]  cb_second_setup,
+  output logic [31:0]  cr_first_setup,
+  output logic [56:0]  cr_second_setup
 );
+
+  localparam logic [9:0] MID = 10'd512;
 
   logic [9:0]  low_luma [3];
   logic [9:0]  high_luma [3];
@@ -48,31 +54,33 @@ module slice_neighbours (
   logic [9:0]  cr_c;
   logic [9:0]  cr_d;
 
-  logic [66:0] luma_second_next;
-  logic [66:0] luma_third_next;
-  logic [66:0] cb_second_next;
-  logic [66:0] cr_second_next;
-  logic        capture_clk;
+  // Select lines, one-hot for each neighbour
+  logic        c_low0;
+  logic        b_low0;
+  logic        b_high0;
+  logic        b_low1;
+  logic        d_high0;
+  logic        d_low1;
+  logic        d_high1;
+  logic        e_low1;
+  logic        e_high0;
+  logic        e_high1;
+  logic        e_low2;
+  logic        chroma_b0;
+  logic        chroma_d0;
+  logic        chroma_d1;
+  logic        chroma_d2;
 
-  // First sample: the median of a, b and a + b - c
-  function automatic logic [9:0] median(input logic [9:0] left, input logic [9:0] above,
-                                        input logic [9:0] corner, input logic top);
-    logic signed [11:0] gradient;
-    logic [9:0]         low;
-    logic [9:0]         high;
-    gradient = $signed({2'b00, left}) + $signed({2'b00, above}) - $signed({2'b00, corner});
-    low      = (left < above) ? left : above;
-    high     = (left < above) ? above : left;
-    if (top) begin
-      return left;
-    end
-    if (above < corner && left < corner) begin
-      return low;
-    end
-    if (above >= corner && left >= corner) begin
-      return high;
-    end
-    return gradient[9:0];
+  logic [56:0] luma_second_next;
+  logic [56:0] luma_third_next;
+  logic [56:0] cb_second_next;
+  logic [56:0] cr_second_next;
+
+  // First sample: b, c, b - c and b < c for the median of a, b and a + b - c
+  function automatic logic [31:0] first_setup(input logic [9:0] above, input logic [9:0] corner);
+    logic signed [10:0] difference;
+    difference = $signed({1'b0, above}) - $signed({1'b0, corner});
+    return {above, corner, difference, above < corner};
   endfunction
 
   for (genvar i = 0; i < 3; i++) begin : g_word
@@ -83,85 +91,66 @@ module slice_neighbours (
   end
 
   // Neighbour selection
-  always_comb begin
-    if (first_group) begin
-      c = low_luma[0];
-      b = low_luma[0];
-      d = high_luma[0];
-      e = low_luma[1];
-    end else if (odd_group) begin
-      c = low_luma[0];
-      b = high_luma[0];
-      d = clamp_de ? high_luma[0] : low_luma[1];
-      e = clamp_de ? high_luma[0] : high_luma[1];
-    end else begin
-      c = high_luma[0];
-      b = low_luma[1];
-      d = high_luma[1];
-      e = clamp_e ? high_luma[1] : low_luma[2];
-    end
+  // Group 0 takes c = b = U[0]. In the last group, w mod 3 = 1 repeats the
+  // last pixel for d, e and both chroma positions (clamp_de), and w mod 3 = 2
+  // for e and the second chroma position (clamp_e).
+  always_ff @(posedge clk) begin
+    c_low0    <= first_group | odd_group;
+    b_low0    <= first_group;
+    b_high0   <= ~first_group & odd_group;
+    b_low1    <= ~first_group & ~odd_group;
+    d_high0   <= first_group | (odd_group & clamp_de);
+    d_low1    <= ~first_group & odd_group & ~clamp_de;
+    d_high1   <= ~first_group & ~odd_group;
+    e_low1    <= first_group;
+    e_high0   <= ~first_group & odd_group & clamp_de;
+    e_high1   <= ~first_group & (odd_group ? ~clamp_de : clamp_e);
+    e_low2    <= ~first_group & ~odd_group & ~clamp_e;
+    chroma_b0 <= first_group | clamp_de;
+    chroma_d0 <= ~first_group & clamp_de;
+    chroma_d1 <= first_group | (~clamp_de & clamp_e);
+    chroma_d2 <= ~first_group & ~clamp_de & ~clamp_e;
   end
 
-  always_comb begin
-    if (first_group) begin
-      cb_c = cb_word[0];
-      cb_b = cb_word[0];
-      cb_d = cb_word[1];
-      cr_c = cr_word[0];
-      cr_b = cr_word[0];
-      cr_d = cr_word[1];
-    end else if (clamp_de) begin
-      cb_c = cb_word[0];
-      cb_b = cb_word[0];
-      cb_d = cb_word[0];
-      cr_c = cr_word[0];
-      cr_b = cr_word[0];
-      cr_d = cr_word[0];
-    end else begin
-      cb_c = cb_word[0];
-      cb_b = cb_word[1];
-      cb_d = clamp_e ? cb_word[1] : cb_word[2];
-      cr_c = cr_word[0];
-      cr_b = cr_word[1];
-      cr_d = clamp_e ? cr_word[1] : cr_word[2];
-    end
-  end
+  assign c    = c_low0 ? low_luma[0] : high_luma[0];
+  assign b    = ({10{b_low0}} & low_luma[0]) | ({10{b_high0}} & high_luma[0]) | ({10{b_low1}} & low_luma[1]);
+  assign d    = ({10{d_high0}} & high_luma[0]) | ({10{d_low1}} & low_luma[1]) | ({10{d_high1}} & high_luma[1]);
+  assign e    = ({10{e_low1}} & low_luma[1]) | ({10{e_high0}} & high_luma[0]) | ({10{e_high1}} & high_luma[1])
+              | ({10{e_low2}} & low_luma[2]);
+  assign cb_c = cb_word[0];
+  assign cr_c = cr_word[0];
+  assign cb_b = chroma_b0 ? cb_word[0] : cb_word[1];
+  assign cr_b = chroma_b0 ? cr_word[0] : cr_word[1];
+  assign cb_d = ({10{chroma_d0}} & cb_word[0]) | ({10{chroma_d1}} & cb_word[1]) | ({10{chroma_d2}} & cb_word[2]);
+  assign cr_d = ({10{chroma_d0}} & cr_word[0]) | ({10{chroma_d1}} & cr_word[1]) | ({10{chroma_d2}} & cr_word[2]);
 
-  slice_median_terms #(.THIRD(0)) u_luma_second (
-    .a (luma_left), .b (b), .c (c), .d (d), .e (d), .first_line (first_line),
-    .terms (luma_second_next)
+  slice_median_setup #(.THIRD(0)) u_luma_second (
+    .b (b), .c (c), .d (d), .e (d), .setup (luma_second_next)
   );
 
-  slice_median_terms #(.THIRD(1)) u_luma_third (
-    .a (luma_left), .b (b), .c (c), .d (d), .e (e), .first_line (first_line),
-    .terms (luma_third_next)
+  slice_median_setup #(.THIRD(1)) u_luma_third (
+    .b (b), .c (c), .d (d), .e (e), .setup (luma_third_next)
   );
 
-  slice_median_terms #(.THIRD(0)) u_cb_second (
-    .a (cb_left), .b (cb_b), .c (cb_c), .d (cb_d), .e (cb_d), .first_line (first_line),
-    .terms (cb_second_next)
+  slice_median_setup #(.THIRD(0)) u_cb_second (
+    .b (cb_b), .c (cb_c), .d (cb_d), .e (cb_d), .setup (cb_second_next)
   );
 
-  slice_median_terms #(.THIRD(0)) u_cr_second (
-    .a (cr_left), .b (cr_b), .c (cr_c), .d (cr_d), .e (cr_d), .first_line (first_line),
-    .terms (cr_second_next)
+  slice_median_setup #(.THIRD(0)) u_cr_second (
+    .b (cr_b), .c (cr_c), .d (cr_d), .e (cr_d), .setup (cr_second_next)
   );
 
-  napoli_clock_gate u_capture_gate (
-    .clk         (clk),
-    .enable      (capture),
-    .test_enable (test_scan_en),
-    .gated_clk   (capture_clk)
-  );
-
-  always_ff @(posedge capture_clk) begin
-    luma_first  <= median(luma_left, b, c, first_line);
-    luma_second <= luma_second_next;
-    luma_third  <= luma_third_next;
-    cb_first    <= median(cb_left, cb_b, cb_c, first_line);
-    cb_second   <= cb_second_next;
-    cr_first    <= median(cr_left, cr_b, cr_c, first_line);
-    cr_second   <= cr_second_next;
+  always_ff @(posedge clk) begin
+    setup_first_line  <= first_line;
+    setup_first_group <= first_group;
+    line_start_left   <= first_line ? {MID, MID, MID} : {low_luma[0], cb_word[0], cr_word[0]};
+    luma_first_setup  <= first_setup(b, c);
+    luma_second_setup <= luma_second_next;
+    luma_third_setup  <= luma_third_next;
+    cb_first_setup    <= first_setup(cb_b, cb_c);
+    cb_second_setup   <= cb_second_next;
+    cr_first_setup    <= first_setup(cr_b, cr_c);
+    cr_second_setup   <= cr_second_next;
   end
 
 endmodule

@@ -5,13 +5,19 @@
 // the entries that were read in stage 1, chroma position k from the entry of
 // pixel 2k, with zero residuals. Residuals are saturated to 11 bits, which is
 // exact because the prediction lies in 0..1023.
+//
+// The neighbour setup and the stage 1 neighbour terms are instances here, so
+// that placement keeps them in the loop's region, beside the recent pixels
+// that give the left neighbour and the clamps that use the terms.
 
 module slice_predictor (
   input  logic         clk,
   input  logic         test_scan_en,
+  input  logic         parse,
   input  logic         capture,
 
-  input  logic [1:0]   mode,
+  input  logic         block_group,
+  input  logic         history_group,
   input  logic [2:0]   vector,
   input  logic [32:0]  luma_residuals,
   input  logic [21:0]  cb_residuals,
@@ -21,13 +27,12 @@ module slice_predictor (
   input  logic         first_group,
   input  logic         odd_group,
 
-  input  logic [9:0]   luma_first,
-  input  logic [66:0]  luma_second,
-  input  logic [66:0]  luma_third,
-  input  logic [9:0]   cb_first,
-  input  logic [66:0]  cb_second,
-  input  logic [9:0]   cr_first,
-  input  logic [66:0]  cr_second,
+  input  logic [119:0] window,
+  input  logic         first_line,
+  input  logic         next_first,
+  input  logic         next_odd,
+  input  logic         clamp_e,
+  input  logic         clamp_de,
 
   input  logic [99:0]  luma_recent,
   input  logic [49:0]  cb_recent,
@@ -44,8 +49,23 @@ module slice_predictor (
 
   localparam logic [9:0] MID = 10'd512;
 
-  logic               history;
-  logic               block;
+  logic               setup_first_line;
+  logic               setup_first_group;
+  logic [29:0]        line_start_left;
+  logic [31:0]        luma_first_setup;
+  logic [56:0]        luma_second_setup;
+  logic [56:0]        luma_third_setup;
+  logic [31:0]        cb_first_setup;
+  logic [56:0]        cb_second_setup;
+  logic [31:0]        cr_first_setup;
+  logic [56:0]        cr_second_setup;
+  logic [9:0]         luma_first;
+  logic [66:0]        luma_second;
+  logic [66:0]        luma_third;
+  logic [9:0]         cb_first;
+  logic [66:0]        cb_second;
+  logic [9:0]         cr_first;
+  logic [66:0]        cr_second;
   logic signed [10:0] luma_residual [3];
   logic signed [10:0] cb_residual [2];
   logic signed [10:0] cr_residual [2];
@@ -64,9 +84,6 @@ module slice_predictor (
   logic [2:0]         chroma_block_first;
   logic [1:0]         chroma_block_second;
   logic               slot_clk;
-
-  assign history = mode == 2'b11;
-  assign block   = mode == 2'b10;
 
   // Dequantized residual limited to 11 bits
   function automatic logic [10:0] saturate(input logic signed [10:0] residual, input logic [3:0] level);
@@ -92,6 +109,54 @@ module slice_predictor (
     assign cb_saturated[k] = saturate(cb_residual[k], chroma_level);
     assign cr_saturated[k] = saturate(cr_residual[k], chroma_level);
   end
+
+  // Neighbour setup, a clock ahead of the parse
+  slice_neighbours u_neighbours (
+    .clk               (clk),
+    .window            (window),
+    .first_line        (first_line),
+    .first_group       (next_first),
+    .odd_group         (next_odd),
+    .clamp_e           (clamp_e),
+    .clamp_de          (clamp_de),
+    .setup_first_line  (setup_first_line),
+    .setup_first_group (setup_first_group),
+    .line_start_left   (line_start_left),
+    .luma_first_setup  (luma_first_setup),
+    .luma_second_setup (luma_second_setup),
+    .luma_third_setup  (luma_third_setup),
+    .cb_first_setup    (cb_first_setup),
+    .cb_second_setup   (cb_second_setup),
+    .cr_first_setup    (cr_first_setup),
+    .cr_second_setup   (cr_second_setup)
+  );
+
+  // Stage 1 neighbour terms
+  slice_neighbour_terms u_terms (
+    .clk               (clk),
+    .test_scan_en      (test_scan_en),
+    .capture           (parse),
+    .luma_recent       (luma_recent[9:0]),
+    .cb_recent         (cb_recent[9:0]),
+    .cr_recent         (cr_recent[9:0]),
+    .first_line        (setup_first_line),
+    .first_group       (setup_first_group),
+    .line_start_left   (line_start_left),
+    .luma_first_setup  (luma_first_setup),
+    .luma_second_setup (luma_second_setup),
+    .luma_third_setup  (luma_third_setup),
+    .cb_first_setup    (cb_first_setup),
+    .cb_second_setup   (cb_second_setup),
+    .cr_first_setup    (cr_first_setup),
+    .cr_second_setup   (cr_second_setup),
+    .luma_first        (luma_first),
+    .luma_second       (luma_second),
+    .luma_third        (luma_third),
+    .cb_first          (cb_first),
+    .cb_second         (cb_second),
+    .cr_first          (cr_first),
+    .cr_second         (cr_second)
+  );
 
   // Modified median
   assign luma_median[0] = luma_first;
@@ -138,12 +203,12 @@ module slice_predictor (
 
   // Choice of predictor
   for (genvar j = 0; j < 3; j++) begin : g_luma_choice
-    assign luma_prediction[j] = block ? luma_block[j] : luma_median[j];
+    assign luma_prediction[j] = block_group ? luma_block[j] : luma_median[j];
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_chroma_choice
-    assign cb_prediction[k] = block ? cb_block[k] : cb_median[k];
-    assign cr_prediction[k] = block ? cr_block[k] : cr_median[k];
+    assign cb_prediction[k] = block_group ? cb_block[k] : cb_median[k];
+    assign cr_prediction[k] = block_group ? cr_block[k] : cr_median[k];
   end
 
   napoli_clock_gate u_slot_gate (
@@ -154,7 +219,7 @@ module slice_predictor (
   );
 
   always_ff @(posedge slot_clk) begin
-    if (history) begin
+    if (history_group) begin
       for (int j = 0; j < 3; j++) begin
         luma_predicted[10*j +: 10] <= history_entries[30*j+20 +: 10];
       end

@@ -101,12 +101,12 @@ module slice_reader (
   logic [7:0]  current_left_next;
   logic [31:0] queue_word [QUEUE_DEPTH];
   logic [31:0] queue_word_next [QUEUE_DEPTH];
+  logic [6:0]  pop_select;
   logic [31:0] padded [QUEUE_DEPTH + 6];
   logic [31:0] shifted [QUEUE_DEPTH];
   logic [3:0]  queue_count;
   logic [3:0]  queue_count_next;
   logic [7:0]  queue_show;
-  logic [2:0]  shift;
   logic [3:0]  kept_count;
   logic [QUEUE_DEPTH-1:0] insert_kept;
   logic [QUEUE_DEPTH-1:0] insert_staged;
@@ -135,6 +135,8 @@ module slice_reader (
   logic        close;
   logic        take_staged;
   logic        open_staged;
+  logic        open_when_idle;
+  logic        open_at_close;
   logic        drop_staged;
   logic        issue_current;
   logic        issue_staged;
@@ -149,10 +151,14 @@ module slice_reader (
   logic [7:0]  chunk_words;
   logic [7:0]  deliverable;
 
+  // line_done comes late from the core, so the outcomes of a close are
+  // decoded from registers and line_done only enables them.
   assign close           = line_open & line_done;
   assign frame_continues = frame_active & ~(close & (lines_left == 11'd0));
   assign take_staged     = staged_valid & (close | ~line_open);
-  assign open_staged     = take_staged & (staged_first | frame_continues);
+  assign open_when_idle  = staged_valid & ~line_open & (staged_first | frame_active);
+  assign open_at_close   = staged_valid & line_open & (staged_first | (frame_active & (lines_left != 11'd0)));
+  assign open_staged     = open_when_idle | (line_done & open_at_close);
   assign drop_staged     = take_staged & ~(staged_first | frame_continues);
 
   // Read requests
@@ -347,17 +353,24 @@ module slice_reader (
   assign arrive_staged  = stage2_valid & (stage2_dest == TO_STAGED) & ~take_staged;
 
   // Word queue
-  // Pops past the words held are zero words beyond the chunk end, so only the
-  // words held are shifted out. Entries at or above queue_count hold stale
-  // words and are masked at the output.
-  assign shift = (queue_count < {1'b0, word_pop}) ? queue_count[2:0] : word_pop;
-
+  // Pops past the words held are zero words beyond the chunk end. They leave
+  // the queue empty, so the words are shifted by word_pop straight from its
+  // register and only the count saturates. Entries at or above queue_count
+  // hold stale words and are masked at the output.
+  // The pop count is decoded first, so the shift is one select of seven
+  // rather than three stages in a row, each with the fanout of the queue.
   always_comb begin
+    for (int k = 0; k < 7; k++) begin
+      pop_select[k] = word_pop == 3'(k);
+    end
     for (int i = 0; i < QUEUE_DEPTH + 6; i++) begin
       padded[i] = queue_word[(i < QUEUE_DEPTH) ? i : QUEUE_DEPTH - 1];
     end
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      shifted[i] = padded[i + int'(shift)];
+      shifted[i] = '0;
+      for (int k = 0; k < 7; k++) begin
+        shifted[i] = shifted[i] | (padded[i + k] & {32{pop_select[k]}});
+      end
     end
   end
 
@@ -365,7 +378,7 @@ module slice_reader (
   // word_pop, and line_done only picks one at the end, because it arrives
   // late from the core and fans out to every queue bit. Words held after a
   // close without an opening are stale, so a close needs no term here.
-  assign kept_count = queue_count - {1'b0, shift};
+  assign kept_count = (queue_count > {1'b0, word_pop}) ? queue_count - {1'b0, word_pop} : 4'd0;
 
   always_comb begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin

@@ -16,7 +16,9 @@ module slice_residual_decoder (
   input  logic        chroma_line,
   input  logic        even_group,
 
-  output logic [1:0]  mode,
+  output logic        flat_group,
+  output logic        block_group,
+  output logic        history_group,
   output logic [2:0]  vector,
   output logic [32:0] luma_residuals,
   output logic [21:0] cb_residuals,
@@ -53,15 +55,27 @@ module slice_residual_decoder (
   logic        cr_error;
   logic [21:0] cr_samples;
 
+  logic        chroma_held;
+  logic        even_held;
   logic [5:0]  luma_used_next;
   logic [5:0]  cb_used_next;
   logic [5:0]  cr_used_next;
   logic        parse_clk;
 
+  // Line and group flags, copied a clock ahead
+  // They stand still in the clock before a parse, since advances come at
+  // least three clocks apart and a line opens at least two clocks before its
+  // first advance. The copies keep the core's group position off the bit
+  // count.
+  always_ff @(posedge clk) begin
+    chroma_held <= chroma_line;
+    even_held   <= even_group;
+  end
+
   assign mode_bits    = luma_top[49:48];
   assign history      = mode_bits == MODE_HISTORY;
   assign block        = mode_bits == MODE_BLOCK;
-  assign chroma_units = chroma_line & ~history;
+  assign chroma_units = chroma_held & ~history;
   assign luma_unit    = block ? luma_top[44:0] : luma_top[47:3];
 
   slice_unit_decoder #(.SAMPLES(3)) u_luma_unit (
@@ -77,7 +91,7 @@ module slice_residual_decoder (
   slice_unit_decoder #(.SAMPLES(2)) u_cb_unit (
     .unit_bits      (cb_top),
     .predicted_size (cb_predicted),
-    .two_samples    (even_group),
+    .two_samples    (even_held),
     .size           (cb_size_next),
     .bit_count      (cb_unit_bits),
     .error          (cb_error),
@@ -87,7 +101,7 @@ module slice_residual_decoder (
   slice_unit_decoder #(.SAMPLES(2)) u_cr_unit (
     .unit_bits      (cr_top),
     .predicted_size (cr_predicted),
-    .two_samples    (even_group),
+    .two_samples    (even_held),
     .size           (cr_size_next),
     .bit_count      (cr_unit_bits),
     .error          (cr_error),
@@ -116,7 +130,9 @@ module slice_residual_decoder (
   );
 
   always_ff @(posedge parse_clk) begin
-    mode           <= mode_bits;
+    flat_group     <= mode_bits == 2'b01;
+    block_group    <= block;
+    history_group  <= history;
     vector         <= luma_top[47:45];
     luma_residuals <= luma_samples;
     cb_residuals   <= cb_samples;
@@ -128,7 +144,7 @@ module slice_residual_decoder (
     cb_used        <= cb_used_next;
     cr_used        <= cr_used_next;
     group_bits     <= {1'b0, luma_used_next} + {1'b0, cb_used_next} + {1'b0, cr_used_next};
-    group_error    <= ~history & (luma_error | (chroma_line & (cb_error | cr_error)));
+    group_error    <= ~history & (luma_error | (chroma_held & (cb_error | cr_error)));
   end
 
 endmodule

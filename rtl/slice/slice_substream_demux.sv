@@ -28,6 +28,7 @@ module slice_substream_demux (
   output logic [2:0]   fetch_bound,
 
   output logic [49:0]  luma_top,
+  output logic [14:0]  indices_next,
   output logic [33:0]  cb_top,
   output logic [33:0]  cr_top
 );
@@ -68,6 +69,7 @@ module slice_substream_demux (
   logic [6:0]              cr_after;
 
   logic [LUMA_WIDTH-1:0]   luma_next;
+  logic [49:0]             luma_top_next;
   logic [CHROMA_WIDTH-1:0] cb_next;
   logic [CHROMA_WIDTH-1:0] cr_next;
   logic [6:0]              luma_filled;
@@ -240,11 +242,16 @@ module slice_substream_demux (
     .gated_clk   (fullness_clk)
   );
 
+  // The color history keeps its own copy of the three index fields, loaded
+  // with luma_top, so the funnel does not drive its 32-way reads.
+  assign luma_top_next = luma_next[7'(luma_shift) +: 50];
+  assign indices_next  = luma_top_next[47:33];
+
   always_ff @(posedge buffer_clk) begin
     luma_buffer <= luma_next;
     cb_buffer   <= cb_next;
     cr_buffer   <= cr_next;
-    luma_top    <= luma_next[7'(luma_shift) +: 50];
+    luma_top    <= luma_top_next;
     cb_top      <= cb_next[7'(cb_shift) +: 34];
     cr_top      <= cr_next[7'(cr_shift) +: 34];
   end
