@@ -29,10 +29,11 @@ arrive at ``t+3``, and the next group then parses in ``t+4``.
        bits taken and the samples (the results for each prefix length depend
        only on the predicted size, which is a register). Bits taken from each
        substream and their sum, and the coding error. Beside this: the three
-       indexed history entries are read and the indices sorted, and the
-       previous-line neighbours are picked from the line-buffer window and
-       combined with the left neighbour into the first sample of each unit
-       and the clamp terms of the others. The window drops the words the
+       indexed history entries are read (one-hot selects) and the indices
+       sorted, and the left neighbour is added to the previous-line terms
+       into the first sample of each unit and the clamp terms of the others.
+       The terms that depend only on the line-buffer window were registered a
+       clock before the parse, when the group position already stands still. The window drops the words the
        group no longer needs.
      - stage 2, funnel shift, history update
    * - ``t+2``
@@ -49,7 +50,7 @@ arrive at ``t+3``, and the next group then parses in ``t+4``.
    * - ``t+3``
      - 3, reconstruction
      - Add and clamp. The color history takes its three new front entries and
-       moves the rest. The recent pixels (ten luma, five chroma positions) take
+       moves the rest, by the move-to-front decision registered in stage 2. The recent pixels (ten luma, five chroma positions) take
        the group, and their newest entries are the next left neighbours. The
        next QP is chosen by the guard and the range, and from it the quantizer
        levels and the predicted sizes of the next group. The funnels take the
@@ -223,7 +224,7 @@ The line buffer is read and written on alternate clocks, fixed by a flag that
 toggles every clock. Reads take the even turns and writes the odd ones, and a
 turn without work stays idle.
 
-Reads stream the previous line, word 0 to ``w/2 - 1``, into a queue of five
+Reads stream the previous line, word 0 to ``w/2 - 1``, into a queue of six
 words. Its first three words are the window of the next group: for group
 ``g`` they are the words ``floor((3g - 1) / 2)`` to that plus 2, and group 0
 uses words 0 and 1 (``U[-1]`` is ``U[0]``). Stage 1 drops one word after
@@ -239,8 +240,13 @@ is not read.
 
 At full rate a group takes one and a half words in three clocks, one word
 every two clocks, which is exactly the read turns. The queue holds the stream
-two words ahead of the window, which it gains while line 0 is decoded and
-keeps from then on.
+three words ahead of the window, which it gains while line 0 is decoded and
+keeps from then on. With only two words ahead, a group that dropped two words
+on a write turn left the next window a word short in one phase of the turn
+flag, and since the four slices' flags run in different phases, the slices
+took turns holding the lockstep. The third word removes that, and it lets
+readiness ask for the window words a clock early: for a ready in clock ``t``
+they must be in the queue by ``t-1``.
 The read data arrive two clocks after the request, in the wrapper's capture
 register, and go straight into the queue.
 

@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates and 250 ps of setup uncertainty, with ideal
+clocks and placement parasitics until the clock tree is built. Utilization is
+cells and memories over the level's core. A dash means the stage did not
+produce the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - :doc:`dsc_slice_place_01`
+     - dsc_slice
+     - floorplan (planned 2,060 x 520 um)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - placement refused at 119% of the core
+   * - :doc:`dsc_slice_place_01`
+     - dsc_slice
+     - detailed placement, 2,860 x 643 um, no repair
+     - -11.78
+     - -10,805
+     - -
+     - -
+     - -
+     - 60.6%
+   * - :doc:`dsc_slice_place_01`
+     - dsc_slice
+     - detailed placement with setup repair
+     - -0.053
+     - -0.088
+     - -
+     - -
+     - -
+     - 56.4%, 51,791 cells
