@@ -2,8 +2,8 @@ dsc_slice: first placements
 ===========================
 
 The partition was taken through synthesis, floorplan, scan replacement, grid,
-global and detailed placement with ``make slice-place`` at 8.4 ns, on the RTL of the decoder core and slice infrastructure that passed
-the slice benches. The run decided the partition's outline.
+global and detailed placement with ``make slice-place`` at 8.4 ns, on the RTL of commit 94bc0c0 (the same run repeated there gave the
+same figures to the last cell). The run decided the partition's outline.
 
 Outline
 -------
