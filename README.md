@@ -35,8 +35,8 @@ unless the run record says otherwise.
 
 The cell counts are more than twice the plan's estimates. The color history,
 the reader's word queue and the neighbour terms make up most of the
-partition, and the upsampler's multipliers (eight vertical and two
-horizontal per component and lane at CHROMA_TAPS = 2) most of the top.
+partition, and the upsampler's multipliers (eight a lane at
+CHROMA_TAPS = 2) most of the top.
 CHROMA_TAPS is set to 2, the value nearest the planned top-level size
 (four lanes take about 39,000 cells at 2 and 56,000 at 4). The floorplan of
 both levels was derived again from the first synthesis, at 58% inside a
