@@ -1,0 +1,36 @@
+include = "signoff/napoli_dsc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/napoli_dsc/results/1_synth.v"
+odb = "build/napoli_dsc/results/6_final.odb"
+gds = "build/napoli_dsc/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/napoli_dsc/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/napoli_dsc/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/napoli_dsc/mbist.sdc"]
+
+# Kit memories, with the bench's models that can plant a stuck bit for the BIST runs
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv"]
+
+# Scan is stitched by the flow
+[[inserted]]
+hold = { test_scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
