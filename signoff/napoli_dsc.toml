@@ -19,6 +19,13 @@ sdc = ["constraints/napoli_dsc/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/napoli_dsc/mbist.sdc"]
 
+# The hardened partition, with the views its own flow writes
+[[macro]]
+name = "dsc_slice"
+lef = "build/dsc_slice/results/dsc_slice.lef"
+gds = "build/dsc_slice/results/6_final.gds"
+lib = { slow = "build/dsc_slice/results/dsc_slice_slow.lib", typical = "build/dsc_slice/results/dsc_slice_typ.lib", fast = "build/dsc_slice/results/dsc_slice_fast.lib" }
+
 # Kit memories, with the bench's models that can plant a stuck bit for the BIST runs
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
