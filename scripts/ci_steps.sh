@@ -26,7 +26,7 @@ step() {
 THREADS=${CI_THREADS:-8}
 
 # Model
-step model python3 -m pytest -q tests/model
+step model python3 -m pytest -q -p no:cacheprovider tests/model
 
 # Function at both levels
 step lock signoff lock
