@@ -9,8 +9,9 @@ what the chip has to provide around it. Ports and registers are tabled in
 Views
 -----
 
-``make views`` builds the hand-off views of both levels from a clean checkout
-under ``build/``. None of them is committed.
+The hand-off views come from the last stages of the flow, which this revision
+does not reach yet (the block is placed, not routed). The table gives where
+each view will be written under ``build/``. None of them is committed.
 
 .. list-table::
    :header-rows: 1

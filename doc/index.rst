@@ -1,0 +1,10 @@
+Napoli-DSC
+==========
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   integration
+   design_review
