@@ -38,7 +38,35 @@ CONFIG_THREE = (
 CONFIG_BAD = PanelConfig(v0=(64, 0, 0, 0), v1=(0, 0, 0, 64),
                          h0=(64, 0, 0, 0, 0, 0), h1=(0, 0, 0, 64, 0, 0))
 
-SHIFTED_THRESHOLDS = (-64, -32, -8, 4, 20, 40, 80)
+# Rate-control sets with every field away from its reset value. The first
+# puts almost half of the groups below QP 11 at QP 0 or 1, the second spreads
+# them over QP 0 to 9.
+LOW_QP_CONTROL = dict(init_qp=1, flat_qp=0, chroma_qp_offset=0,
+                      thresholds=(-80, -40, -20, -4, 12, 40, 88),
+                      min_qp=(0, 0, 0, 1, 1, 2, 3, 5),
+                      max_qp=(1, 2, 3, 5, 7, 9, 10, 11),
+                      step=(-3, -2, -1, 0, 1, 1, 2, 3))
+MID_QP_CONTROL = dict(init_qp=6, flat_qp=4, chroma_qp_offset=3,
+                      thresholds=(-120, -60, -30, -8, 8, 30, 60),
+                      min_qp=(0, 0, 1, 1, 2, 3, 4, 6),
+                      max_qp=(2, 3, 4, 6, 8, 9, 11, 11),
+                      step=(-4, -2, -1, -1, 1, 2, 2, 3))
+
+# Payload words past chunk_words, which the slice must skip
+FILLER = tuple((0x9E3779B9 * (index + 1)) & 0xFFFFFFFF for index in range(255))
+OVERLONG = 200
+
+
+def stream_config(index):
+    """A configuration of its own for each frame of the frame stream."""
+    even = 2 * index - 10
+    odd = 3 * index - 15
+    return PanelConfig(v0=(-2 - index, 18 + index, 52, -4), v1=(-4, 52, 18 + index, -2 - index),
+                       h0=(even, 64 - even, 0, 0, 0, 0), h1=(32 + odd, 32 - odd, 0, 0, 0, 0))
+
+
+def overlong(slice_index, lines):
+    return {(line, slice_index): {"pad": OVERLONG} for line in lines}
 
 
 @dataclass
@@ -74,9 +102,9 @@ def frame_packets(frame, statistics):
         packets.append(config_packet(frame.config))
     for line in range(params.pic_height):
         for slice_index in range(4):
-            options = frame.damage.get((line, slice_index), {})
-            packets.append(chunk_packet(encoded[slice_index].chunks[line], slice_index,
-                                        1 if line == 0 else 0, **options))
+            options = dict(frame.damage.get((line, slice_index), {}))
+            words = list(encoded[slice_index].chunks[line]) + list(FILLER[:options.pop("pad", 0)])
+            packets.append(chunk_packet(words, slice_index, 1 if line == 0 else 0, **options))
     return packets
 
 
@@ -91,34 +119,68 @@ def malformed_packets():
 
 
 def define_cases():
+    # Width 200 ends a line with a two-pixel group and a chroma word of one
+    # position, width 160 with a one-pixel group and a chroma word of two.
     workload = ParameterSet(slice_width=640, pic_height=12, bpp16=120, chroma_format=0)
-    format_422 = ParameterSet(slice_width=96, pic_height=8, bpp16=104, chroma_format=0,
-                              init_qp=3, flat_qp=1, chroma_qp_offset=2,
-                              thresholds=SHIFTED_THRESHOLDS)
-    format_420 = ParameterSet(slice_width=120, pic_height=10, bpp16=96, chroma_format=1,
-                              init_qp=5, flat_qp=3, chroma_qp_offset=0)
+    format_422 = ParameterSet(slice_width=200, pic_height=8, bpp16=116, chroma_format=0,
+                              **LOW_QP_CONTROL)
+    format_420 = ParameterSet(slice_width=160, pic_height=10, bpp16=100, chroma_format=1,
+                              **MID_QP_CONTROL)
     change_first = ParameterSet(slice_width=96, pic_height=6, bpp16=112, chroma_format=1)
-    change_second = ParameterSet(slice_width=96, pic_height=4, bpp16=96, chroma_format=0,
+    change_second = ParameterSet(slice_width=104, pic_height=6, bpp16=96, chroma_format=0,
                                  chroma_qp_offset=3)
+    change_third = ParameterSet(slice_width=128, pic_height=6, bpp16=120, chroma_format=1,
+                                init_qp=7)
+    odd_420 = ParameterSet(slice_width=128, pic_height=5, bpp16=120, chroma_format=1)
+    change_fourth = ParameterSet(slice_width=96, pic_height=4, bpp16=100, chroma_format=0,
+                                 flat_qp=5)
     three = ParameterSet(slice_width=96, pic_height=6, bpp16=108, chroma_format=1)
+    stream_long = ParameterSet(slice_width=96, pic_height=32, bpp16=108, chroma_format=1)
+    stream_short = ParameterSet(slice_width=96, pic_height=6, bpp16=108, chroma_format=1)
+    stream_422 = ParameterSet(slice_width=98, pic_height=3, bpp16=96, chroma_format=0)
+    stream_420 = ParameterSet(slice_width=104, pic_height=2, bpp16=104, chroma_format=1)
+    stream_last = ParameterSet(slice_width=96, pic_height=4, bpp16=120, chroma_format=0,
+                               **MID_QP_CONTROL)
     malformed = ParameterSet(slice_width=96, pic_height=4, bpp16=112, chroma_format=0)
+
+    stream = [Frame(stream_long, "mixed", 501, stream_config(0)),
+              Frame(stream_short, "gradient", 502, stream_config(1))]
+    for index in range(2, 10):
+        params = stream_422 if index < 6 else stream_420
+        stream.append(Frame(params, ("mixed", "texture", "edges", "palette")[index % 4], 500 + index,
+                            stream_config(index), send_params=index in (2, 6)))
+    stream.append(Frame(stream_last, "mixed", 510, stream_config(10)))
 
     return [
         Case("workload", "4:2:2, 7.5 bpp, noise, reset coefficients",
              [Frame(workload, "noise", 101)]),
-        Case("format_422", "4:2:2, 6.5 bpp, mixed content, programmed coefficients",
-             [Frame(format_422, "mixed", 202, CONFIG_422)]),
-        Case("format_420", "4:2:0, 6.0 bpp, mixed content, programmed coefficients",
+        # Seed 216 gives chroma units of 32 bits and more at QP 0 in slices 0 and
+        # 1, where a sharp edge follows smooth content, so the last bits of the
+        # chroma funnel window are used.
+        Case("format_422", "4:2:2, 7.25 bpp, width 200, mixed content, programmed coefficients "
+             "and rate control",
+             [Frame(format_422, "mixed", 216, CONFIG_422)]),
+        Case("format_420", "4:2:0, 6.25 bpp, width 160, mixed content, programmed coefficients "
+             "and rate control",
              [Frame(format_420, "mixed", 303, CONFIG_420)]),
-        Case("frame_change", "4:2:0 7.0 bpp with reset coefficients, then 4:2:2 6.0 bpp "
-             "with programmed coefficients",
+        Case("frame_change", "4:2:0 7.0 bpp with reset coefficients, then 4:2:2 6.0 bpp width 104, "
+             "4:2:0 7.5 bpp width 128 and 4:2:2 6.25 bpp with programmed coefficients, "
+             "over-long chunks that fill the rate buffer of slice 2, 3 and 1 in turn, and a "
+             "4:2:0 parameter set of odd height, which is dropped",
              [Frame(change_first, "mixed", 404),
-              Frame(change_second, "palette", 405, CONFIG_CHANGE)]),
+              Frame(change_second, "palette", 405, CONFIG_CHANGE, damage=overlong(2, range(3))),
+              [parameter_packet(change_third), parameter_packet(odd_420)],
+              Frame(change_third, "edges", 406, CONFIG_420, send_params=False,
+                    damage=overlong(3, range(3))),
+              Frame(change_fourth, "mixed", 407, CONFIG_422, damage=overlong(1, range(3)))]),
         Case("three_frames", "4:2:0, 6.75 bpp, each frame with its own parameter set "
              "and configuration",
              [Frame(three, "mixed", 501, CONFIG_THREE[0]),
               Frame(three, "gradient", 502, CONFIG_THREE[1]),
               Frame(three, "texture", 503, CONFIG_THREE[2])]),
+        Case("frame_stream", "eleven frames of 2 to 32 lines and widths 96 to 104, each with its "
+             "own configuration and five with a parameter set",
+             stream),
         Case("malformed", "4:2:2, 7.0 bpp, four malformed packets after frame 1, a truncated "
              "and a too long chunk in frame 3",
              [Frame(malformed, "mixed", 601, CONFIG_422),

@@ -633,6 +633,18 @@ module napoli_tb;
                              value[16], value[17]));
   endtask
 
+  // Neither reset is a stream error event, and the design drops the chunks that follow a reset up to the
+  // next frame start without one, so a reset run of an error-free case ends with no irq pulse at all
+  task automatic check_no_stream_errors();
+    if (expected_irq_pulses != 0) begin
+      report_error($sformatf("a reset run needs a case without stream errors, this one has %0d", expected_irq_pulses));
+      return;
+    end
+    if (irq_pulses != 0)
+      report_error($sformatf("%0d irq_stream_error pulses in a run with resets, expected none", irq_pulses));
+    check_status_counts();
+  endtask
+
   // With BIST_CTRL already in the instruction register
   task automatic start_bist();
     logic [63:0] value;
@@ -684,7 +696,7 @@ module napoli_tb;
     int          polls;
     ir_scan(IR_BIST_CTRL);
     if (during_traffic) begin
-      wait_mid_traffic(100, 1'b0);
+      wait_mid_traffic(1'b0);
       note($sformatf("BIST start at link word %0d (frame %0d), %0d pixel clocks out", offer_index,
                      frame_of_link(offer_index), valid_clocks));
       monitor_mode = IGNORE;
@@ -733,16 +745,15 @@ module napoli_tb;
         note($sformatf("  fail bit %0d (%s) is %0d", b, memory_name(b), status[b]));
   endtask
 
-  // Mid-traffic point: output has begun (or the link has reached the second-last frame), a later frame is
-  // still to come at least margin words ahead, and, for a reset, the link layer is held inside a chunk
-  // packet with the FIFO full.
-  task automatic wait_mid_traffic(input int margin, input logic inside_packet);
+  // Mid-traffic point: output has begun, a later frame is still to come, and, for a reset, the link layer
+  // is held inside a chunk packet with the FIFO full. In the frame stream this falls in the long first
+  // frame, while the slices decode and hold queued lines.
+  task automatic wait_mid_traffic(input logic inside_packet);
     int frame;
     for (int i = 0; i < 200000; i++) begin
       @(posedge clk_link);
       frame = frame_of_link(offer_index);
-      if (frame >= 0 && frame <= frame_count - 2 && frame_link(frame + 1) - offer_index >= margin &&
-          (valid_clocks > 0 || frame == frame_count - 2) &&
+      if (frame >= 0 && frame <= frame_count - 2 && valid_clocks > 0 &&
           (!inside_packet || (link_valid && !link_ready && !is_header(offer_index) &&
                               link_words[packet_start(offer_index)][63:60] == 4'd3)))
         return;
@@ -763,13 +774,31 @@ module napoli_tb;
     return link_words[index][63:60] == 4'd3 && link_words[index][57:56] == 2'd0 && link_words[index][48];
   endfunction
 
+  // A frame whose leading packets hold both a parameter set and a configuration decodes the same after a
+  // core reset as in the model
+  function automatic bit sends_settings(int frame);
+    bit has_params;
+    bit has_config;
+    has_params = 1'b0;
+    has_config = 1'b0;
+    for (int i = frame_link(frame); i < link_count && !(is_header(i) && is_frame_chunk(i)); i++) begin
+      if (is_header(i)) begin
+        has_params |= link_words[i][63:60] == 4'd1;
+        has_config |= link_words[i][63:60] == 4'd2;
+      end
+    end
+    return has_params && has_config;
+  endfunction
+
   // After a core reset the design drops the rest of a packet it was inside, and decodes from the next chunk
-  // of slice 0 with first set. That frame is compared whole when all of its packets follow the first word
-  // taken. When its parameter set or configuration went before the reset, its output cannot be predicted,
-  // so the bench hunts for the frame after it.
+  // of slice 0 with first set. The reset also restores the reset parameter set and configuration, so a
+  // frame can be predicted only when all of its packets follow the first word taken and they send both.
+  // When that is the frame the design restarts with, it is compared whole with nothing before it.
+  // Otherwise the bench hunts for the first such frame.
   task automatic resume_after_core_reset();
     int start;
     int frame;
+    int settled;
     await_first_transfer = 1'b1;
     release_link_clock = link_clock;
     monitor_mode = CLOSED;
@@ -791,21 +820,20 @@ module napoli_tb;
         frame = frame_of_link(i);
     note($sformatf("reset released: link word %0d taken %0d link clocks later, the design restarts with frame %0d",
              first_transfer_index, first_ready_delay, frame));
-    if (frame >= 0 && frame_link(frame) < start) begin
-      note($sformatf("frame %0d lost its leading packets in the reset, so the bench hunts for frame %0d", frame, frame + 1));
-      frame++;
-      if (frame < frame_count) begin
-        hunt_frame = frame;
-        monitor_mode = HUNT;
-        return;
-      end
-    end
-    if (frame < 0 || frame >= frame_count) begin
-      report_error("no whole frame follows the reset");
+    settled = -1;
+    for (int f = (frame < 0) ? frame_count : frame; f < frame_count && settled < 0; f++)
+      if (frame_link(f) >= start && sends_settings(f))
+        settled = f;
+    if (settled < 0) begin
+      report_error("no frame with its own parameter set and configuration follows the reset");
       stop_run();
     end
-    if (link_words[frame_link(frame)][63:60] != 4'd1)
-      note($sformatf("frame %0d sends no parameter set, so it relies on the reset values", frame));
+    if (settled != frame) begin
+      note($sformatf("frame %0d cannot be predicted after the reset, so the bench hunts for frame %0d", frame, settled));
+      hunt_frame = settled;
+      monitor_mode = HUNT;
+      return;
+    end
     expect_next = frame_first(frame);
     position_line = 0;
     position_pixel = 0;
@@ -913,7 +941,7 @@ module napoli_tb;
 
     case (test_name)
       "workload", "format_422", "format_420", "frame_change", "malformed": case_name = test_name;
-      "core_reset", "link_reset", "jtag_reset", "bist":                    case_name = "three_frames";
+      "core_reset", "link_reset", "jtag_reset", "bist":                    case_name = "frame_stream";
       "throttled":                                                         case_name = "format_420";
       "bist_fault":                                                        case_name = "";
       default: begin
@@ -979,17 +1007,18 @@ module napoli_tb;
 
       // Core reset alone inside a packet with the FIFO full; the link layer holds its word
       "core_reset": begin
-        wait_mid_traffic(0, 1'b1);
+        wait_mid_traffic(1'b1);
         note($sformatf("core reset at link word %0d (frame %0d), %0d pixel clocks out", offer_index,
                  frame_of_link(offer_index), valid_clocks));
         core_reset_pulse();
         resume_after_core_reset();
         wait_for_end(1000);
+        check_no_stream_errors();
       end
 
       // Link reset alone in mid-frame; the link layer restarts with the next frame's first packet
       "link_reset": begin
-        wait_mid_traffic(0, 1'b1);
+        wait_mid_traffic(1'b1);
         frame = frame_of_link(offer_index);
         restart_index = frame_link(frame + 1);
         note($sformatf("link reset at link word %0d (frame %0d), restart at word %0d", offer_index, frame, restart_index));
@@ -1011,6 +1040,7 @@ module napoli_tb;
           report_error($sformatf("first word after the link reset is %0d, expected %0d", first_transfer_index, restart_index));
         note($sformatf("link reset released: word %0d taken %0d link clocks later", first_transfer_index, first_ready_delay));
         wait_for_end(1000);
+        check_no_stream_errors();
       end
 
       // TAP reset alone in mid-traffic, in the middle of a BYPASS scan; IDCODE must follow at once
@@ -1061,6 +1091,7 @@ module napoli_tb;
         if (value[17] !== 1'b0)
           report_error("STATUS still shows traffic stopped after the core reset");
         wait_for_end(1000);
+        check_no_stream_errors();
       end
 
       // BIST with stuck bits planted by the memory models: exactly those memories fail
