@@ -1,0 +1,103 @@
+# napoli_dsc, scan shift mode
+
+source /opt/signoff/sdc.tcl
+
+# Clocks
+# Both scan clocks shift at 20 MHz from their own ports.
+create_clock -name clk_core -period 50.0 [get_ports clk_core]
+set_clock_uncertainty -setup 0.25 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+create_clock -name clk_link -period 50.0 [get_ports clk_link]
+set_clock_uncertainty -setup 0.3 [get_clocks clk_link]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_link]
+
+create_clock -name jtag_tck -period 50.0 [get_ports jtag_tck]
+set_clock_uncertainty -setup 0.3 [get_clocks jtag_tck]
+set_clock_uncertainty -hold 0.05 [get_clocks jtag_tck]
+
+# Test controls
+# Test mode on: the reset synchronizers pass their ports straight through.
+set_case_analysis 1 [get_ports test_mode]
+# Scan enable high: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports test_scan_en]
+# The core and link resets stay released while the chains shift, since in
+# test mode they reach every flop directly.
+set_case_analysis 1 [get_ports {core_rst_n link_rst_n}]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Port environment
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Port budgets, from the mean clock arrival at the registers
+set core_outside [at_mean_arrival clk_core]
+set link_outside [at_mean_arrival clk_link]
+set jtag_outside [at_mean_arrival jtag_tck]
+
+# Scan chains
+# Bits 15:0 are the partitions' chains and 18:16 the top's own, all on
+# clk_core. Bit 19 is the top's chain on clk_link.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+  scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
+  scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+  scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
+set_input_delay {*}$core_outside -max 10.0 $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max 10.0 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_input_delay {*}$link_outside -max 10.0 [get_ports {scan_in[19]}]
+set_input_delay {*}$link_outside -min 0.0 [get_ports {scan_in[19]}]
+set_output_delay {*}$link_outside -max 10.0 [get_ports {scan_out[19]}]
+set_output_delay {*}$link_outside -min 0.0 [get_ports {scan_out[19]}]
+
+# Functional ports, idle while shifting, at 40% of the shift period
+set_input_delay {*}$link_outside -max 20.0 [get_ports {link_valid link_data[*] link_last}]
+set_input_delay {*}$link_outside -min 0.0 [get_ports {link_valid link_data[*] link_last}]
+set_output_delay {*}$link_outside -max 20.0 [get_ports link_ready]
+set_output_delay {*}$link_outside -min 0.0 [get_ports link_ready]
+set_output_delay {*}$core_outside -max 20.0 [get_ports {pix_valid[*] pix_data[*] pix_line_start[*] pix_frame_start[*]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {pix_valid[*] pix_data[*] pix_line_start[*] pix_frame_start[*]}]
+set_output_delay {*}$core_outside -max 20.0 [get_ports irq_stream_error]
+set_output_delay {*}$core_outside -min 0.0 [get_ports irq_stream_error]
+
+# JTAG
+# The TAP is not scanned and runs as in function, with its reset timed like
+# TMS.
+set_input_delay {*}$jtag_outside -max 15.0 [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
+set_input_delay {*}$jtag_outside -min 0.0 [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
+set_output_delay {*}$jtag_outside -max 15.0 [get_ports jtag_tdo]
+set_output_delay {*}$jtag_outside -min 0.0 [get_ports jtag_tdo]
+
+# Clock domain crossings
+# Every chain stays in one clock domain, so a path between two clocks is a
+# functional crossing that scan enable does not cut, such as a
+# synchronizer's first stage or link FIFO data. They are bounded as in
+# function and their hold is not checked.
+set_max_delay 8.4 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
+# Synchronized crossing, no hold relation.
+set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
+# Synchronized crossing, see above.
+set_max_delay 8.4 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
+# Synchronized crossing, no hold relation.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
+# Synchronized crossing, see above.
+set_max_delay 8.4 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks jtag_tck]
+# Synchronized crossing, no hold relation.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks jtag_tck]
+# Synchronized crossing, see above.
+set_max_delay 8.4 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks jtag_tck]
+# Synchronized crossing, no hold relation.
+set_false_path -hold -from [get_clocks clk_link] -to [get_clocks jtag_tck]
+# Synchronized crossing, see above.
+set_max_delay 8.4 -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks clk_core]
+# Synchronized crossing, no hold relation.
+set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk_core]

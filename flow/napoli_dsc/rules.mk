@@ -1,0 +1,62 @@
+# napoli_dsc top level: synthesis to placement and the global-route trial
+
+TOP_FLOW_HOME := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT := $(abspath $(TOP_FLOW_HOME)/../..)
+TOP_BUILD := $(TOP_ROOT)/build/napoli_dsc
+TOP_RESULTS := $(TOP_BUILD)/results
+TOP_REPORTS := $(TOP_BUILD)/reports
+TOP_THREADS ?= 8
+
+# The partition's placed DEF and the views of its cells, for the flat utilization
+TOP_PARTITION_DEF ?= $(TOP_ROOT)/build/dsc_slice/results/3_5_place_dp.def
+TOP_PARTITION_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(foreach m,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist, \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+
+# ORFS with every output under build/napoli_dsc
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/napoli_dsc/config.mk \
+  WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_BUILD)/logs \
+  REPORTS_DIR=$(TOP_REPORTS) OBJECTS_DIR=$(TOP_BUILD)/objects NUM_CORES=$(TOP_THREADS)
+
+.PHONY: top-synth top-floorplan top-place top-check top-grt-trial top-clean
+
+top-synth:
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/napoli_dsc/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+	$(TOP_CHECK)
+
+# The top's own floorplan checks on the placed database
+TOP_CHECK = openroad -python -no_splash -exit $(TOP_ROOT)/scripts/check_top_floorplan.py \
+  --top $(TOP_RESULTS)/3_place.odb --partition-def "$(TOP_PARTITION_DEF)" \
+  $(foreach lef,$(TOP_PARTITION_LEFS),--lef $(lef)) \
+  > $(TOP_REPORTS)/3_floorplan_check.txt; status=$$?; cat $(TOP_REPORTS)/3_floorplan_check.txt; exit $$status
+
+top-check:
+	$(TOP_CHECK)
+
+# Global-route trial of the memory column
+# The placed top gets a clock tree without timing repair and is routed
+# globally, in a folder of its own so that the flow's later stages never
+# start from it.
+TOP_TRIAL := $(TOP_BUILD)/grt_trial
+TOP_TRIAL_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_ROOT)/flow/napoli_dsc/config.mk \
+  WORK_HOME=$(TOP_TRIAL) RESULTS_DIR=$(TOP_TRIAL)/results LOG_DIR=$(TOP_TRIAL)/logs \
+  REPORTS_DIR=$(TOP_TRIAL)/reports OBJECTS_DIR=$(TOP_TRIAL)/objects NUM_CORES=$(TOP_THREADS)
+
+top-grt-trial: top-floorplan
+	$(TOP_ORFS) place
+	mkdir -p $(TOP_TRIAL)/results
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_TRIAL)/results/
+	$(TOP_TRIAL_ORFS) do-4_1_cts do-4_cts SKIP_CTS_REPAIR_TIMING=1
+	$(TOP_TRIAL_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/napoli_dsc/grt_trial.tcl RUN_LOG_NAME_STEM=5_0_grt_trial
+
+top-clean:
+	rm -rf $(TOP_RESULTS) $(TOP_BUILD)/logs $(TOP_REPORTS) $(TOP_BUILD)/objects $(TOP_TRIAL)
