@@ -22,8 +22,8 @@ rows S1 to S6 from a second review of the plan.
        117.6 MHz four slices give 468.9 Mpx/s, below 470.
      - high
      - ``clk_core`` is closed at 8.4 ns (119.05 MHz), which gives 474.7 Mpx/s.
-     - Bench run ``test=workload`` (``FIGURE mpix_per_s``); routed timing at
-       8.4 ns. Open.
+     - Bench run ``test=workload`` passes at 474.8 Mpx/s. Routed timing at
+       8.4 ns is still open.
    * - R2
      - Lane i's first pixels need lane i-1's last chroma of the same line, and
        4:2:0 needs chroma line k+2 for output line 2k+1. Four slice lines plus 13
@@ -32,50 +32,54 @@ rows S1 to S6 from a second review of the plan.
      - The budget is three lines of look-ahead, the left seam and 8 clocks of
        pipeline, 2,573 lane steps in all, drawn stage by stage in the
        specification.
-     - Lane-level latency simulation, both formats, full rate and stalls. Open.
+     - Lane-level simulation (``make -C tests/lane``): every pixel at exactly
+       2,573 steps in 29 runs, both formats, full rate and stalls. Closed on
+       RTL.
    * - R3
      - Three stored chroma lines cannot feed a 4-tap vertical filter in 4:2:0,
        because output line 2k+1 leaves during a luma-only decode line.
      - high
      - The chroma line buffer holds four chroma lines (428 of 512 words). The
        filter runs when the line leaves.
-     - Bench runs ``test=format_420`` and ``test=frame_change`` against the model.
-       Open.
+     - Bench runs ``test=format_420`` and ``test=frame_change`` pass against
+       the model. Closed on RTL.
    * - R4
      - At 8.0 bpp the 32-bit dealer has no slack, so one dead clock a chunk
        stalls all slices.
      - high
      - Bits per pixel are limited to 7.5, leaving 6.5% of dealing slack.
-     - Bench run ``test=workload`` at 7.5 bpp with the link saturated, asserting
-       no stall after the fill. Open.
+     - Bench run ``test=workload`` at 7.5 bpp with the link saturated passes
+       with no stall. Closed on RTL.
    * - R5
      - At the panel's pace the decoders stall about 14% of clocks, so a latency
        counted in clocks cannot be met.
      - medium
      - Latency is counted in lane steps, and the lanes stall with the decoders.
-     - Lane-level simulation with stalls; bench run ``test=throttled``. Open.
+     - Lane-level simulation with stalls and bench run ``test=throttled``
+       pass. Closed on RTL.
    * - R6
      - A new parameter set or configuration arriving while frame N's tail is in
        the buffers is applied to frame N.
      - high
      - A parameter set reaches each slice in stream order and takes effect at
        the next frame. Configuration is bound to its frame in the parser.
-     - Bench run ``test=frame_change``. Open.
+     - Bench run ``test=frame_change`` passes. Closed on RTL.
    * - R7
      - A link or core reset alone leaves the link FIFO's other side with stale
        pointers, so stale or repeated words reach the parser.
      - high
      - Either reset clears both sides; ``link_ready`` stays low until both are out
        of reset; decoders wait for the next frame.
-     - Bench runs ``test=core_reset`` and ``test=link_reset``. Open.
+     - Bench runs ``test=core_reset`` and ``test=link_reset`` pass. Closed on
+       RTL.
    * - R8
      - BIST started in traffic raises ``BIST_EN`` next to a functional access, and
        one fail bit per partition gives 12 result bits, not 16.
      - high
      - The controller stops traffic and keeps enables low a clock around each
        ``BIST_EN`` change. The partition has ``bist_fail[1:0]``.
-     - Bench runs ``test=bist`` and ``test=bist_fault``; BIST on the final
-       netlist. Open.
+     - Bench runs ``test=bist`` and both ``test=bist_fault`` runs pass on RTL.
+       BIST on the final netlist is still open.
    * - R9
      - Scanning the reset synchronizers lets shift data reset a whole domain.
      - high
@@ -89,21 +93,24 @@ rows S1 to S6 from a second review of the plan.
      - medium
      - The column is about 840 um wide with 130 um channels on the pin edges and
        20 um between back edges under a blockage.
-     - Top-level global-route trial of the memory column. Open.
+     - Top-level global-route trial of the memory column. Open: the trial
+       had not finished when this revision was made.
    * - R11
      - SRAM read data come about 6.5 ns after the clock at the slow corner,
        leaving about 1 ns at 8.4 ns.
      - high
      - Every wrapper captures read data in registers at the pins, and BIST
        compares a clock later.
-     - Placed timing in ``func`` and ``mbist`` at the slow corner, with the memory
-       read paths listed in the run record. Open.
+     - Placed partition timing at the slow corner: the read paths have +0.435
+       ns (line buffer) and +0.398 ns (rate buffer) in ``func``, and ``mbist``
+       uses the same constraints. The top's memory read paths are still open.
    * - R12
      - The 53% utilization is a flat figure that no single level reports.
      - medium
      - It is measured by the project's own script over all levels, and each
        level's target is derived from it.
-     - CI floorplan check and the top's utilization script. Open.
+     - CI floorplan check of the partition and the top's script, which reads
+       53.0% on the first top placement. Closed for placement.
    * - S1
      - The scheduler advanced the lanes only with the decoders, so the last four
        lines of a frame stayed in the lanes until the next frame arrived.
@@ -111,7 +118,7 @@ rows S1 to S6 from a second review of the plan.
      - After a frame's last group the scheduler steps the lanes alone until the
        frame's last pixel is out. The next frame starts after the drain.
      - Every bench run compares whole frames, including the last one of the
-       stream. Open.
+       stream, and all pass. Closed on RTL.
    * - S2
      - A corrupted slice that consumed too few bits would fill its rate buffer
        and block the dealer and all four slices.
@@ -119,32 +126,37 @@ rows S1 to S6 from a second review of the plan.
      - Each line is coded into exactly one chunk, so a slice consumes one chunk
        a line whatever the bits hold, and damage ends at the line. A dealer
        waiting 4096 clocks on a full slice with no advance flushes all slices.
-     - Bench run ``test=malformed`` (truncated and over-long chunks). Open.
+     - Bench run ``test=malformed`` (truncated and over-long chunks) passes,
+       and the core benches decode streams of random bits line by line.
+       Closed on RTL.
    * - S3
      - A link reset alone left the slices expecting the rest of a frame, so every
        later frame decoded from the wrong position.
      - high
      - A link reset makes the dealer send a flush to every slice, which then
        waits for a frame start with its parameters kept.
-     - Bench run ``test=link_reset``. Open.
+     - Bench run ``test=link_reset`` passes. Closed on RTL.
    * - S4
      - After a core reset inside a packet the parser read payload as a header.
      - high
      - The link side keeps an in-packet flag that only ``link_rst_n`` clears, and
        drops words to ``link_last`` after a core reset that came inside a packet.
-     - Bench run ``test=core_reset``, with the reset inside a packet. Open.
+     - Bench run ``test=core_reset``, with the reset inside a packet, passes.
+       Closed on RTL.
    * - S5
      - The parser runs up to three lines ahead, so a configuration meant for frame
        N+2 could be applied to frame N+1.
      - high
      - The parser binds configuration to the frame whose start it sees in the
        stream, through a frame queue read at the frame's decode start.
-     - Bench runs ``test=frame_change`` and ``test=three_frames`` cases, whose small
-       frames let the parser run frames ahead. Open.
+     - Bench runs on cases whose small frames let the parser run several
+       frames ahead (``test=frame_change`` and the reset runs) pass. Closed on
+       RTL.
    * - S6
      - A synchronized release of ``jtag_trst_n`` made the TAP miss its first TCK
        edges after reset.
      - medium
      - The TAP controller is reset directly by ``jtag_trst_n``, and TMS is held
        high while the reset is released.
-     - Bench run ``test=jtag_reset`` (TMS 0, 1, 0, 0 right after release). Open.
+     - Bench run ``test=jtag_reset`` (TMS 0, 1, 0, 0 right after release)
+       passes. Closed.

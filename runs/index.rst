@@ -46,3 +46,30 @@ produce the figure.
      - -
      - -
      - 56.4%, 51,791 cells
+   * - :doc:`napoli_dsc_place_01`
+     - napoli_dsc
+     - detailed placement, 4,295 x 2,710 um, partitions as stand-in abstracts
+     - -3.108
+     - -
+     - -
+     - -
+     - -
+     - 53.0% flat
+   * - :doc:`napoli_dsc_full_rate`
+     - napoli_dsc
+     - RTL bench
+     - -
+     - -
+     - -
+     - -
+     - -
+     - workload 474.8 Mpx/s
+   * - :doc:`dsc_slice_rtl_timing`
+     - dsc_slice
+     - detailed placement, before and after RTL changes
+     - -4.324 before repair
+     - -536.8 before repair
+     - -
+     - -
+     - -
+     - 47,489 cells after synthesis

@@ -11,11 +11,11 @@ SRAMs in all. The design is not signed off: it has been taken through
 placement at both levels, and routing, sign-off and hand-off are still to
 come.
 
-![dsc_slice placed](runs/images/dsc_slice_place.png)
+![napoli_dsc placed](runs/images/napoli_dsc_place.png)
 
-*The `dsc_slice` partition after detailed placement: rate buffer at the
-north-west, line buffer at the north-east, stream in from the west and pixels
-out to the east.*
+*The block after placement: the four partitions in one column (stand-in
+abstracts), the memory column with each lane's chroma line buffer and delay
+buffer facing across its channel, and the lanes' logic towards the east edge.*
 
 ## Targets and results
 
@@ -25,10 +25,12 @@ unless the run record says otherwise.
 | target | specification | measured | run | status |
 | --- | --- | --- | --- | --- |
 | throughput | at least 470 Mpx/s | 474.8 Mpx/s | bench `test=workload` | met on RTL |
-| core clock | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV | dsc_slice placed WNS -0.053 ns (ideal clock) | [dsc_slice placement](runs/dsc_slice_place_01.rst) | within 5% of the period; not routed |
+| core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV | placed WNS -0.053 ns (ideal clock) | [dsc_slice placement](runs/dsc_slice_place_01.rst) | within 5% of the period; not routed |
+| core clock, top | same | placed WNS -3.108 ns (ideal clock, stand-in partition views) | [napoli_dsc placement](runs/napoli_dsc_place_01.rst) | open: cross-block control paths need registers |
+| utilization | 53% flat over both levels, 1.6:1 | 53.0%, 1.585:1 (4,295 x 2,710 um) | [napoli_dsc placement](runs/napoli_dsc_place_01.rst) | met |
 | lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel | `make -C tests/lane` (29 runs) | met on RTL |
 | bench | every run passes on RTL | 12 of 12 runs | `signoff run signoff/napoli_dsc.toml --only bench` | met |
-| mutants | 26 of 30 and 14 of 20 caught | top 22 of 30 and 17 of 20; partition 24 of 30 and control passed | `--only mutants` at each level | open |
+| mutants | 26 of 30 and 14 of 20 caught | top level passes at seeds 1 and 2; partition 25 of 30, control passed | `--only mutants` at each level | open at the partition |
 | partition size | about 16,000 cells (limit 32,000) | about 47,500 cells after synthesis | partition synthesis | over plan, see below |
 | top size | about 16,000 cells of its own (limit 32,000) | about 48,000 without buffers at CHROMA_TAPS = 2 | top synthesis | over plan, see below |
 | timing, hold, IR, DRC, LVS, antenna | clean on the filled GDS | not yet run | | open |
