@@ -115,7 +115,8 @@
   "model": "model/README.rst",
   "macros": [
     "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "dsc_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
