@@ -43,7 +43,11 @@ def read_masters(paths):
         if not os.path.isfile(path):
             fail(f"cannot read the LEF file: {path}")
         name = None
-        for line in open(path):
+        try:
+            lines = open(path).read().splitlines()
+        except (OSError, UnicodeDecodeError) as error:
+            fail(f"cannot read the LEF file: {path}: {error}")
+        for line in lines:
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 name = words[1]
@@ -61,7 +65,10 @@ def read_partition(path, masters):
     """Standard-cell area without fill and decap, memory area and count of a placed DEF."""
     if not path or not os.path.isfile(path):
         fail(f"cannot read the partition DEF: {path or 'no file given'}")
-    text = open(path).read()
+    try:
+        text = open(path).read()
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"cannot read the partition DEF: {path}: {error}")
     section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
         fail(f"no COMPONENTS in the partition DEF: {path}")

@@ -35,7 +35,7 @@ and the partition stack on the row grid.
      - a halo of about 28 um on each side of the memories, the memories'
        west edge on the site grid
    * - east strip
-     - 856.72 um
+     - 444.40 um
      - the width that brings the utilization to 53% (see below)
 
 .. list-table:: Heights, in rows
@@ -68,39 +68,27 @@ The die adds the ring's margin of 35 um on every side, rounded up to the
 site grid on the west and east (35.04 um) and to the row grid on the south
 and north (37.80 um).
 
-.. list-table:: Outline with the partition as it is and as recommended
+.. list-table:: Outline with the partition as it is
    :header-rows: 1
 
    * - item
-     - partition today
-     - partition of 183 rows
-   * - partition (um)
-     - 2,859.84 x 642.60, 170 rows
-     - 2,655.36 x 691.74, 183 rows
+     - value
+   * - partition
+     - 2,859.84 x 642.60 um, 170 rows
    * - pitch
      - 177 rows, 669.06 um
-     - 190 rows, 718.20 um
    * - memory controller channel
      - 266.38 um
-     - 315.52 um
-   * - core (um)
-     - 4,707.36 x 2,710.26, 717 rows
-     - 4,502.40 x 2,906.82, 769 rows
+   * - core
+     - 4,294.56 x 2,710.26 um, 717 rows, 11.64 mm2
    * - aspect
-     - 1.737
-     - 1.549
-   * - die (um)
-     - 4,777.44 x 2,785.86
-     - 4,572.48 x 2,982.42
-   * - flat utilization with the cells of the first placement
-     - 54.4%
-     - 53.0%
+     - 1.585
+   * - die
+     - 4,364.64 x 2,785.86 um, core's lower left corner at (35.04, 37.80)
 
-The partition as it is today, 2,859.84 um wide, makes the block too wide
-once the east strip holds the lanes' logic, and the floorplan check fails
-its aspect. A partition of 183 rows with the same core area (1.81 mm2 at
-58%, from the partition floorplan) is about 2,655 um wide and gives 53.0%
-at 1.55:1. We recommend fixing the partition's height at 183 rows.
+The east strip is the column that absorbs a change of cell area, because it
+holds most of the top's own logic. When the partition's outline changes,
+the rest of the outline follows by itself.
 
 Partition column
 ~~~~~~~~~~~~~~~~
@@ -119,18 +107,25 @@ A band is two memories and the controller channel between them. The chroma
 line buffer ``u_lane<i>.u_chroma_buffer.u_macro`` is at the north in R0 and
 the delay buffer ``u_lane<i>.u_delay_buffer.u_macro`` at the south in MX, so
 both pin edges face the channel. The channel is the partition pitch less two
-memory heights and the 20 um gap between neighbouring bands, for example
-718.20 - 2 x 191.34 - 20 = 315.52 um with a partition of 183 rows. The band
-is centred on its partition and overhangs it by 3.23 um at each end. The
-placer moves each memory up to 0.42 um off the site grid to put its pins on
-tracks.
+memory heights and the 20 um gap between neighbouring bands, 669.06 - 2 x
+191.34 - 20 = 266.38 um. The band is centred on its partition and overhangs
+it by 3.23 um at each end. The placer moves each memory up to 0.42 um off
+the site grid to put its pins on tracks.
 
 The channel holds the memory controllers and the read-capture registers,
 which sit under the data outputs because the macro's outputs allow 64 fF.
+At 266 um it also takes part of the lane's filters.
 The pinless back edges of neighbouring bands are 20 um apart under a
 placement blockage, one row height wider than the memories on each side.
 Partition outputs that go on to the east strip cross the column on Metal5
 and TopMetal1, the only layers the memories leave free.
+
+Each lane's registers are held in an inclusive region level with its band,
+from the memory column's west halo to the core's east edge and over its
+partition's share of the height (half a channel above and below, or to the
+core's edge). Left free, the placer pulled all four lanes towards the middle
+of the east strip, far from their pixel pins. Registers are the cells that
+keep their lane's name after flat synthesis, and the gates follow them.
 
 Keep-outs
 ~~~~~~~~~
@@ -140,6 +135,12 @@ around them, so no cell is placed against a partition pin, a memory pin or
 a partition's edge. The memory column's side halos (27.76 um) are otherwise
 open to cells, since the partition's ``dec_`` pins reach the channel
 through them.
+
+The channels between partitions and the corridors above and below the
+stack lie under soft blockages, which keep the global placer's logic out
+of them and leave them to the repeaters of the long wires. A cell of logic
+placed there would need wires over the partitions to reach anything but
+its own channel.
 
 Pins
 ~~~~
@@ -159,7 +160,7 @@ the least significant bit lowest.
        ``scan_out[19:16]``, ``clk_link``, ``link_rst_n``, ``link_valid``,
        ``link_ready``, ``link_last``, ``link_data``, ``clk_core``,
        ``core_rst_n``, ``irq_stream_error``
-     - 94 pins centred on the core's mid-height, which is the middle of the
+     - 87 pins centred on the core's mid-height, which is the middle of the
        stack, where the link FIFO, parser and dealer sit
    * - west
      - ``scan_in[4i+3:4i]``, ``scan_out[4i+3:4i]``
@@ -214,8 +215,7 @@ Each rail is fed by five taps on TopMetal2 at the north edge and five at
 the south edge, evenly spaced: tap k (0 to 4) is centred on x = x0 + (k +
 0.5) w / 5, where x0 and w are the core's west edge and width. Each tap is a
 pin of its rail on the ring's TopMetal2 segment, one ring width (10 um)
-square, so the sign-off drop is fed exactly there. With a partition of 183
-rows the taps are at:
+square, so the sign-off drop is fed exactly there.
 
 .. list-table:: Tap centres (um)
    :header-rows: 1
@@ -225,13 +225,13 @@ rows the taps are at:
      - y, south
      - y, north
    * - VDD
-     - 485.28, 1,385.76, 2,286.24, 3,186.72, 4,087.20
+     - 464.50, 1,323.41, 2,182.32, 3,041.23, 3,900.14
      - 15.80
-     - 2,966.62
+     - 2,770.06
    * - VSS
-     - 485.28, 1,385.76, 2,286.24, 3,186.72, 4,087.20
+     - 464.50, 1,323.41, 2,182.32, 3,041.23, 3,900.14
      - 28.80
-     - 2,953.62
+     - 2,757.06
 
 Utilization and checks
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -261,24 +261,143 @@ top-place`` and ``make top-check``) accepts:
    * - supply taps
      - five a rail on TopMetal2 at each of the north and south edges
 
-The plan counted 0.32 mm2 of cells for each level. The first placement
-measured more:
+The check fails, and says which, when it cannot read the top's database,
+the partition's DEF or a LEF that the DEF needs.
 
-.. list-table:: Cells of the first placement
+The plan counted 0.32 mm2 of cells for each level. The placed design
+measures more, and the east strip is sized from it.
+
+.. list-table:: Cells of the placement of trial 3
    :header-rows: 1
 
    * - item
      - area (mm2)
-   * - top's own cells, placed (81,000 cells after synthesis, 10,100 flops)
-     - 1.346
-   * - partition cells, placed, 4 x 0.797
-     - 3.188
+   * - top's own cells, placed
+     - 0.886
+   * - partition cells, placed, 4 x 0.721
+     - 2.883
    * - memories, 12 x 0.150 + 4 x 0.151
      - 2.404
    * - all levels
-     - 6.937
+     - 6.172
 
-At 53% these need a core of 6.937 / 0.53 = 13.09 mm2, which sets the east
-strip at 856.72 um with a partition of 183 rows. The first placement itself
-was made on the plan's outline with a 400 um east strip and a two-row
-margin (4,250.88 x 2,664.90 um) and measured 61.2%.
+At 53% these need a core of 6.172 / 0.53 = 11.65 mm2. With the partition's
+height as it is the core is 2,710.26 um tall, so it must be about 4,297 um
+wide. The east strip takes what the other columns leave, 444.40 um, for a
+core of 4,294.56 um on the site grid. The placed top then measures 53.0% at
+1.585:1 and passes all eight checks. The first placement, on the plan's
+400 um east strip and before the RTL shrank, measured 61.2%.
+
+Global-route trial
+~~~~~~~~~~~~~~~~~~
+
+The memory column was routed globally before the partition's height was
+fixed. ``make top-grt-trial`` takes the placed top, builds its clock tree
+without timing repair and routes it with the flow's layer adjustments, then
+counts the routing cells over capacity in each region. The partition was a
+stand-in abstract of the partition's outline, with Metal1 to Metal5 and
+TopMetal1 blocked and its pins on the west and east edges, so all figures
+below are estimates. The RTL changed between the runs (the top's own cells
+went from 1.35 to 0.89 mm2).
+
+.. list-table:: Global-route trials, routing cells over capacity
+   :header-rows: 1
+
+   * - trial
+     - 1
+     - 2
+     - 3
+   * - outline
+     - plan's columns and margins, partition 170 rows
+     - eight-row corridors, partition 183 rows, east strip 857 um
+     - eight-row corridors, partition 170 rows, east strip 444 um, lane
+       regions, soft blockages in the channels
+   * - nets across the middle of the partition column
+     - 396
+     - 146
+     - 145
+   * - total overflow
+     - 107,248
+     - 29,788
+     - 42,027
+   * - over the partitions
+     - not counted
+     - 24,518
+     - 31,752
+   * - channels and corridors
+     - not counted
+     - 373 of 10,701
+     - 339 of 10,719
+   * - over the memories
+     - not counted
+     - 0 of 23,217
+     - 0 of 23,217
+   * - controller channels
+     - not counted
+     - 0 of 24,807
+     - 0 of 21,945
+   * - east strip
+     - not counted
+     - 0, at most 88% used
+     - 0, at most 91% used
+   * - pixel and seam nets
+     - not counted
+     - 0
+     - 0
+
+The memory column routes. No routing cell over the memories or in the
+controller channels is over capacity, the east strip stays below 91%, and
+no pixel or seam net overflows, so the 120 pixel bits and the seam wiring
+reach the east edge. The memory column places no limit on the partition's
+height.
+
+The partition column does not route yet. The wiring from the west strip to
+the lanes, mostly the scheduler's 182 lane-setting bits and the lanes'
+status, must cross 2.86 mm of partitions through the three channels and the
+two corridors. These hold about 450 tracks on Metal3 and Metal5 after the
+adjustments (26.46 um and 30.24 um at 3.2 usable tracks a micron), enough
+for 145 wires if they are spread. The repeaters of those wires sit in the
+middle channel, though, so the router has no choice and spills over the
+partitions, where no layer is free. Closing the channels to all cells fails
+in detailed placement, since the repeaters then have no legal place within
+reach. The wiring therefore has to become narrower at the source, by
+carrying the lane settings to the east in fewer wires, before the top can
+route.
+
+First placement
+~~~~~~~~~~~~~~~
+
+The placed top is timed at 8.4 ns at the slow corner with ideal clocks and
+placement parasitics, before any timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - worst slack (ns)
+     - total negative slack (ns)
+     - worst paths
+   * - 1
+     - -3.71
+     - -138.6
+     - a lane's vertical filter (phase register through the tap select into
+       the multiplier), then the scheduler's state from ``sched_ready``
+   * - 3
+     - -3.11
+     - -1,787.9
+     - ``link_abort`` of the link FIFO to the FIFO's read data and the
+       parser, through four chains of long-wire buffers in the west strip
+
+The paths of trial 3 are long because they run up and down the 150 um west
+strip several times: the link FIFO, parser, frame queue and scheduler are
+spread over a strip 2.7 mm tall. A wider west strip, with the east strip
+narrower by the same amount, would let them cluster.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+The top's own scan chains are not stitched, so scan enable and the scan
+ports are constrained but drive nothing at the top yet. No detailed route,
+drop analysis or sign-off timing was run, and the partition was always the
+stand-in abstract. The partition's cell area in the utilization is its own
+placed DEF.

@@ -15,11 +15,25 @@ export NUM_CORES ?= 8
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_MEMORY = RM_IHPSG13_1P_512x64_c2_bm_bist
 export SLICE_VIEWS ?= $(PROJECT_ROOT)/build/dsc_slice/results
-export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(TOP_MEMORY).lef $(SLICE_VIEWS)/dsc_slice.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TOP_MEMORY).gds $(SLICE_VIEWS)/6_final.gds
-export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TOP_MEMORY)_slow_1p08V_125C.lib $(SLICE_VIEWS)/dsc_slice_slow.lib
-export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib $(SLICE_VIEWS)/dsc_slice_fast.lib
-export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(TOP_MEMORY)_typ_1p20V_25C.lib $(SLICE_VIEWS)/dsc_slice_typ.lib
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(TOP_MEMORY).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(TOP_MEMORY).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(TOP_MEMORY)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(TOP_MEMORY)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(TOP_MEMORY)_typ_1p20V_25C.lib
+ifneq ($(wildcard $(SLICE_VIEWS)/dsc_slice.lef),)
+  ADDITIONAL_LEFS += $(SLICE_VIEWS)/dsc_slice.lef
+  ADDITIONAL_GDS += $(SLICE_VIEWS)/6_final.gds
+  ADDITIONAL_SLOW_LIBS += $(SLICE_VIEWS)/dsc_slice_slow.lib
+  ADDITIONAL_FAST_LIBS += $(SLICE_VIEWS)/dsc_slice_fast.lib
+  ADDITIONAL_TYP_LIBS += $(SLICE_VIEWS)/dsc_slice_typ.lib
+else
+  # Before the partition is hardened, as in CI, its RTL stands in as a black
+  # box. That serves synthesis and the early sign-off of the netlist, but no
+  # layout. Its memories must be known for the RTL to elaborate.
+  SLICE_RTL = $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv))
+  export SYNTH_BLACKBOXES = dsc_slice
+  ADDITIONAL_SLOW_LIBS += $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+endif
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
 # Setup is closed at the slow corner and hold at the fast one
@@ -27,10 +41,10 @@ export CORNERS = slow fast
 
 # Synthesis
 # The partition is not synthesized here: slang takes dsc_slice as a black
-# box from its Liberty view.
+# box, from its Liberty view or, before it is hardened, from its RTL.
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/common/*.sv)) \
                         $(sort $(wildcard $(PROJECT_ROOT)/rtl/lane/*.sv)) \
-                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv)) $(SLICE_RTL)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/napoli_dsc/func.sdc
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1

@@ -1,6 +1,6 @@
 # Keep-outs of the top
 
-source $::env(TOP_FLOW_DIR)/helpers.tcl
+source $::env(TOP_FLOW_DIR)/top_utils.tcl
 
 # Rows
 # Rows end one keep-out short of every partition and memory, so no cell
@@ -23,7 +23,9 @@ for {set i 0} {$i < 3} {incr i} {
 # Wiring from the west strip to the east can only pass between the
 # partitions and above and below the stack. Soft blockages keep the global
 # placer's logic out of these rows, so that nothing placed there needs wires
-# over the partitions, and leave them to the repeaters of the long wires.
+# over the partitions, and leave them to the repeaters of the long wires. A
+# hard blockage fails: the repeaters that the long wires need then find no
+# legal place within reach.
 source $::env(COMMON_FLOW)/floorplan_helpers.tcl
 lassign [core_edges] core_llx core_lly core_urx core_ury
 set edges [list [ord::microns_to_dbu $core_lly]]

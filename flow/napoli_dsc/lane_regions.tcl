@@ -1,7 +1,7 @@
 # Lane regions
 
 source $::env(COMMON_FLOW)/floorplan_helpers.tcl
-source $::env(TOP_FLOW_DIR)/helpers.tcl
+source $::env(TOP_FLOW_DIR)/top_utils.tcl
 
 # Each lane's registers are kept level with its band, from the memory
 # column's west halo to the core's east edge and over its partition's share

@@ -1,7 +1,7 @@
 # Partition column and memory column
 
 source $::env(COMMON_FLOW)/floorplan_helpers.tcl
-source $::env(TOP_FLOW_DIR)/helpers.tcl
+source $::env(TOP_FLOW_DIR)/top_utils.tcl
 
 set block [ord::get_db_block]
 lassign [core_edges] core_llx core_lly core_urx core_ury

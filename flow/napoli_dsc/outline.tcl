@@ -1,6 +1,6 @@
 # Outline of the top, from the partition's size and the plan's columns
 
-source $::env(TOP_FLOW_DIR)/helpers.tcl
+source $::env(TOP_FLOW_DIR)/top_utils.tcl
 
 set db [ord::get_db]
 set site [[$db findMaster sg13g2_inv_1] getSite]

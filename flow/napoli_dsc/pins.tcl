@@ -1,7 +1,7 @@
 # Signal pins of the top
 
 source $::env(COMMON_FLOW)/floorplan_helpers.tcl
-source $::env(TOP_FLOW_DIR)/helpers.tcl
+source $::env(TOP_FLOW_DIR)/top_utils.tcl
 
 set layer Metal3
 set pitch [expr {4 * [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getPitch]]}]

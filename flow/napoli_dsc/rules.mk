@@ -19,7 +19,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(TOP_BUILD) RESULTS_DIR=$(TOP_RESULTS) LOG_DIR=$(TOP_BUILD)/logs \
   REPORTS_DIR=$(TOP_REPORTS) OBJECTS_DIR=$(TOP_BUILD)/objects NUM_CORES=$(TOP_THREADS)
 
-.PHONY: top-synth top-floorplan top-place top-check top-grt-trial top-clean
+.PHONY: top-synth top-floorplan top-place top-check top-grt-trial top-early top-clean
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -33,10 +33,10 @@ top-place: top-floorplan
 	$(TOP_CHECK)
 
 # The top's own floorplan checks on the placed database
-TOP_CHECK = openroad -python -no_splash -exit $(TOP_ROOT)/scripts/check_top_floorplan.py \
+TOP_CHECK = status=0; openroad -python -no_splash -exit $(TOP_ROOT)/scripts/check_top_floorplan.py \
   --top $(TOP_RESULTS)/3_place.odb --partition-def "$(TOP_PARTITION_DEF)" \
   $(foreach lef,$(TOP_PARTITION_LEFS),--lef $(lef)) \
-  > $(TOP_REPORTS)/3_floorplan_check.txt; status=$$?; cat $(TOP_REPORTS)/3_floorplan_check.txt; exit $$status
+  > $(TOP_REPORTS)/3_floorplan_check.txt || status=$$?; cat $(TOP_REPORTS)/3_floorplan_check.txt; exit $$status
 
 top-check:
 	$(TOP_CHECK)
@@ -57,6 +57,12 @@ top-grt-trial: top-floorplan
 	cp $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_TRIAL)/results/
 	$(TOP_TRIAL_ORFS) do-4_1_cts do-4_cts SKIP_CTS_REPAIR_TIMING=1
 	$(TOP_TRIAL_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/napoli_dsc/grt_trial.tcl RUN_LOG_NAME_STEM=5_0_grt_trial
+
+# Early sign-off of the synthesized netlist, which CI runs at every landing
+TOP_CI += top-early
+top-early:
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/napoli_dsc.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
 top-clean:
 	rm -rf $(TOP_RESULTS) $(TOP_BUILD)/logs $(TOP_REPORTS) $(TOP_BUILD)/objects $(TOP_TRIAL)

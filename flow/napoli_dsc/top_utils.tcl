@@ -1,4 +1,4 @@
-# Helpers for the top's floorplan hooks
+# Procedures used by several of the top's floorplan hooks
 
 # The one instance whose name matches the pattern
 proc find_instance {pattern} {
