@@ -93,8 +93,10 @@ rows S1 to S6 from a second review of the plan.
      - medium
      - The column is about 840 um wide with 130 um channels on the pin edges and
        20 um between back edges under a blockage.
-     - Top-level global-route trial of the memory column. Open: the trial
-       had not finished when this revision was made.
+     - Top-level global-route trial: the memory column routes with no
+       overflow over the memories, in their channels or on the pixel and seam
+       nets. Closed for the column; the top's west-to-east wiring still
+       overflows over the partitions.
    * - R11
      - SRAM read data come about 6.5 ns after the clock at the slow corner,
        leaving about 1 ns at 8.4 ns.

@@ -73,3 +73,12 @@ produce the figure.
      - -
      - -
      - 47,489 cells after synthesis
+   * - :doc:`napoli_dsc_grt_trial_01`
+     - napoli_dsc
+     - global route (trial, no repair)
+     - -
+     - -
+     - -
+     - 42,027 (0 in the memory column)
+     - -
+     - 53.0% flat

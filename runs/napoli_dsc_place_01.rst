@@ -60,5 +60,5 @@ RTL work for the next run.
    :width: 100%
 
 Not done in this run: timing with the partition's real views, hold, the clock
-tree, and the global-route trial of the memory column (R10), which was still
-running when this record was written.
+tree, and the global-route trial, which has its own record
+(:doc:`napoli_dsc_grt_trial_01`).
