@@ -130,7 +130,7 @@ def define_cases():
     change_second = ParameterSet(slice_width=104, pic_height=6, bpp16=96, chroma_format=0,
                                  chroma_qp_offset=3)
     change_third = ParameterSet(slice_width=128, pic_height=6, bpp16=120, chroma_format=1,
-                                init_qp=7)
+                                **LOW_QP_CONTROL)
     odd_420 = ParameterSet(slice_width=128, pic_height=5, bpp16=120, chroma_format=1)
     change_fourth = ParameterSet(slice_width=96, pic_height=4, bpp16=100, chroma_format=0,
                                  flat_qp=5)
@@ -163,14 +163,16 @@ def define_cases():
         Case("format_420", "4:2:0, 6.25 bpp, width 160, mixed content, programmed coefficients "
              "and rate control",
              [Frame(format_420, "mixed", 303, CONFIG_420)]),
+        # In the third frame seed 406 gives luma units whose prefix has ten ones
+        # in slices 0 and 2, a jump from size 0 to 10 at QP 0.
         Case("frame_change", "4:2:0 7.0 bpp with reset coefficients, then 4:2:2 6.0 bpp width 104, "
-             "4:2:0 7.5 bpp width 128 and 4:2:2 6.25 bpp with programmed coefficients, "
+             "4:2:0 7.5 bpp width 128 at low QP and 4:2:2 6.25 bpp with programmed coefficients, "
              "over-long chunks that fill the rate buffer of slice 2, 3 and 1 in turn, and a "
              "4:2:0 parameter set of odd height, which is dropped",
              [Frame(change_first, "mixed", 404),
               Frame(change_second, "palette", 405, CONFIG_CHANGE, damage=overlong(2, range(3))),
               [parameter_packet(change_third), parameter_packet(odd_420)],
-              Frame(change_third, "edges", 406, CONFIG_420, send_params=False,
+              Frame(change_third, "mixed", 406, CONFIG_420, send_params=False,
                     damage=overlong(3, range(3))),
               Frame(change_fourth, "mixed", 407, CONFIG_422, damage=overlong(1, range(3)))]),
         Case("three_frames", "4:2:0, 6.75 bpp, each frame with its own parameter set "

@@ -26,6 +26,7 @@ sys.path.insert(0, str(REPOSITORY / "model"))
 from params import PanelConfig, ParameterSet  # noqa: E402
 from top import run_top  # noqa: E402
 from upsampler import upsample_frame  # noqa: E402
+from gen_cases import TAPS as CASE_TAPS  # noqa: E402
 
 LANES = 4
 
@@ -107,7 +108,8 @@ def from_case(name, taps):
         raise SystemExit(f"{name}: {len(dec[0]) - offset} dec_ pixels left over")
 
     expected = [lane_word(pixels) for frame in result.frames for pixels in frame.pixels]
-    if taps == 4:
+    # The stored expectation holds only for the tap count the cases were made with
+    if taps == CASE_TAPS:
         stored = read_hex(folder / "pixels.hex")
         if stored != expected:
             raise SystemExit(f"{name}: pixels.hex differs from the reference model")
