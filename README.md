@@ -30,7 +30,7 @@ unless the run record says otherwise.
 | utilization | 53% flat over both levels, 1.6:1 | 53.0%, 1.585:1 (4,295 x 2,710 um) | [napoli_dsc placement](runs/napoli_dsc_place_01.rst) | met |
 | lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel | `make -C tests/lane` (29 runs) | met on RTL |
 | bench | every run passes on RTL | 12 of 12 runs | `signoff run signoff/napoli_dsc.toml --only bench` | met |
-| mutants | 26 of 30 and 14 of 20 caught | top level passes at seeds 1 and 2; partition 25 of 30, control passed | `--only mutants` at each level | open at the partition |
+| mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 18 of 20 (seed 2: 27 and 18); partition 26 of 30 and 18 of 20 | `--only mutants` at each level | met |
 | partition size | about 16,000 cells (limit 32,000) | about 47,500 cells after synthesis | partition synthesis | over plan, see below |
 | top size | about 16,000 cells of its own (limit 32,000) | about 48,000 without buffers at CHROMA_TAPS = 2 | top synthesis | over plan, see below |
 | timing, hold, IR, DRC, LVS, antenna | clean on the filled GDS | not yet run | | open |
@@ -45,7 +45,9 @@ both levels was derived again from the first synthesis, at 58% inside a
 partition and 1.6:1 for the block (see the partition and top floorplans in
 `doc/specification.rst`).
 
-Open items are listed with their figures in `signoff/pending`.
+No full sign-off run has been made yet, so `signoff/pending` lists nothing:
+the checks run so far (lock, design, bench, mutants and the early checks of
+both levels) pass. The open work is in the table above and the run records.
 
 ## Using the repository
 
