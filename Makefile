@@ -121,11 +121,77 @@ $(SLICE)/place.ok: $(SLICE_RESULTS)/3_place.odb $(SLICE_REPORTS)/3_place.png
 	  --report $(SLICE_REPORTS)/floorplan_place.rpt
 	touch $@
 
+# Setup and hold of each mode on the placed partition
+.PHONY: slice-mode-timing
+slice-mode-timing: $(SLICE)/place.ok
+	for mode in $(SLICE_MODES); do \
+	  ODB=$(abspath $(SLICE_RESULTS)/3_place.odb) SDC=$(abspath constraints/dsc_slice/$$mode.sdc) \
+	  REPORT=$(abspath $(SLICE_REPORTS))/place_timing_$$mode.rpt \
+	  $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/report_mode_timing.tcl) \
+	    RUN_LOG_NAME_STEM=place_timing_$$mode; \
+	  head -3 $(SLICE_REPORTS)/place_timing_$$mode.rpt; \
+	done
+
 slice-image: $(SLICE_REPORTS)/3_place.png
 $(SLICE_REPORTS)/3_place.png: $(SLICE_RESULTS)/3_place.odb
 	ODB=$(abspath $<) IMAGE=$(abspath $@) \
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/save_layout_image.tcl) RUN_LOG_NAME_STEM=image
 	test -s $@
+
+# Clock tree, routing and finishing
+SLICE_CTS_INPUTS = flow/dsc_slice/backend.mk flow/common/post_cts.tcl constraints/dsc_slice/flow.sdc
+SLICE_ROUTE_INPUTS = flow/dsc_slice/fastroute.tcl
+SLICE_FINAL_INPUTS = flow/dsc_slice/backend.mk
+
+$(SLICE)/stamps/cts: $(SLICE)/stamps/place FORCE
+	$(call stamp,$< $(SLICE_CTS_INPUTS))
+
+$(SLICE)/stamps/route: $(SLICE)/stamps/cts FORCE
+	$(call stamp,$< $(SLICE_ROUTE_INPUTS))
+
+$(SLICE)/stamps/final: $(SLICE)/stamps/route FORCE
+	$(call stamp,$< $(SLICE_FINAL_INPUTS))
+
+.PHONY: slice-cts slice-grt slice-route slice-final slice-views
+slice-cts: $(SLICE_RESULTS)/4_cts.odb
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-final: $(SLICE_RESULTS)/6_final.gds
+slice-views: $(SLICE)/views.ok
+
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE)/stamps/cts $(SLICE)/place.ok
+	$(SLICE_ORFS) do-4_1_cts do-4_cts
+
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE)/stamps/route $(SLICE_RESULTS)/4_cts.odb
+	$(SLICE_ORFS) do-5_1_grt
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE)/stamps/final $(SLICE_RESULTS)/5_route.odb
+	$(SLICE_ORFS) do-finish do-gds
+
+# The partition's views for the top: the abstract LEF and one Liberty file
+# per corner, each written in a session of its own, since with several
+# corners loaded the fast view gets the slow corner's clock-to-output.
+# ABSTRACT_SOURCE can name an earlier stage (3_place, 4_cts) so that the
+# top can start before the partition is routed.
+SLICE_VIEW_CORNERS := slow typ fast
+$(SLICE)/views.ok: $(SLICE_RESULTS)/6_final.gds
+	for corner in $(SLICE_VIEW_CORNERS); do \
+	  $(SLICE_ORFS) do-generate_abstract CORNERS=$$corner; \
+	  test -s $(SLICE_RESULTS)/dsc_slice_$$corner.lib; \
+	done
+	test -s $(SLICE_RESULTS)/dsc_slice.lef
+	touch $@
+
+# Views from an earlier stage, for the top's placement trials
+.PHONY: slice-early-views
+slice-early-views:
+	test -n "$(ABSTRACT_SOURCE)"
+	for corner in $(SLICE_VIEW_CORNERS); do \
+	  $(SLICE_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE); \
+	done
 
 # Early sign-off of the placed partition: constraints and taps in every mode
 slice-early: $(SLICE)/place.ok

@@ -30,8 +30,8 @@ step model python3 -m pytest -q -p no:cacheprovider tests/model
 
 # Function at both levels
 step lock signoff lock
-step napoli_dsc_function signoff run signoff/napoli_dsc.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_napoli_dsc
-step dsc_slice_function signoff run signoff/dsc_slice.toml -j "$THREADS" --only lock,design,bench,mutants --out build/signoff/ci_dsc_slice
+step napoli_dsc_function signoff run signoff/napoli_dsc.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_napoli_dsc
+step dsc_slice_function signoff run signoff/dsc_slice.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_dsc_slice
 
 # Partition through global placement, then constraints and floorplan
 step dsc_slice_gpl make slice-gpl NUM_CORES="$THREADS"

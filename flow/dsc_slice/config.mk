@@ -72,3 +72,5 @@ export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/post_detail_place.tcl
 # The kit's fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Clock tree onwards
+include $(SLICE_FLOW)/backend.mk

@@ -88,3 +88,5 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # The kit's fanout limit of 8 binds the tree too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+# Clock tree onwards
+include $(TOP_FLOW_DIR)/backend.mk

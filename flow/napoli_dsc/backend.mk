@@ -1,0 +1,17 @@
+# napoli_dsc, ORFS settings from the clock tree on
+
+# The tree is built without repair, and POST_CTS_TCL reads the constraints
+# again with the tree marked built and repairs from there.
+export SKIP_CTS_REPAIR_TIMING = 1
+export FLOW_SDC = $(PROJECT_ROOT)/constraints/napoli_dsc/flow.sdc
+export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.08
+export SETUP_SLACK_MARGIN = 0.05
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# Decap cells are placed before routing, so fill uses filler cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export USE_FILL = 1
