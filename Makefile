@@ -132,6 +132,17 @@ slice-mode-timing: $(SLICE)/place.ok
 	  head -3 $(SLICE_REPORTS)/place_timing_$$mode.rpt; \
 	done
 
+# Shift simulation of the stitched partition, through every chain
+.PHONY: slice-scan reset-check
+slice-scan: $(SLICE)/gpl.ok
+	$(PYTHON) scripts/scan_shift.py --odb $(SLICE_RESULTS)/3_3_place_gp.odb --top dsc_slice \
+	  --chains $(SLICE_REPORTS)/scan_chains.rpt --work $(SLICE)/scan_shift
+
+# Four-state reset check on the synthesized netlists of both levels
+reset-check: $(SLICE_RESULTS)/1_synth.odb
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	$(MAKE) -C tests/reset check
+
 slice-image: $(SLICE_REPORTS)/3_place.png
 $(SLICE_REPORTS)/3_place.png: $(SLICE_RESULTS)/3_place.odb
 	ODB=$(abspath $<) IMAGE=$(abspath $@) \

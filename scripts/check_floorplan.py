@@ -358,6 +358,10 @@ def check_scan(checker, design, masters):
                     found.append(("PIN", pin))
                 elif pin == pin_name and instance in scan_flops:
                     found.append((instance, pin))
+                elif pin == "D" and "GATE_N" in masters[components[instance]["master"]]["pins"]:
+                    # Lockup latch between clock-gate branches
+                    if (instance, "Q") in net_of:
+                        pending.append(net_of[(instance, "Q")])
                 elif is_buffer(instance) and pin == "A":
                     output = "X" if "X" in masters[components[instance]["master"]]["pins"] else "Y"
                     if (instance, output) in net_of:

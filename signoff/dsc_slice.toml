@@ -32,6 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain passes from one clock-gate branch to another through a latch that is open while the clock is low, so shift keeps its hold margin across branch skew"
+
 # Port budgets of the partition, derived from the top's in the constraints
 [[timing.port]]
 name = "scan_*"

@@ -41,3 +41,9 @@ hold = { test_scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# Lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain passes from one clock-gate branch to another through a latch that is open while the clock is low, so shift keeps its hold margin across branch skew"
