@@ -150,8 +150,9 @@ $(SLICE_REPORTS)/3_place.png: $(SLICE_RESULTS)/3_place.odb
 	test -s $@
 
 # Clock tree, routing and finishing
-SLICE_CTS_INPUTS = flow/dsc_slice/backend.mk flow/common/post_cts.tcl constraints/dsc_slice/flow.sdc
-SLICE_ROUTE_INPUTS = flow/dsc_slice/fastroute.tcl
+SLICE_CTS_INPUTS = flow/dsc_slice/backend.mk flow/common/post_cts.tcl constraints/dsc_slice/flow.sdc \
+  flow/common/insert_decap_spares.tcl
+SLICE_ROUTE_INPUTS = flow/dsc_slice/fastroute.tcl flow/common/pre_global_route.tcl
 SLICE_FINAL_INPUTS = flow/dsc_slice/backend.mk
 
 $(SLICE)/stamps/cts: $(SLICE)/stamps/place FORCE
@@ -195,6 +196,16 @@ $(SLICE)/views.ok: $(SLICE_RESULTS)/6_final.gds
 	done
 	test -s $(SLICE_RESULTS)/dsc_slice.lef
 	touch $@
+
+# Decap and spare-cell density of the finished partition
+SRAM_LEFS = $(foreach m,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist, \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+KIT_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+.PHONY: slice-density
+slice-density: $(SLICE_RESULTS)/6_final.gds
+	$(PYTHON) scripts/check_decap_spares.py --def $(SLICE_RESULTS)/6_final.def \
+	  $(foreach lef,$(KIT_LEFS) $(SRAM_LEFS),--lef $(lef)) | tee $(SLICE_REPORTS)/density_check.txt
 
 # Views from an earlier stage, for the top's placement trials
 .PHONY: slice-early-views

@@ -38,6 +38,7 @@ step dsc_slice_gpl make slice-gpl NUM_CORES="$THREADS"
 step dsc_slice_early signoff run signoff/dsc_slice.toml -j "$THREADS" --early build/dsc_slice/results/3_3_place_gp.odb --out build/signoff/ci_dsc_slice_early
 step dsc_slice_floorplan python3 scripts/check_floorplan.py
 step scan_tests make -C tests/scan check
+step decap_spares_tests python3 -m pytest -q -p no:cacheprovider tests/decap_spares
 # Top level on a quick netlist with the partitions as black boxes
 step napoli_dsc_netlist bash scripts/top_netlist.sh
 step napoli_dsc_early signoff run signoff/napoli_dsc.toml -j "$THREADS" --early build/napoli_dsc_early/synth.v --out build/signoff/ci_napoli_dsc_early

@@ -11,6 +11,9 @@ report_worst_slack -max -digits 3 > $::env(REPORTS_DIR)/cts_timing_unrepaired.rp
 report_worst_slack -min -digits 3 >> $::env(REPORTS_DIR)/cts_timing_unrepaired.rpt
 report_tns -digits 3 >> $::env(REPORTS_DIR)/cts_timing_unrepaired.rpt
 
+# The scan enable is constant in the functional constraints that placement
+# repaired with, so its tree is built here, before timing repair.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 utl::info FLW 791 "Placement violations after clock tree repair: [check_placement -verbose]."

@@ -10,6 +10,21 @@ export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.05
 
+# Decap, spare clusters and boundary diodes go in after placement, ahead of
+# the tree, and decap is topped up before global routing, where the tree
+# and its repair have diluted it.
+export PRE_CTS_TCL = $(COMMON_FLOW)/insert_decap_spares.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/pre_global_route.tcl
+export DECAP_FRACTION = 0.05
+export DECAP_MARGIN = 0.1
+export DECAP_WINDOW = 100
+export SPARE_FRACTION = 0.02
+export SPARE_MARGIN = 0.1
+export SPARE_PITCH = 150
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_CLOCK_NET = clk_core
+export BOUNDARY_DIODES = ports
+
 # Routing
 # Antenna faults are repaired by the detailed router's diode loop.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
