@@ -40,13 +40,16 @@
     "rtl/top/bist_controller.sv",
     "rtl/top/chunk_dealer.sv",
     "rtl/top/chunk_skid.sv",
+    "rtl/top/control_stage.sv",
     "rtl/top/decode_scheduler.sv",
     "rtl/top/frame_queue.sv",
     "rtl/top/jtag_tap.sv",
+    "rtl/top/lane_link.sv",
     "rtl/top/link_fifo.sv",
     "rtl/top/link_fifo_read.sv",
     "rtl/top/link_fifo_write.sv",
     "rtl/top/napoli_dsc.sv",
+    "rtl/top/skid_buffer.sv",
     "rtl/top/status_registers.sv",
     "rtl/top/stream_parser.sv"
   ],

@@ -506,37 +506,104 @@ Its pointers cross in Gray code through synchronizer wrappers.
 ``link_ready`` is high when the FIFO has room and both domains are out of
 reset.
 
-The stream parser reads one link word a clock, checks each packet, and keeps
-its own copy of the parameter-set fields ``slice_width``, ``pic_height`` and
-``chroma_format`` and of the panel configuration. When it sees the chunk of
-slice 0 with ``first`` set it binds the latest of both to that frame and pushes
-them into a four-entry frame queue. The scheduler and the lanes take an entry
-at the start of the frame's decoding. A configuration sent between two frames
-therefore applies to the frame behind it in the stream, however far the
-parser runs ahead of the decoders. While the frame queue is full the parser
-waits.
+The stream parser takes link words through a two-entry skid buffer, reads one
+a clock, checks each packet, and keeps its own copy of the parameter-set
+fields ``slice_width``, ``pic_height`` and ``chroma_format`` and of the panel
+configuration. When it sees the chunk of slice 0 with ``first`` set it binds
+the latest of both to that frame and pushes them into a four-entry frame
+queue. The scheduler takes an entry at the start of the frame's decoding and
+loads it into the lanes. A configuration sent between two frames therefore
+applies to the frame behind it in the stream, however far the parser runs
+ahead of the decoders. While the frame queue is full the parser waits.
 
 The chunk dealer sends each chunk to its slice and each parameter set to all
 four slices (slice 0 first), one 32-bit word a clock, in stream order. Each
 slice link has a two-entry skid buffer so that the dealer can run at full
 rate against a registered ``chunk_ready``.
 
+These modules and the scheduler share the west strip, which is 2.7 mm tall,
+so a signal between two of them can spend a few nanoseconds in wire. We
+therefore start such signals at a register wherever that keeps the function
+and the rate, and the same holds for signals that go to all four slices or
+come back from them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - register
+   * - ``word_ready``
+     - parser, link FIFO
+     - the parser's skid buffer has its spare entry free
+   * - ``frame_push``
+     - parser, frame queue
+     - registered in the parser, a clock after the header is read
+   * - ``flush_taken``, chunk transfers
+     - dealer, scheduler and BIST controller
+     - registered in the dealer from the four ``chunk_ready``
+   * - ``sched_ready``
+     - slices, scheduler
+     - registered for the frame start and the tracking of stale slices
+   * - ``sched_advance``, ``bist_start``
+     - scheduler and BIST controller, slices
+     - the sending register drives the four slices directly
+
+The registered push is exact: the kept settings cannot change in the clock
+of a header, and the next frame-start header comes two clocks later at the
+earliest, when ``frame_full`` already counts the push. ``deal_ready`` no
+longer waits for ``link_abort``, because a word pushed into a skid buffer in
+the clock of a flush is lost to the flush anyway, so the link FIFO's abort
+register no longer reaches the parser through the dealer. Two paths keep
+their logic. The advance is decided from the four ``sched_ready`` in the
+clock before it leaves, since a register there would make every slot four
+clocks long, so the scheduler keeps that decision to an AND of the readies
+with its own registered state and moves its group position with the
+registered advance. ``deal_ready`` picks the dealer's full flag for the
+parser's ``deal_slice`` and goes back into the parser's decisions, so the
+two modules are expected to sit side by side.
+
+A link reset empties the FIFO at once, but the words in the parser's skid
+buffer are dropped only with ``link_abort``, two to three clocks later. Up to
+two words that the link delivered before the reset may therefore still be
+parsed. The abort clears what they begin, apart from a panel configuration
+whose last word is among them, which is kept.
+
 Decode scheduler
 ~~~~~~~~~~~~~~~~
 
-The scheduler starts a frame when all four slices are ready with its first
-group and the lanes are empty. In a frame it sends an advance whenever all
-four ``sched_ready`` are high and three clocks have passed since the last
-advance. At full rate that is one group every three clocks, so a slice line of
-``N`` groups takes ``3N`` clocks (642 for 640 pixels).
+The scheduler starts a frame when the frame queue has an entry, all four
+slices are ready with its first group and the lanes have been seen empty at
+the end of the last drain. It first loads the frame's settings into the lanes
+and then gives ``frame_begin`` (see the lane control links below). In a frame
+it sends an advance whenever all four ``sched_ready`` are high and three
+clocks have passed since the last advance. At full rate that is one group
+every three clocks, so a slice line of ``N`` groups takes ``3N`` clocks (642
+for 640 pixels).
 
 The lanes step in the clocks in which a slot's pixels are on the ``dec_``
 bus, that is the three clocks starting four clocks after each advance, and in
-drain clocks. After the frame's last group the scheduler sends no further
-advance and steps the lanes on their own, one step a clock, until the frame's
-last pixel has left the east pins. A frame therefore always leaves whole
-without further input, and the next frame starts after the drain. This costs
-about four slice lines a frame (0.25% at 1600 lines).
+drain clocks. The ``dec_`` bus goes straight from each slice to its lane, but
+the step passes two register stages, so the scheduler sends it in the three
+clocks starting two clocks after each advance. After the frame's last group
+the scheduler sends no further advance and steps the lanes on their own, one
+step a clock, until the frame's last pixel has left the east pins. A frame
+therefore always leaves whole without further input, and the next frame
+starts after the drain.
+
+The lanes' ``empty`` flags come back through two stages as well, so the
+scheduler sees the answer to a step five clocks after it sent the step. It
+steps the lanes while any flag shows a lane that is not empty, and it takes
+the drain as finished only when all four flags are high and no step has been
+sent in the last five clocks. A flag can be out of date either way. A lane
+that has just emptied still shows as busy for a few clocks and gets a few
+more steps, which do no harm (see :ref:`lane-stages`, frames, stalls and
+drain). A lane that has just taken the first pixels of a frame aborted early
+still shows as empty, so the scheduler sends no step, waits until the flags
+are up to date and then goes on. No frame can therefore start while a lane
+holds pixels, and a drain ends once the lanes are empty. The drain, the wait
+and the settings load cost about four slice lines and 20 clocks a frame
+(0.25% at 1600 lines).
 
 When the dealer has waited on a full slice for 4096 clocks while no advance was
 sent, the stream is out of step with the slices. The dealer then drops the
@@ -544,6 +611,162 @@ current chunk, sends a flush to all four slices, pulses ``irq_stream_error``,
 and the parser skips to the next chunk with ``first`` set. The frame queue is
 emptied, and the scheduler drains the lanes and waits for the next frame. A
 link reset has the same effect on the core side, without the pulse.
+
+Lane control links
+~~~~~~~~~~~~~~~~~~
+
+The scheduler and the BIST controller sit in the west strip and the lanes in
+the east strip, about 3 mm away across the partition column. Every control
+between them passes two register stages in each direction, with no logic
+between the stages, so that each hop has a whole clock for its wire. The
+middle stage (``u_east_stage`` on the way to the lanes, ``u_west_stage`` on the
+way back) is shared by the four lanes, and the placer may put it anywhere on
+the way. The other stage is in each lane's link (``u_lane<i>_link``), which
+also holds that lane's copy of the frame settings and belongs with the lane.
+The four links' stage registers have the same inputs and carry the ``keep``
+attribute, because synthesis would otherwise merge them into one.
+
+.. code-block:: text
+
+   west strip                anywhere          east strip, lane i
+
+   scheduler   --step------> u_east_stage --> u_lane<i>_link --> u_lane<i>
+               --frame_begin, settings beats-->
+   BIST        --bist_start-->
+
+   scheduler   <--empty----- u_west_stage <-- u_lane<i>_link <-- u_lane<i>
+   BIST        <--bist_done, bist_fail--
+
+Only 36 wires now cross the partition column, where the lane settings alone
+took 182.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - direction
+     - sent from
+   * - ``lane_step``
+     - 1
+     - east
+     - scheduler
+   * - ``lane_frame_begin``
+     - 1
+     - east
+     - scheduler
+   * - ``settings_valid``, ``settings_data``
+     - 1 + 16
+     - east
+     - scheduler
+   * - ``bist_start``
+     - 1
+     - east
+     - BIST controller
+   * - ``empty``
+     - 4
+     - west
+     - lanes
+   * - ``bist_done``, ``bist_fail``
+     - 4 + 8
+     - west
+     - lanes' BIST engines
+
+**Step.** The lanes must step exactly in the clocks in which a slot's pixels
+are on the ``dec_`` bus, which comes straight from the slice. The scheduler
+therefore sends the step two clocks earlier than the lanes take it:
+
+.. list-table:: Step of a slot whose advance leaves in clock ``t``
+   :header-rows: 1
+
+   * - clock
+     - scheduler
+     - ``u_east_stage``
+     - ``u_lane<i>_link``
+     - lane
+   * - ``t``
+     - ``sched_advance``
+     -
+     -
+     -
+   * - ``t+2``
+     - ``lane_step``, first step
+     -
+     -
+     -
+   * - ``t+3``
+     - second step
+     - first step
+     -
+     -
+   * - ``t+4``
+     - third step
+     - second step
+     - first step
+     - steps, ``x0`` on ``dec_``
+   * - ``t+5``
+     -
+     - third step
+     - second step
+     - steps, ``x1`` on ``dec_``
+   * - ``t+6``
+     -
+     -
+     - third step
+     - steps, ``x2`` on ``dec_``
+
+The lane's ``empty`` answers a step sent in clock ``s`` in ``s+3``, and the link
+and the middle stage bring the answer to the scheduler in ``s+5``. The drain
+rule of the scheduler follows from this.
+
+**Settings.** Before each frame the scheduler sends the frame's settings in
+12 beats of 16 bits, one a clock, with ``settings_valid`` high. Beat ``k``
+carries bits ``16k+15`` to ``16k`` of the settings word, and the ten bits
+above bit 181 in beat 11 are zero.
+
+.. list-table:: Settings word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 9:0
+     - ``slice_width``
+   * - 20:10
+     - ``pic_height``
+   * - 21
+     - ``chroma_format``
+   * - 53:22
+     - ``V0[0..3]``
+   * - 85:54
+     - ``V1[0..3]``
+   * - 133:86
+     - ``H0[0..5]``
+   * - 181:134
+     - ``H1[0..5]``
+
+Each link counts the beats, wrapping after beat 11, and keeps the words in
+registers that drive its lane's settings ports until the next load. Each
+word has a clock gate of its own. The scheduler keeps its own copy of
+``slice_width`` and ``pic_height`` for its group count. A load always runs
+all 12 beats, even when the frame is aborted during it. The scheduler then
+gives no ``frame_begin`` and goes back to idle, and the links' counts are at
+beat 0 again for the next load.
+
+With the start decided in clock ``c``, the beats leave the scheduler in
+``c+2`` to ``c+13`` and ``frame_begin`` in ``c+14``. The last beat is in the
+link's registers in the clock in which ``frame_begin`` reaches the lane,
+``c+16``, and the frame's first advance leaves in ``c+15`` at the earliest, so
+the lanes' first step comes in ``c+19``. The lanes are empty and get no step
+while a load is under way, and every lane register that reads a setting
+moves only in steps, as do the lanes' memory requests. A load therefore
+changes nothing in a lane before its ``frame_begin``.
+
+**BIST.** ``bist_start`` reaches the slices from the controller's register
+and the lanes' engines two clocks later. The lanes' done and fail bits reach
+the controller two clocks after the engines set them. The controller waits
+for all 16 done bits, so this only moves the end of BIST by a few clocks.
+Steps still in the stages when traffic stops reach the lanes within two
+clocks, well inside the 128 quiet clocks before the start.
 
 Upsampler lanes
 ~~~~~~~~~~~~~~~
@@ -744,10 +967,11 @@ scheduler sends no advance. It waits for the dealer and the slices' readers
 to go idle, keeps every memory's enables low for a clock on each side of each
 ``BIST_EN`` change, as the memory datasheet requires, and runs a March C- test
 (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all 16 memories
-at ``clk_core`` speed, each engine beside its memories. Read data is captured
-at the macro's pins and compared a clock later. The controller then reports
-done and one fail bit per memory. Traffic stays stopped until a core reset,
-which must follow BIST.
+at ``clk_core`` speed, each engine beside its memories. The lanes' engines
+start two clocks after the slices', through the lane control links. Read
+data is captured at the macro's pins and compared a clock later. The
+controller then reports done and one fail bit per memory. Traffic stays
+stopped until a core reset, which must follow BIST.
 
 .. list-table:: Fail bits
    :header-rows: 1

@@ -125,7 +125,9 @@ from the memory column's west halo to the core's east edge and over its
 partition's share of the height (half a channel above and below, or to the
 core's edge). Left free, the placer pulled all four lanes towards the middle
 of the east strip, far from their pixel pins. Registers are the cells that
-keep their lane's name after flat synthesis, and the gates follow them.
+keep their lane's name after flat synthesis, and the gates follow them. The
+registers of each lane's control link (``u_lane<i>_link``) belong in the same
+region, but the region script so far takes only cells named ``u_lane<i>.*``.
 
 Keep-outs
 ~~~~~~~~~
@@ -362,7 +364,9 @@ partitions, where no layer is free. Closing the channels to all cells fails
 in detailed placement, since the repeaters then have no legal place within
 reach. The wiring therefore has to become narrower at the source, by
 carrying the lane settings to the east in fewer wires, before the top can
-route.
+route. The RTL now sends the settings in 16-bit beats (see the lane control
+links in the top level's description), so 36 control wires cross the
+column. The trial has not been run again on it.
 
 First placement
 ~~~~~~~~~~~~~~~
@@ -392,6 +396,8 @@ The paths of trial 3 are long because they run up and down the 150 um west
 strip several times: the link FIFO, parser, frame queue and scheduler are
 spread over a strip 2.7 mm tall. A wider west strip, with the east strip
 narrower by the same amount, would let them cluster.
+The RTL has since put registers on these paths and on the lane controls
+(see the top level's description), and the top has not been placed again.
 
 What was not run
 ~~~~~~~~~~~~~~~~

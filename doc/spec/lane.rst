@@ -358,9 +358,10 @@ Frames, stalls and drain
 A frame starts with ``frame_begin``, which the lane notes on the core clock
 and applies at the next step: the two timers stop, the collect buffers and
 the tail are cleared, and the frame sizes are derived again from the
-settings, which hold still until the next ``frame_begin``. The frame count
-starts with the first pixel that has ``dec_frame_start``. ``step`` may be
-low in any clock. Apart from the landing of read data a stall changes
+settings. The lane's link loads the settings while the lane is empty and
+before ``frame_begin``, and they hold still until the next load. The frame
+count starts with the first pixel that has ``dec_frame_start``. ``step`` may
+be low in any clock. Apart from the landing of read data a stall changes
 nothing, because every register but the landing register, the output
 registers and two flags moves only in steps.
 
@@ -375,7 +376,20 @@ on its way, and high again from the clock after the last one has left the
 pins. It is high after reset. The scheduler's drain steps the lane until
 then. In a frame that ends early the pixels that arrived leave on
 time with their luma and marks, and their chroma is not defined where a tap
-falls on a line that never came.
+falls on a line that never came. ``empty`` goes low only in the step after a
+pixel has entered the input register. That is soon enough for the scheduler,
+because the steps of a slot always come as three.
+
+``empty`` reaches the scheduler five clocks after the step it answers, so
+every drain ends with about five steps to a lane that is already empty. Such
+a step changes nothing at the pins. The input register takes a pixel that
+is not valid, and the delay buffer writes a word of zero marks and reads one
+that was written in a drain step after the frame's last pixel, so its marks
+are zero too and ``pix_valid`` stays low. The timers, filters and chroma
+reads may move on, but everything they hold is set up again from
+``frame_begin`` and the priming line before the next frame uses it. We ran
+the top-level bench with a scheduler that gave 600 extra steps after every
+drain, and all twelve runs passed.
 
 Rules chosen for the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,7 +401,7 @@ The contract leaves the following open, and the lane does this:
 * The latency is counted from the step of arrival up to the clock of
   departure, as above, and pad pixels take steps like any other.
 * ``frame_begin`` takes effect at the next step, and a frame must start only
-  while the lane is empty.
+  while the lane is empty. Steps given to an empty lane do no harm.
 * The lane needs no particular pattern of stalls. Slots and drain steps may
   be interrupted anywhere.
 * In 4:2:2 the vertical filter runs with the weights 0, 0, 0 and 64.

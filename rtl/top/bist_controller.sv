@@ -1,8 +1,9 @@
 // Runs memory BIST on request from the TAP. It first stops traffic, waits
 // until no chunk word, advance or lane step has moved for 128 clocks, and
-// then starts the eight engines together. Done and the 16 fail bits are kept,
-// and traffic stays stopped, until the next core reset, so a request after
-// the first one is ignored until then.
+// then starts the eight engines, the lanes' two clocks after the slices'
+// through the lane links. Done and the 16 fail bits are kept, and traffic
+// stays stopped, until the next core reset, so a request after the first one
+// is ignored until then.
 
 module bist_controller (
   input  logic        clk,

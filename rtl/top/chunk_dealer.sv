@@ -38,10 +38,12 @@ module chunk_dealer (
   logic        timeout_hit;
   logic [11:0] wait_count;
 
-  // No word is taken in the clock of a flush or in the next, in which the
-  // parser sees the time-out and drops its word.
+  // No word is taken in the clock after a time-out's flush, in which the
+  // parser sees the time-out and drops its word. A word pushed in the clock
+  // of a flush is lost to the flush, so deal_ready need not wait for
+  // link_abort, which would make it a chain from the link FIFO.
   assign flush      = timeout_hit | link_abort;
-  assign deal_ready = ~hold & ~link_abort & ~timeout & ~skid_full[deal_slice];
+  assign deal_ready = ~hold & ~timeout & ~skid_full[deal_slice];
   assign deal_take  = deal_valid & deal_ready;
 
   // Skid buffers
@@ -63,11 +65,22 @@ module chunk_dealer (
       .chunk_kind  (chunk_kind[2 * i +: 2]),
       .chunk_last  (chunk_last[i])
     );
-
-    assign flush_taken[i] = chunk_valid[i] & chunk_ready[i] & (chunk_kind[2 * i +: 2] == 2'd3);
   end
 
-  assign transfer = |(chunk_valid & chunk_ready);
+  // Flushes taken and words moved, a clock late
+  // The four chunk_ready come from slices up to 2 mm apart, so these leave
+  // for the scheduler and the BIST controller from registers.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_taken <= '0;
+      transfer    <= 1'b0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        flush_taken[i] <= chunk_valid[i] & chunk_ready[i] & (chunk_kind[2 * i +: 2] == 2'd3);
+      end
+      transfer <= |(chunk_valid & chunk_ready);
+    end
+  end
 
   // Stream time-out
   // The count runs while the dealer's word waits on a full skid buffer and

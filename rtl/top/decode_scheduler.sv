@@ -1,9 +1,10 @@
 // Runs the four slices and four lanes in lockstep. A frame starts when the
-// frame queue has an entry, every slice is ready and every lane is empty, and
-// then one advance goes to all slices whenever all four are ready, at most one
-// in three clocks. The lanes step in the three clocks starting four clocks
-// after each advance, and after the frame's last group (or an abort) in every
-// clock until they are empty.
+// frame queue has an entry, every slice is ready and the lanes are known to be
+// empty. The scheduler then sends the frame's settings to the lanes in 16-bit
+// beats, gives frame_begin, and sends one advance to all slices whenever all
+// four are ready, at most one in three clocks. Lane controls pass two register
+// stages on the way east, so lane_step leads the lanes' step by two clocks,
+// and lane_empty comes back five clocks after the step it answers.
 
 module decode_scheduler #(
   parameter int WIDTH = 182
@@ -16,7 +17,8 @@ module decode_scheduler #(
 
   output logic             lane_step,
   output logic             lane_frame_begin,
-  output logic [WIDTH-1:0] lane_settings,
+  output logic             settings_valid,
+  output logic [15:0]      settings_data,
   input  logic [3:0]       lane_empty,
 
   input  logic             frame_valid,
@@ -29,8 +31,15 @@ module decode_scheduler #(
   output logic             active
 );
 
-  typedef enum logic [1:0] {
+  localparam int BEATS = (WIDTH + 15) / 16;
+
+  // A step sent in clock s reaches the lanes in s + 2, their empty flags
+  // answer in s + 3, and the answer is back here in s + 5.
+  localparam int ROUND_TRIP = 5;
+
+  typedef enum logic [2:0] {
     IDLE,
+    LOAD,
     RUN,
     TAIL,
     DRAIN
@@ -48,28 +57,49 @@ module decode_scheduler #(
 
   state_t      state;
   stale_t      stale [4];
-  logic [5:1]  advance_age;
+  logic [3:1]  advance_age;
   logic [9:0]  group_x;
   logic [10:0] group_line;
+  logic [9:0]  slice_width;
+  logic [10:0] pic_height;
+  logic [3:0]  load_count;
+  logic        load_dropped;
+  logic [2:0]  quiet;
+
+  logic [3:0]  ready_seen;
+  logic        abort_seen;
 
   logic        all_ready;
   logic        all_empty;
+  logic        settled;
   logic        any_stale;
   logic        start;
+  logic        load_end;
   logic        advance_next;
   logic        tail_done;
   logic        drain_step;
+  logic        step_next;
   logic        line_end;
   logic        frame_end;
 
-  logic [9:0]  slice_width;
-  logic [10:0] pic_height;
-
-  assign slice_width = lane_settings[9:0];
-  assign pic_height  = lane_settings[20:10];
+  // Registered views
+  // Frame starts and the stale tracking use sched_ready a clock late, and
+  // the abort with it, because flush_taken is a clock late as well. Only
+  // the advance takes sched_ready directly, since a slot of three clocks
+  // leaves no room for a register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_seen <= '0;
+      abort_seen <= 1'b0;
+    end else begin
+      ready_seen <= sched_ready;
+      abort_seen <= stream_abort;
+    end
+  end
 
   assign all_ready = &sched_ready;
   assign all_empty = &lane_empty;
+  assign settled   = (quiet >= 3'(ROUND_TRIP));
 
   always_comb begin
     any_stale = 1'b0;
@@ -79,16 +109,19 @@ module decode_scheduler #(
   end
 
   // Decisions
-  assign start        = (state == IDLE) & ~hold & ~stream_abort & frame_valid & all_ready & all_empty & ~any_stale;
+  assign start        = (state == IDLE) & ~hold & ~stream_abort & ~abort_seen & frame_valid & (&ready_seen)
+                      & ~any_stale;
+  assign load_end     = (state == LOAD) & (load_count == 4'(BEATS));
   assign advance_next = (state == RUN) & ~hold & ~stream_abort & all_ready & ~sched_advance & ~advance_age[1];
-  // The drain starts six clocks after the last advance, so its first step
+  // The drain starts four clocks after the last advance, so its first step
   // directly follows the last slot's third step.
   assign tail_done    = ~sched_advance & ~(|advance_age);
   assign drain_step   = ~hold & ~all_empty & (((state == TAIL) & tail_done) | (state == DRAIN));
+  assign step_next    = advance_age[1] | advance_age[2] | advance_age[3] | drain_step;
   assign line_end     = ({1'b0, group_x} + 11'd3 >= {1'b0, slice_width});
   assign frame_end    = line_end & (group_line + 11'd1 == pic_height);
 
-  assign frame_pop = start;
+  assign frame_pop = load_end & ~load_dropped & ~stream_abort;
   assign active    = sched_advance | lane_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,27 +131,52 @@ module decode_scheduler #(
       advance_age      <= '0;
       lane_step        <= 1'b0;
       lane_frame_begin <= 1'b0;
+      quiet            <= '0;
       group_x          <= '0;
       group_line       <= '0;
+      load_count       <= '0;
+      load_dropped     <= 1'b0;
     end else begin
       sched_advance    <= advance_next;
-      advance_age      <= {advance_age[4:1], sched_advance};
-      lane_step        <= advance_age[3] | advance_age[4] | advance_age[5] | drain_step;
-      lane_frame_begin <= start;
+      advance_age      <= {advance_age[2:1], sched_advance};
+      lane_step        <= step_next;
+      lane_frame_begin <= frame_pop;
+
+      if (step_next) begin
+        quiet <= '0;
+      end else if (!settled) begin
+        quiet <= quiet + 3'd1;
+      end
 
       case (state)
         IDLE: begin
-          group_x    <= '0;
-          group_line <= '0;
+          group_x      <= '0;
+          group_line   <= '0;
+          load_count   <= '0;
+          load_dropped <= 1'b0;
           if (start) begin
-            state <= RUN;
+            state <= LOAD;
           end
         end
 
+        // A load runs all its beats even when the frame is aborted, so the
+        // lanes' beat counters stay in step, and then returns to IDLE.
+        LOAD: begin
+          load_count <= load_count + 4'd1;
+          if (stream_abort) begin
+            load_dropped <= 1'b1;
+          end
+          if (load_end) begin
+            state <= frame_pop ? RUN : IDLE;
+          end
+        end
+
+        // Positions move with the registered advance, so the slices' ready
+        // reaches no more than the advance register.
         RUN: begin
           if (stream_abort) begin
             state <= TAIL;
-          end else if (advance_next) begin
+          end else if (sched_advance) begin
             if (line_end) begin
               group_x    <= '0;
               group_line <= group_line + 11'd1;
@@ -132,15 +190,16 @@ module decode_scheduler #(
         end
 
         TAIL: begin
-          if (tail_done && !hold && all_empty) begin
-            state <= IDLE;
-          end else if (tail_done && !hold) begin
+          if (tail_done) begin
             state <= DRAIN;
           end
         end
 
+        // lane_empty is five clocks old, so it is believed only once no step
+        // has been sent for that long. Steps sent meanwhile to lanes that are
+        // already empty do no harm.
         DRAIN: begin
-          if (all_empty) begin
+          if (all_empty && settled) begin
             state <= IDLE;
           end
         end
@@ -152,13 +211,39 @@ module decode_scheduler #(
     end
   end
 
-  // Settings of the frame in the lanes
+  // Frame sizes for the group count, kept from the frame's start
+  always_ff @(posedge clk) begin
+    if (start) begin
+      slice_width <= frame_settings[9:0];
+      pic_height  <= frame_settings[20:10];
+    end
+  end
+
+  // Settings beats, bits 16k + 15 to 16k in beat k
+  logic [16*BEATS-1:0] settings_padded;
+  logic [15:0]         beat;
+
+  assign settings_padded = (16*BEATS)'(frame_settings);
+
+  always_comb begin
+    beat = '0;
+    for (int k = 0; k < BEATS; k++) begin
+      if (load_count == 4'(k)) begin
+        beat = settings_padded[16 * k +: 16];
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_settings <= '0;
-    end else if (start) begin
-      lane_settings <= frame_settings;
+      settings_valid <= 1'b0;
+    end else begin
+      settings_valid <= (state == LOAD) & ~load_end;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    settings_data <= beat;
   end
 
   // Slices left over from an aborted frame
@@ -166,9 +251,9 @@ module decode_scheduler #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         stale[i] <= CURRENT;
-      end else if (stream_abort && flush_taken[i]) begin
+      end else if (abort_seen && flush_taken[i]) begin
         stale[i] <= READY_WAIT;
-      end else if (stream_abort) begin
+      end else if (abort_seen) begin
         stale[i] <= FLUSH_WAIT;
       end else begin
         case (stale[i])
@@ -178,7 +263,7 @@ module decode_scheduler #(
             end
           end
           READY_WAIT: begin
-            if (!sched_ready[i]) begin
+            if (!ready_seen[i]) begin
               stale[i] <= CURRENT;
             end
           end

@@ -193,8 +193,9 @@ module napoli_dsc #(
   logic [3:0]          sched_ready;
   logic                lane_step;
   logic                lane_frame_begin;
-  logic [SETTINGS-1:0] lane_settings;
-  logic [3:0]          lane_empty;
+  logic                settings_valid;
+  logic [15:0]         settings_data;
+  logic [3:0]          west_empty;
   logic                sched_active;
 
   decode_scheduler #(.WIDTH(SETTINGS)) u_scheduler (
@@ -204,8 +205,9 @@ module napoli_dsc #(
     .sched_advance    (sched_advance),
     .lane_step        (lane_step),
     .lane_frame_begin (lane_frame_begin),
-    .lane_settings    (lane_settings),
-    .lane_empty       (lane_empty),
+    .settings_valid   (settings_valid),
+    .settings_data    (settings_data),
+    .lane_empty       (west_empty),
     .frame_valid      (frame_valid),
     .frame_settings   (head_settings),
     .frame_pop        (frame_pop),
@@ -229,8 +231,6 @@ module napoli_dsc #(
   logic        bist_start;
   logic [3:0]  slice_bist_done;
   logic [7:0]  slice_bist_fail;
-  logic [3:0]  lane_bist_done;
-  logic [7:0]  lane_bist_fail;
 
   logic [SEAM-1:0] seam_to_left  [4];
   logic [SEAM-1:0] seam_to_right [4];
@@ -343,19 +343,173 @@ module napoli_dsc #(
     .scan_out         (scan_out[15:12])
   );
 
+  // Lane control links
+  // Every control between the west strip and the lanes passes two register
+  // stages each way with no logic between them: the middle stages below,
+  // which the placer is free to put near the memory column, and each lane's
+  // own stage in u_lane<i>_link. The scheduler sends the step two clocks
+  // early to make up for them.
+  logic        east_step;
+  logic        east_frame_begin;
+  logic        east_settings_valid;
+  logic [15:0] east_settings_data;
+  logic        east_bist_start;
+  logic [3:0]  west_bist_done;
+  logic [7:0]  west_bist_fail;
+
+  logic [3:0]  link_step;
+  logic [3:0]  link_frame_begin;
+  logic [3:0]  link_bist_start;
+  logic [3:0]  link_chroma_format;
+  logic [9:0]  link_slice_width [4];
+  logic [10:0] link_pic_height [4];
+  logic [31:0] link_coef_v0 [4];
+  logic [31:0] link_coef_v1 [4];
+  logic [47:0] link_coef_h0 [4];
+  logic [47:0] link_coef_h1 [4];
+  logic [3:0]  link_empty;
+  logic [3:0]  link_bist_done;
+  logic [7:0]  link_bist_fail;
+
+  logic [3:0]  lane_empty;
+  logic [3:0]  lane_bist_done;
+  logic [7:0]  lane_bist_fail;
+
+  control_stage #(.WIDTH(20)) u_east_stage (
+    .clk   (clk_core),
+    .rst_n (core_rst_sync_n),
+    .d     ({bist_start, settings_data, settings_valid, lane_frame_begin, lane_step}),
+    .q     ({east_bist_start, east_settings_data, east_settings_valid, east_frame_begin, east_step})
+  );
+
+  control_stage #(.WIDTH(16)) u_west_stage (
+    .clk   (clk_core),
+    .rst_n (core_rst_sync_n),
+    .d     ({link_bist_fail, link_bist_done, link_empty}),
+    .q     ({west_bist_fail, west_bist_done, west_empty})
+  );
+
+  lane_link u_lane0_link (
+    .clk                 (clk_core),
+    .rst_n               (core_rst_sync_n),
+    .test_scan_en        (test_scan_en),
+    .west_step           (east_step),
+    .west_frame_begin    (east_frame_begin),
+    .west_settings_valid (east_settings_valid),
+    .west_settings_data  (east_settings_data),
+    .west_bist_start     (east_bist_start),
+    .step                (link_step[0]),
+    .frame_begin         (link_frame_begin[0]),
+    .bist_start          (link_bist_start[0]),
+    .chroma_format       (link_chroma_format[0]),
+    .slice_width         (link_slice_width[0]),
+    .pic_height          (link_pic_height[0]),
+    .coef_v0             (link_coef_v0[0]),
+    .coef_v1             (link_coef_v1[0]),
+    .coef_h0             (link_coef_h0[0]),
+    .coef_h1             (link_coef_h1[0]),
+    .lane_empty          (lane_empty[0]),
+    .lane_bist_done      (lane_bist_done[0]),
+    .lane_bist_fail      (lane_bist_fail[1:0]),
+    .empty               (link_empty[0]),
+    .bist_done           (link_bist_done[0]),
+    .bist_fail           (link_bist_fail[1:0])
+  );
+
+  lane_link u_lane1_link (
+    .clk                 (clk_core),
+    .rst_n               (core_rst_sync_n),
+    .test_scan_en        (test_scan_en),
+    .west_step           (east_step),
+    .west_frame_begin    (east_frame_begin),
+    .west_settings_valid (east_settings_valid),
+    .west_settings_data  (east_settings_data),
+    .west_bist_start     (east_bist_start),
+    .step                (link_step[1]),
+    .frame_begin         (link_frame_begin[1]),
+    .bist_start          (link_bist_start[1]),
+    .chroma_format       (link_chroma_format[1]),
+    .slice_width         (link_slice_width[1]),
+    .pic_height          (link_pic_height[1]),
+    .coef_v0             (link_coef_v0[1]),
+    .coef_v1             (link_coef_v1[1]),
+    .coef_h0             (link_coef_h0[1]),
+    .coef_h1             (link_coef_h1[1]),
+    .lane_empty          (lane_empty[1]),
+    .lane_bist_done      (lane_bist_done[1]),
+    .lane_bist_fail      (lane_bist_fail[3:2]),
+    .empty               (link_empty[1]),
+    .bist_done           (link_bist_done[1]),
+    .bist_fail           (link_bist_fail[3:2])
+  );
+
+  lane_link u_lane2_link (
+    .clk                 (clk_core),
+    .rst_n               (core_rst_sync_n),
+    .test_scan_en        (test_scan_en),
+    .west_step           (east_step),
+    .west_frame_begin    (east_frame_begin),
+    .west_settings_valid (east_settings_valid),
+    .west_settings_data  (east_settings_data),
+    .west_bist_start     (east_bist_start),
+    .step                (link_step[2]),
+    .frame_begin         (link_frame_begin[2]),
+    .bist_start          (link_bist_start[2]),
+    .chroma_format       (link_chroma_format[2]),
+    .slice_width         (link_slice_width[2]),
+    .pic_height          (link_pic_height[2]),
+    .coef_v0             (link_coef_v0[2]),
+    .coef_v1             (link_coef_v1[2]),
+    .coef_h0             (link_coef_h0[2]),
+    .coef_h1             (link_coef_h1[2]),
+    .lane_empty          (lane_empty[2]),
+    .lane_bist_done      (lane_bist_done[2]),
+    .lane_bist_fail      (lane_bist_fail[5:4]),
+    .empty               (link_empty[2]),
+    .bist_done           (link_bist_done[2]),
+    .bist_fail           (link_bist_fail[5:4])
+  );
+
+  lane_link u_lane3_link (
+    .clk                 (clk_core),
+    .rst_n               (core_rst_sync_n),
+    .test_scan_en        (test_scan_en),
+    .west_step           (east_step),
+    .west_frame_begin    (east_frame_begin),
+    .west_settings_valid (east_settings_valid),
+    .west_settings_data  (east_settings_data),
+    .west_bist_start     (east_bist_start),
+    .step                (link_step[3]),
+    .frame_begin         (link_frame_begin[3]),
+    .bist_start          (link_bist_start[3]),
+    .chroma_format       (link_chroma_format[3]),
+    .slice_width         (link_slice_width[3]),
+    .pic_height          (link_pic_height[3]),
+    .coef_v0             (link_coef_v0[3]),
+    .coef_v1             (link_coef_v1[3]),
+    .coef_h0             (link_coef_h0[3]),
+    .coef_h1             (link_coef_h1[3]),
+    .lane_empty          (lane_empty[3]),
+    .lane_bist_done      (lane_bist_done[3]),
+    .lane_bist_fail      (lane_bist_fail[7:6]),
+    .empty               (link_empty[3]),
+    .bist_done           (link_bist_done[3]),
+    .bist_fail           (link_bist_fail[7:6])
+  );
+
   upsampler_lane #(.CHROMA_TAPS(CHROMA_TAPS)) u_lane0 (
     .clk              (clk_core),
     .rst_n            (core_rst_sync_n),
     .test_scan_en     (test_scan_en),
-    .step             (lane_step),
-    .frame_begin      (lane_frame_begin),
-    .chroma_format    (lane_settings[21]),
-    .slice_width      (lane_settings[9:0]),
-    .pic_height       (lane_settings[20:10]),
-    .coef_v0          (lane_settings[53:22]),
-    .coef_v1          (lane_settings[85:54]),
-    .coef_h0          (lane_settings[133:86]),
-    .coef_h1          (lane_settings[181:134]),
+    .step             (link_step[0]),
+    .frame_begin      (link_frame_begin[0]),
+    .chroma_format    (link_chroma_format[0]),
+    .slice_width      (link_slice_width[0]),
+    .pic_height       (link_pic_height[0]),
+    .coef_v0          (link_coef_v0[0]),
+    .coef_v1          (link_coef_v1[0]),
+    .coef_h0          (link_coef_h0[0]),
+    .coef_h1          (link_coef_h1[0]),
     .dec_valid        (dec_valid[0]),
     .dec_luma         (dec_luma[9:0]),
     .dec_cb           (dec_cb[9:0]),
@@ -374,7 +528,7 @@ module napoli_dsc #(
     .pix_line_start   (pix_line_start[0]),
     .pix_frame_start  (pix_frame_start[0]),
     .empty            (lane_empty[0]),
-    .bist_start       (bist_start),
+    .bist_start       (link_bist_start[0]),
     .bist_done        (lane_bist_done[0]),
     .bist_fail        (lane_bist_fail[1:0])
   );
@@ -383,15 +537,15 @@ module napoli_dsc #(
     .clk              (clk_core),
     .rst_n            (core_rst_sync_n),
     .test_scan_en     (test_scan_en),
-    .step             (lane_step),
-    .frame_begin      (lane_frame_begin),
-    .chroma_format    (lane_settings[21]),
-    .slice_width      (lane_settings[9:0]),
-    .pic_height       (lane_settings[20:10]),
-    .coef_v0          (lane_settings[53:22]),
-    .coef_v1          (lane_settings[85:54]),
-    .coef_h0          (lane_settings[133:86]),
-    .coef_h1          (lane_settings[181:134]),
+    .step             (link_step[1]),
+    .frame_begin      (link_frame_begin[1]),
+    .chroma_format    (link_chroma_format[1]),
+    .slice_width      (link_slice_width[1]),
+    .pic_height       (link_pic_height[1]),
+    .coef_v0          (link_coef_v0[1]),
+    .coef_v1          (link_coef_v1[1]),
+    .coef_h0          (link_coef_h0[1]),
+    .coef_h1          (link_coef_h1[1]),
     .dec_valid        (dec_valid[1]),
     .dec_luma         (dec_luma[19:10]),
     .dec_cb           (dec_cb[19:10]),
@@ -410,7 +564,7 @@ module napoli_dsc #(
     .pix_line_start   (pix_line_start[1]),
     .pix_frame_start  (pix_frame_start[1]),
     .empty            (lane_empty[1]),
-    .bist_start       (bist_start),
+    .bist_start       (link_bist_start[1]),
     .bist_done        (lane_bist_done[1]),
     .bist_fail        (lane_bist_fail[3:2])
   );
@@ -419,15 +573,15 @@ module napoli_dsc #(
     .clk              (clk_core),
     .rst_n            (core_rst_sync_n),
     .test_scan_en     (test_scan_en),
-    .step             (lane_step),
-    .frame_begin      (lane_frame_begin),
-    .chroma_format    (lane_settings[21]),
-    .slice_width      (lane_settings[9:0]),
-    .pic_height       (lane_settings[20:10]),
-    .coef_v0          (lane_settings[53:22]),
-    .coef_v1          (lane_settings[85:54]),
-    .coef_h0          (lane_settings[133:86]),
-    .coef_h1          (lane_settings[181:134]),
+    .step             (link_step[2]),
+    .frame_begin      (link_frame_begin[2]),
+    .chroma_format    (link_chroma_format[2]),
+    .slice_width      (link_slice_width[2]),
+    .pic_height       (link_pic_height[2]),
+    .coef_v0          (link_coef_v0[2]),
+    .coef_v1          (link_coef_v1[2]),
+    .coef_h0          (link_coef_h0[2]),
+    .coef_h1          (link_coef_h1[2]),
     .dec_valid        (dec_valid[2]),
     .dec_luma         (dec_luma[29:20]),
     .dec_cb           (dec_cb[29:20]),
@@ -446,7 +600,7 @@ module napoli_dsc #(
     .pix_line_start   (pix_line_start[2]),
     .pix_frame_start  (pix_frame_start[2]),
     .empty            (lane_empty[2]),
-    .bist_start       (bist_start),
+    .bist_start       (link_bist_start[2]),
     .bist_done        (lane_bist_done[2]),
     .bist_fail        (lane_bist_fail[5:4])
   );
@@ -455,15 +609,15 @@ module napoli_dsc #(
     .clk              (clk_core),
     .rst_n            (core_rst_sync_n),
     .test_scan_en     (test_scan_en),
-    .step             (lane_step),
-    .frame_begin      (lane_frame_begin),
-    .chroma_format    (lane_settings[21]),
-    .slice_width      (lane_settings[9:0]),
-    .pic_height       (lane_settings[20:10]),
-    .coef_v0          (lane_settings[53:22]),
-    .coef_v1          (lane_settings[85:54]),
-    .coef_h0          (lane_settings[133:86]),
-    .coef_h1          (lane_settings[181:134]),
+    .step             (link_step[3]),
+    .frame_begin      (link_frame_begin[3]),
+    .chroma_format    (link_chroma_format[3]),
+    .slice_width      (link_slice_width[3]),
+    .pic_height       (link_pic_height[3]),
+    .coef_v0          (link_coef_v0[3]),
+    .coef_v1          (link_coef_v1[3]),
+    .coef_h0          (link_coef_h0[3]),
+    .coef_h1          (link_coef_h1[3]),
     .dec_valid        (dec_valid[3]),
     .dec_luma         (dec_luma[39:30]),
     .dec_cb           (dec_cb[39:30]),
@@ -482,7 +636,7 @@ module napoli_dsc #(
     .pix_line_start   (pix_line_start[3]),
     .pix_frame_start  (pix_frame_start[3]),
     .empty            (lane_empty[3]),
-    .bist_start       (bist_start),
+    .bist_start       (link_bist_start[3]),
     .bist_done        (lane_bist_done[3]),
     .bist_fail        (lane_bist_fail[7:6])
   );
@@ -503,8 +657,8 @@ module napoli_dsc #(
     .bist_start    (bist_start),
     .slice_done    (slice_bist_done),
     .slice_fail    (slice_bist_fail),
-    .lane_done     (lane_bist_done),
-    .lane_fail     (lane_bist_fail),
+    .lane_done     (west_bist_done),
+    .lane_fail     (west_bist_fail),
     .done          (bist_done),
     .fail          (bist_fail)
   );

@@ -3,7 +3,8 @@
 // are collected whole and used only if the packet ends with their last word,
 // and a parameter set is then dealt to slices 0 to 3 in turn. The parser keeps
 // the fields that the scheduler and lanes need and pushes them into the frame
-// queue at the chunk of slice 0 with first set.
+// queue at the chunk of slice 0 with first set. Link words enter through a
+// skid buffer, so word_ready is a register.
 
 module stream_parser #(
   parameter int CHROMA_TAPS = 4
@@ -86,6 +87,26 @@ module stream_parser #(
   logic        consume;
   logic        error;
 
+  // Input buffer
+  // The FIFO's read enables take word_ready from the buffer's register. A
+  // link reset has already emptied the FIFO, so the words held here belong
+  // to the old stream and are dropped with the abort.
+  logic        in_valid;
+  logic [63:0] in_data;
+  logic        in_last;
+
+  skid_buffer #(.WIDTH(65)) u_input (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear     (abort_link),
+    .in_valid  (word_valid),
+    .in_ready  (word_ready),
+    .in_data   ({word_last, word_data}),
+    .out_valid (in_valid),
+    .out_ready (consume),
+    .out_data  ({in_last, in_data})
+  );
+
   // Header fields
   logic [3:0]  header_type;
   logic [1:0]  header_slice;
@@ -96,10 +117,10 @@ module stream_parser #(
   logic        config_ok;
   logic        frame_start;
 
-  assign header_type  = word_data[63:60];
-  assign header_slice = word_data[57:56];
-  assign header_first = word_data[48];
-  assign header_count = word_data[15:0];
+  assign header_type  = in_data[63:60];
+  assign header_slice = in_data[57:56];
+  assign header_first = in_data[48];
+  assign header_count = in_data[15:0];
 
   assign chunk_ok    = (header_type == 4'd3) & (header_count[15:8] == 8'd0) & (header_count[7:0] != 8'd0);
   assign param_ok    = (header_type == 4'd1) & (header_count == 16'd10);
@@ -150,14 +171,14 @@ module stream_parser #(
     if (!abort) begin
       case (state)
         HEADER: begin
-          consume = word_valid & ~(frame_start & ~word_last & frame_full);
+          consume = in_valid & ~(frame_start & ~in_last & frame_full);
         end
         CHUNK: begin
-          deal_load = word_valid & deal_free;
+          deal_load = in_valid & deal_free;
           consume   = deal_load & (half | final_word);
         end
         PARAM, CONFIG, DROP: begin
-          consume = word_valid;
+          consume = in_valid;
         end
         REPLAY: begin
           deal_load = deal_free;
@@ -169,21 +190,31 @@ module stream_parser #(
     end
   end
 
-  assign word_ready = consume;
-  assign frame_push = consume & (state == HEADER) & frame_start & ~word_last;
+  // Frame queue push
+  // The push leaves from a register to reach the queue's wide write
+  // enables. The kept settings cannot change in a header clock, and the next
+  // frame-start header comes two clocks later at the earliest, when full
+  // already counts this push.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_push <= 1'b0;
+    end else begin
+      frame_push <= consume & (state == HEADER) & frame_start & ~in_last;
+    end
+  end
 
   // Malformed packets: unknown type or count, truncated, or too long
   always_comb begin
     error = 1'b0;
     case (state)
       HEADER: begin
-        error = consume & (~(chunk_ok | param_ok | config_ok) | word_last);
+        error = consume & (~(chunk_ok | param_ok | config_ok) | in_last);
       end
       CHUNK: begin
-        error = consume & (final_word ? ~word_last : word_last);
+        error = consume & (final_word ? ~in_last : in_last);
       end
       PARAM, CONFIG: begin
-        error = consume & (final_pair ? ~word_last : word_last);
+        error = consume & (final_pair ? ~in_last : in_last);
       end
       default: begin
         error = 1'b0;
@@ -241,7 +272,7 @@ module stream_parser #(
             chunk_first <= header_first;
             chunk_slice <= header_slice;
             if (consume) begin
-              if (word_last) begin
+              if (in_last) begin
                 state <= HEADER;
               end else if (chunk_ok & resync & ~frame_start) begin
                 state <= DROP;
@@ -264,9 +295,9 @@ module stream_parser #(
             if (deal_load) begin
               half      <= ~half & ~final_word;
               remaining <= remaining - 8'd1;
-              if (final_word && !word_last) begin
+              if (final_word && !in_last) begin
                 state <= DROP;
-              end else if (final_word || (half && word_last)) begin
+              end else if (final_word || (half && in_last)) begin
                 state <= HEADER;
               end
             end
@@ -277,14 +308,14 @@ module stream_parser #(
               pair_index <= pair_index + 3'd1;
               remaining  <= remaining - 8'd2;
               if (final_pair) begin
-                if (!word_last) begin
+                if (!in_last) begin
                   state <= DROP;
                 end else if (state == PARAM) begin
                   state <= REPLAY;
                 end else begin
                   state <= HEADER;
                 end
-              end else if (word_last) begin
+              end else if (in_last) begin
                 state <= HEADER;
               end
             end
@@ -305,7 +336,7 @@ module stream_parser #(
           end
 
           DROP: begin
-            if (consume & word_last) begin
+            if (consume & in_last) begin
               state <= HEADER;
             end
           end
@@ -321,7 +352,7 @@ module stream_parser #(
   // Collected payload of a parameter set or panel configuration
   always_ff @(posedge clk) begin
     if (consume & ((state == PARAM) | (state == CONFIG))) begin
-      pairs[pair_index] <= word_data;
+      pairs[pair_index] <= in_data;
     end
   end
 
@@ -346,10 +377,10 @@ module stream_parser #(
         deal_slice <= replay_slice;
         deal_last  <= (replay_word == 4'd9);
       end else begin
-        deal_data  <= half ? word_data[63:32] : word_data[31:0];
+        deal_data  <= half ? in_data[63:32] : in_data[31:0];
         deal_kind  <= {1'b0, chunk_first};
         deal_slice <= chunk_slice;
-        deal_last  <= final_word | (half & word_last);
+        deal_last  <= final_word | (half & in_last);
       end
     end
   end
@@ -362,7 +393,7 @@ module stream_parser #(
   logic config_commit;
 
   assign set_commit    = deal_load & (state == REPLAY) & (replay_word == 4'd9) & (replay_slice == 2'd3) & set_in_range;
-  assign config_commit = consume & (state == CONFIG) & final_pair & word_last;
+  assign config_commit = consume & (state == CONFIG) & final_pair & in_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -386,7 +417,7 @@ module stream_parser #(
       coef_v0 <= set_word[0];
       coef_v1 <= set_word[1];
       coef_h0 <= {set_word[3][15:0], set_word[2]} & TAP_MASK;
-      coef_h1 <= {set_word[3][31:16], word_data[31:0]} & TAP_MASK;
+      coef_h1 <= {set_word[3][31:16], in_data[31:0]} & TAP_MASK;
     end
   end
 
