@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/napoli_clock_gate.sv",
     "rtl/common/napoli_march_engine.sv",
+    "rtl/common/napoli_reset_stage.sv",
     "rtl/common/napoli_reset_sync.sv",
     "rtl/common/napoli_sram_1p_512x64.sv",
     "rtl/common/napoli_sram_2p_512x32.sv",

@@ -123,13 +123,13 @@ Lane i's pixel ports leave on the east edge beside lane i's band.
      - scan shift enable
    * - ``scan_in``
      - in
-     - 20
+     - 22
      - shift clocks
-     - chain inputs: slice i on 4i+3:4i, top core chains on 18:16, top link chain
-       on 19
+     - chain inputs: slice i on 4i+3:4i, top core chains on 20:16, top link chain
+       on 21
    * - ``scan_out``
      - out
-     - 20
+     - 22
      - shift clocks
      - chain outputs, same order
 

@@ -897,8 +897,8 @@ Each domain has its own active-low reset, asserted asynchronously.
      - release
      - effect
    * - ``core_rst_n``
-     - synchronizer in ``clk_core``; the partitions take the synchronized reset on
-       ``rst_n``
+     - synchronizer in ``clk_core``, then one reset stage beside each
+       partition's ``rst_n`` pin and each lane, which releases one clock later
      - Clears all core logic, both sides of the link FIFO, the slices (rate
        buffers, active parameter set back to reset values) and the lanes.
        ``link_ready`` stays low until both domains are out of reset. If the link
@@ -915,6 +915,16 @@ Each domain has its own active-low reset, asserted asynchronously.
      - none; the TAP controller is reset directly
      - Puts the TAP in Test-Logic-Reset with IDCODE selected. A BIST run that is
        under way goes on. TMS must be held high while ``jtag_trst_n`` is released.
+
+The core reset crosses a 4.3 mm block, so the synchronizer in the west strip
+drives the west strip's own logic and nine single loads: a reset stage for
+each partition and each lane, placed beside it. A stage is a register that
+asserts with its input and releases one clock after it, so the partitions and
+lanes all leave reset in the same clock, one clock after the parser and
+dealer. The dealer offers nothing to a slice until that slice's
+``chunk_ready`` rises, and the scheduler starts no frame in the first clocks
+after reset, so the extra clock is not seen at the ports. In test mode a stage
+passes its input through, as the synchronizer does.
 
 The link side keeps an in-packet flag, set by an accepted word without
 ``link_last`` and cleared by an accepted word with it. Only ``link_rst_n`` clears
@@ -949,8 +959,10 @@ synchronizers pass their reset port straight through, so shifting cannot
 reset a domain. No chain ends on a synchronizer's first stage, and each chain
 stays in one clock domain with at most 2,000 flip-flops. Each partition has
 four chains. The top brings them out on ``scan_in[15:0]`` and ``scan_out[15:0]``
-(slice i on bits 4i+3 to 4i) and has its own chains on bits 18:16
-(``clk_core``) and 19 (``clk_link``). Scan outputs are tied low in the RTL
+(slice i on bits 4i+3 to 4i) and has its own chains on bits 20:16
+(``clk_core``) and 21 (``clk_link``). The top's own logic has about 8,200
+core flip-flops and 550 link flip-flops after synthesis, so five core chains
+keep each under 2,000 with room for repair and spares. Scan outputs are tied low in the RTL
 until the flow stitches the chains.
 
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on

@@ -37,8 +37,8 @@ module napoli_tb;
   logic         jtag_tdo;
   logic         test_mode;
   logic         test_scan_en;
-  logic [19:0]  scan_in;
-  logic [19:0]  scan_out;
+  logic [21:0]  scan_in;
+  logic [21:0]  scan_out;
 
   napoli_dsc dut (
     .clk_core         (clk_core),

@@ -158,8 +158,8 @@ the least significant bit lowest.
      - position
    * - west
      - ``jtag_tck``, ``jtag_trst_n``, ``jtag_tms``, ``jtag_tdi``,
-       ``jtag_tdo``, ``test_mode``, ``test_scan_en``, ``scan_in[19:16]``,
-       ``scan_out[19:16]``, ``clk_link``, ``link_rst_n``, ``link_valid``,
+       ``jtag_tdo``, ``test_mode``, ``test_scan_en``, ``scan_in[21:16]``,
+       ``scan_out[21:16]``, ``clk_link``, ``link_rst_n``, ``link_valid``,
        ``link_ready``, ``link_last``, ``link_data``, ``clk_core``,
        ``core_rst_n``, ``irq_stream_error``
      - 87 pins centred on the core's mid-height, which is the middle of the

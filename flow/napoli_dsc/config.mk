@@ -78,11 +78,24 @@ export POST_TAPCELL_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/supply_taps.tcl
 
+# Scan
+# Five chains in clk_core and one in clk_link on scan_in[21:16]; the TAP is
+# not scanned. Flops are swapped before the grid and stitched by location
+# after global placement.
+export SCAN_CHAINS = 6
+export SCAN_MAX_LENGTH = 2000
+export SCAN_CHAIN_PLAN = clk_core:16,17,18,19,20 clk_link:21
+export SCAN_EXCLUDE_CLOCKS = jtag_tck
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW)/scan_replace.tcl
+
 # Placement
-# The top's own cells fill about half of the free rows.
+# The top's own cells fill about half of the free rows. The chains are
+# stitched after global placement, so the placer runs without timing
+# weights, which it would take from a netlist without chains.
 export PLACE_DENSITY = 0.65
-export GPL_TIMING_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 
 # Clock tree
 # The kit's fanout limit of 8 binds the tree too.

@@ -26,7 +26,10 @@ for {set i 0} {$i < 4} {incr i} {
   $region setRegionType INCLUSIVE
   set count 0
   foreach inst [$block getInsts] {
-    if {[string match "u_lane$i.*" [$inst getName]]} {
+    # The lane, its settings link and its reset stage
+    set name [$inst getName]
+    if {[string match "u_lane$i.*" $name] || [string match "u_lane${i}_link.*" $name]
+        || [regexp "^g_reset_stage\\\\?\\\[$i\\\\?\\\]\\.u_lane_stage\\." $name]} {
       $region addInst $inst
       incr count
     }

@@ -32,6 +32,39 @@ top-place: top-floorplan
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/napoli_dsc/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
 	$(TOP_CHECK)
 
+# Clock tree, routing and finishing, each from the stage before
+.PHONY: top-cts top-grt top-route top-final top-density top-mode-timing
+top-cts: top-place
+	$(TOP_ORFS) do-4_1_cts do-4_cts
+
+top-grt:
+	$(TOP_ORFS) do-5_1_grt
+
+top-route: top-grt
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The GDS holds the partitions' own GDS, merged by KLayout
+top-final: top-route
+	$(TOP_ORFS) do-finish do-gds
+
+TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $(TOP_ROOT)/build/dsc_slice/results/dsc_slice.lef
+top-density:
+	python3 $(TOP_ROOT)/scripts/check_decap_spares.py --def $(TOP_RESULTS)/6_final.def \
+	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) | tee $(TOP_REPORTS)/density_check.txt
+
+# Setup and hold of each mode on the placed top
+top-mode-timing:
+	for mode in func shift mbist; do \
+	  ODB=$(TOP_RESULTS)/3_place.odb SDC=$(TOP_ROOT)/constraints/napoli_dsc/$$mode.sdc \
+	  REPORT=$(TOP_REPORTS)/place_timing_$$mode.rpt \
+	  $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/report_mode_timing.tcl \
+	    RUN_LOG_NAME_STEM=place_timing_$$mode; \
+	  head -3 $(TOP_REPORTS)/place_timing_$$mode.rpt; \
+	done
+
 # The top's own floorplan checks on the placed database
 TOP_CHECK = status=0; openroad -python -no_splash -exit $(TOP_ROOT)/scripts/check_top_floorplan.py \
   --top $(TOP_RESULTS)/3_place.odb --partition-def "$(TOP_PARTITION_DEF)" \

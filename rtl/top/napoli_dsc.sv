@@ -29,8 +29,8 @@ module napoli_dsc #(
 
   input  logic         test_mode,
   input  logic         test_scan_en,
-  input  logic [19:0]  scan_in,
-  output logic [19:0]  scan_out
+  input  logic [21:0]  scan_in,
+  output logic [21:0]  scan_out
 );
 
   // Frame settings: slice_width [9:0], pic_height [20:10], chroma_format [21],
@@ -53,6 +53,30 @@ module napoli_dsc #(
     .test_mode (test_mode),
     .rst_out_n (core_rst_sync_n)
   );
+
+  // Core reset stages
+  // Each partition's rst_n pin and each lane get a copy of the core reset
+  // from a register placed beside them, so the recovery paths stay local
+  // across the 4 mm block. All copies release one clock after the
+  // synchronizer, in the same clock.
+  logic [3:0] slice_rst_n;
+  logic [3:0] lane_rst_n;
+
+  for (genvar i = 0; i < 4; i++) begin : g_reset_stage
+    napoli_reset_stage u_slice_stage (
+      .clk       (clk_core),
+      .rst_in_n  (core_rst_sync_n),
+      .test_mode (test_mode),
+      .rst_out_n (slice_rst_n[i])
+    );
+
+    napoli_reset_stage u_lane_stage (
+      .clk       (clk_core),
+      .rst_in_n  (core_rst_sync_n),
+      .test_mode (test_mode),
+      .rst_out_n (lane_rst_n[i])
+    );
+  end
 
   napoli_reset_sync u_link_reset (
     .clk       (clk_link),
@@ -237,7 +261,7 @@ module napoli_dsc #(
 
   dsc_slice u_slice0 (
     .clk_core         (clk_core),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (slice_rst_n[0]),
     .chunk_valid      (chunk_valid[0]),
     .chunk_ready      (chunk_ready[0]),
     .chunk_data       (chunk_data[31:0]),
@@ -264,7 +288,7 @@ module napoli_dsc #(
 
   dsc_slice u_slice1 (
     .clk_core         (clk_core),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (slice_rst_n[1]),
     .chunk_valid      (chunk_valid[1]),
     .chunk_ready      (chunk_ready[1]),
     .chunk_data       (chunk_data[63:32]),
@@ -291,7 +315,7 @@ module napoli_dsc #(
 
   dsc_slice u_slice2 (
     .clk_core         (clk_core),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (slice_rst_n[2]),
     .chunk_valid      (chunk_valid[2]),
     .chunk_ready      (chunk_ready[2]),
     .chunk_data       (chunk_data[95:64]),
@@ -318,7 +342,7 @@ module napoli_dsc #(
 
   dsc_slice u_slice3 (
     .clk_core         (clk_core),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (slice_rst_n[3]),
     .chunk_valid      (chunk_valid[3]),
     .chunk_ready      (chunk_ready[3]),
     .chunk_data       (chunk_data[127:96]),
@@ -391,7 +415,7 @@ module napoli_dsc #(
 
   lane_link u_lane0_link (
     .clk                 (clk_core),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (lane_rst_n[0]),
     .test_scan_en        (test_scan_en),
     .west_step           (east_step),
     .west_frame_begin    (east_frame_begin),
@@ -418,7 +442,7 @@ module napoli_dsc #(
 
   lane_link u_lane1_link (
     .clk                 (clk_core),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (lane_rst_n[1]),
     .test_scan_en        (test_scan_en),
     .west_step           (east_step),
     .west_frame_begin    (east_frame_begin),
@@ -445,7 +469,7 @@ module napoli_dsc #(
 
   lane_link u_lane2_link (
     .clk                 (clk_core),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (lane_rst_n[2]),
     .test_scan_en        (test_scan_en),
     .west_step           (east_step),
     .west_frame_begin    (east_frame_begin),
@@ -472,7 +496,7 @@ module napoli_dsc #(
 
   lane_link u_lane3_link (
     .clk                 (clk_core),
-    .rst_n               (core_rst_sync_n),
+    .rst_n               (lane_rst_n[3]),
     .test_scan_en        (test_scan_en),
     .west_step           (east_step),
     .west_frame_begin    (east_frame_begin),
@@ -499,7 +523,7 @@ module napoli_dsc #(
 
   upsampler_lane #(.CHROMA_TAPS(CHROMA_TAPS)) u_lane0 (
     .clk              (clk_core),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (lane_rst_n[0]),
     .test_scan_en     (test_scan_en),
     .step             (link_step[0]),
     .frame_begin      (link_frame_begin[0]),
@@ -535,7 +559,7 @@ module napoli_dsc #(
 
   upsampler_lane #(.CHROMA_TAPS(CHROMA_TAPS)) u_lane1 (
     .clk              (clk_core),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (lane_rst_n[1]),
     .test_scan_en     (test_scan_en),
     .step             (link_step[1]),
     .frame_begin      (link_frame_begin[1]),
@@ -571,7 +595,7 @@ module napoli_dsc #(
 
   upsampler_lane #(.CHROMA_TAPS(CHROMA_TAPS)) u_lane2 (
     .clk              (clk_core),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (lane_rst_n[2]),
     .test_scan_en     (test_scan_en),
     .step             (link_step[2]),
     .frame_begin      (link_frame_begin[2]),
@@ -607,7 +631,7 @@ module napoli_dsc #(
 
   upsampler_lane #(.CHROMA_TAPS(CHROMA_TAPS)) u_lane3 (
     .clk              (clk_core),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (lane_rst_n[3]),
     .test_scan_en     (test_scan_en),
     .step             (link_step[3]),
     .frame_begin      (link_frame_begin[3]),
@@ -696,6 +720,6 @@ module napoli_dsc #(
   );
 
   // Top chains are stitched by the flow
-  assign scan_out[19:16] = '0;
+  assign scan_out[21:16] = '0;
 
 endmodule

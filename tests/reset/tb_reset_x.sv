@@ -20,7 +20,7 @@ module tb_reset_x;
   logic [3:0]   pix_frame_start;
   logic         irq_stream_error;
   logic         jtag_tdo;
-  logic [19:0]  scan_out;
+  logic [21:0]  scan_out;
 
   always #4.2   clk_core = ~clk_core;
   always #5.555 clk_link = ~clk_link;
@@ -48,7 +48,7 @@ module tb_reset_x;
     .jtag_tdo         (jtag_tdo),
     .test_mode        (1'b0),
     .test_scan_en     (1'b0),
-    .scan_in          (20'd0),
+    .scan_in          (22'd0),
     .scan_out         (scan_out)
   );
 
@@ -78,7 +78,7 @@ module tb_reset_x;
     check("pix_frame_start", pix_frame_start, 4);
     check("irq_stream_error", irq_stream_error, 1);
     check("jtag_tdo", jtag_tdo, 1);
-    check("scan_out", scan_out, 20);
+    check("scan_out", scan_out, 22);
     for (int lane = 0; lane < 4; lane++) begin
       if (pix_valid[lane] === 1'b1) begin
         check($sformatf("pix_data lane %0d", lane), pix_data[30 * lane +: 30], 30);

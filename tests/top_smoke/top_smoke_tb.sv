@@ -39,7 +39,7 @@ module top_smoke_tb;
   logic         jtag_tms = 1'b1;
   logic         jtag_tdi = 1'b0;
   logic         jtag_tdo;
-  logic [19:0]  scan_out;
+  logic [21:0]  scan_out;
 
   always #4.2 clk_core = ~clk_core;
   always #5.5555 clk_link = ~clk_link;
@@ -66,7 +66,7 @@ module top_smoke_tb;
     .jtag_tdo         (jtag_tdo),
     .test_mode        (1'b0),
     .test_scan_en     (1'b0),
-    .scan_in          (20'd0),
+    .scan_in          (22'd0),
     .scan_out         (scan_out)
   );
 
