@@ -3,7 +3,6 @@
   "files": [
     "rtl/common/napoli_clock_gate.sv",
     "rtl/common/napoli_march_engine.sv",
-    "rtl/common/napoli_reset_stage.sv",
     "rtl/common/napoli_reset_sync.sv",
     "rtl/common/napoli_sram_1p_512x64.sv",
     "rtl/common/napoli_sram_2p_512x32.sv",
@@ -50,6 +49,7 @@
     "rtl/top/link_fifo_read.sv",
     "rtl/top/link_fifo_write.sv",
     "rtl/top/napoli_dsc.sv",
+    "rtl/top/napoli_reset_stage.sv",
     "rtl/top/skid_buffer.sv",
     "rtl/top/status_registers.sv",
     "rtl/top/stream_parser.sv"
