@@ -726,7 +726,7 @@ proc decap_spares::diode {name net x y} {
   if {![place_near $inst $x $y]} {
     utl::error FLW 909 "No free site left for [$inst getName]."
   }
-  lappend untouched $inst
+  # No do-not-touch here: it would bar repair from buffering the net.
   return 1
 }
 
