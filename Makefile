@@ -229,3 +229,21 @@ slice-early-gpl: $(SLICE)/gpl.ok
 .PHONY: ci
 ci:
 	bash scripts/ci_steps.sh
+
+# ------------------------------------------------------------------------------
+# Full sign-off: both levels from the RTL to a filled GDS, the partition's
+# views in between, then the sign-off command and the project's own checks.
+# It takes hours; a failing step stops it, and each miss is listed in
+# signoff/pending.
+
+.PHONY: signoff signoff-slice signoff-top
+signoff: signoff-slice signoff-top
+
+signoff-slice: slice-views slice-density slice-scan
+	signoff run signoff/dsc_slice.toml -j $(NUM_CORES)
+
+signoff-top: slice-views
+	$(MAKE) top-final
+	$(MAKE) top-density
+	signoff run signoff/napoli_dsc.toml -j $(NUM_CORES)
+	$(MAKE) reset-check

@@ -20,7 +20,7 @@ proc bits {name first last} {
 # Centred on the middle of the stack, where the link FIFO, parser and dealer
 # sit.
 set west_ports [concat {jtag_tck jtag_trst_n jtag_tms jtag_tdi jtag_tdo test_mode test_scan_en} \
-  [bits scan_in 16 19] [bits scan_out 16 19] \
+  [bits scan_in 16 21] [bits scan_out 16 21] \
   {clk_link link_rst_n link_valid link_ready link_last link_data*} \
   {clk_core core_rst_n irq_stream_error}]
 set west_count [llength [port_names $west_ports]]
