@@ -240,12 +240,16 @@ module napoli_tb;
              name, link_count, entry_count, frame_count, expected_irq_pulses, slice_width));
   endtask
 
-  // Link layer: offers the case's words in order and holds each until it is taken. A link reset
-  // restarts it at restart_index. With throttling, an idle cycle offers a word with probability 1/3.
+  // Link layer: offers the case's words in order up to offer_end and holds each until it is taken. A link
+  // reset restarts it at restart_index, and replay_request moves it to replay_index once no word is on
+  // offer. With throttling, an idle cycle offers a word with probability 1/3.
   logic        link_enable;
   logic        link_throttle;
   int          restart_index;
   int          offer_index;
+  int          offer_end;
+  logic        replay_request;
+  int          replay_index;
   logic [15:0] throttle_lfsr;
 
   function automatic logic [15:0] lfsr_step(logic [15:0] value);
@@ -263,7 +267,11 @@ module napoli_tb;
       logic offer;
       throttle_lfsr <= lfsr_step(throttle_lfsr);
       next_index = (link_valid && link_ready) ? offer_index + 1 : offer_index;
-      offer = link_enable && next_index < link_count && (!link_throttle || throttle_lfsr[7:0] < 8'd85);
+      if (replay_request && !link_valid) begin
+        next_index = replay_index;
+        replay_request = 1'b0;
+      end
+      offer = link_enable && next_index < offer_end && (!link_throttle || throttle_lfsr[7:0] < 8'd85);
       if (!(link_valid && !link_ready)) begin
         offer_index <= next_index;
         link_valid <= offer;
@@ -283,6 +291,14 @@ module napoli_tb;
   int   release_link_clock;
   int   first_ready_delay;
 
+  // Core clock count and time of its last rising edge, kept by the output checks, and the count and phase
+  // at which word timed_index is taken
+  int   core_clock;
+  real  core_edge_time;
+  int   timed_index;
+  int   timed_clock;
+  real  timed_phase;
+
   always @(posedge clk_link) begin
     link_clock++;
     if (link_clock > 2 && (!core_rst_n || !link_rst_n) && link_ready)
@@ -292,6 +308,10 @@ module napoli_tb;
       link_activity = 1'b1;
       if (link_stop_required)
         report_error($sformatf("link word %0d taken while traffic is stopped for BIST", offer_index));
+      if (offer_index == timed_index && timed_clock < 0) begin
+        timed_clock = core_clock;
+        timed_phase = $realtime - core_edge_time;
+      end
     end
     if (await_first_transfer && core_rst_n && link_rst_n && link_ready) begin
       await_first_transfer = 1'b0;
@@ -304,7 +324,7 @@ module napoli_tb;
   end
 
   function automatic bit link_done();
-    return offer_index >= link_count && !link_valid;
+    return offer_index >= offer_end && !link_valid;
   endfunction
 
   // Output checks
@@ -321,7 +341,7 @@ module napoli_tb;
   int            expect_next;
   int            expect_end;
   int            hunt_frame;
-  int            core_clock;
+  int            frame_start_clock;
   int            idle_clocks;
   int            position_line;
   int            position_pixel;
@@ -429,6 +449,7 @@ module napoli_tb;
     logic [127:0] seen;
     logic         lane_valid;
     core_clock++;
+    core_edge_time = $realtime;
     idle_clocks++;
     if (link_activity) begin
       link_activity = 1'b0;
@@ -450,6 +471,8 @@ module napoli_tb;
         seen = seen_entry();
         if (valid_clocks == 0)
           first_pixel_clock = core_clock;
+        if (pix_frame_start[0])
+          frame_start_clock = core_clock;
         last_pixel_clock = core_clock;
         valid_clocks++;
         case (monitor_mode)
@@ -855,6 +878,50 @@ module napoli_tb;
     repeat (tail_clocks) @(posedge clk_core);
   endtask
 
+  // Sends frame f again to the idle design and compares it whole. The link layer starts one link clock
+  // after an edge that lies phase_ns after a core edge, so that a second replay meets the core clock as the
+  // first did. A negative phase_ns takes the next link clock and returns its phase. The delays are counted
+  // in core clocks from the first word taken to the frame start and to the frame's last pixel.
+  task automatic replay_frame(input int frame, inout real phase_ns, output real taken_phase,
+                              output int start_delay, output int last_delay);
+    real phase;
+    int  tries;
+    expect_next = frame_first(frame);
+    expect_end = frame_first(frame) + frame_entries(frame);
+    position_line = 0;
+    position_pixel = 0;
+    monitor_mode = COMPARE;
+
+    tries = 0;
+    forever begin
+      @(posedge clk_link);
+      phase = $realtime - core_edge_time;
+      if (phase_ns < 0.0 || (phase > phase_ns - 0.0005 && phase < phase_ns + 0.0005))
+        break;
+      tries++;
+      if (tries == 4000) begin
+        report_error($sformatf("no link clock within 4000 meets the core clock at %0.3f ns", phase_ns));
+        stop_run();
+      end
+    end
+    phase_ns = phase;
+    #1.0;
+
+    timed_index = frame_link(frame);
+    timed_clock = -1;
+    offer_end = (frame + 1 < frame_count) ? frame_link(frame + 1) : link_count;
+    replay_index = frame_link(frame);
+    replay_request = 1'b1;
+    wait_for_end(200);
+    if (timed_clock < 0) begin
+      report_error($sformatf("the first word of frame %0d was not taken in its replay", frame));
+      stop_run();
+    end
+    taken_phase = timed_phase;
+    start_delay = frame_start_clock - timed_clock;
+    last_delay = last_pixel_clock - timed_clock;
+  endtask
+
   // Watchdog on the whole run, scaled to the case
   int run_limit_us;
 
@@ -870,6 +937,10 @@ module napoli_tb;
     logic [15:0] expected_fail;
     logic        tdo;
     int          frame;
+    real         phase;
+    real         taken_phase [2];
+    int          start_delay [2];
+    int          last_delay [2];
 
     errors = 0;
     run_over = 1'b0;
@@ -885,6 +956,12 @@ module napoli_tb;
     link_throttle = 1'b0;
     restart_index = 0;
     offer_index = 0;
+    offer_end = 0;
+    replay_request = 1'b0;
+    replay_index = 0;
+    timed_index = -1;
+    timed_clock = -1;
+    timed_phase = 0.0;
     monitor_mode = COMPARE;
     monitor_on = 1'b0;
     expect_next = 0;
@@ -893,6 +970,8 @@ module napoli_tb;
     entries_compared = 0;
     irq_pulses = 0;
     core_clock = 0;
+    core_edge_time = 0.0;
+    frame_start_clock = 0;
     idle_clocks = 0;
     position_line = 0;
     position_pixel = 0;
@@ -954,6 +1033,7 @@ module napoli_tb;
     if (case_name != "") begin
       load_case(case_name);
       expect_end = entry_count;
+      offer_end = link_count;
       run_limit_us = 1000 + link_count / 10 + entry_count / 20;
       link_enable = 1'b1;
     end
@@ -1040,6 +1120,28 @@ module napoli_tb;
           report_error($sformatf("first word after the link reset is %0d, expected %0d", first_transfer_index, restart_index));
         note($sformatf("link reset released: word %0d taken %0d link clocks later", first_transfer_index, first_ready_delay));
         wait_for_end(1000);
+
+        // A link reset in an idle design leaves nothing to drain and no slice to wait for, so the last frame
+        // sent after it must leave in the same clocks as when it is sent to the idle design alone
+        frame = frame_count - 1;
+        phase = -1.0;
+        replay_frame(frame, phase, taken_phase[0], start_delay[0], last_delay[0]);
+        restart_index = link_count;
+        #2.0;
+        link_rst_n = 1'b0;
+        repeat (6) @(posedge clk_link);
+        #2.0;
+        link_rst_n = 1'b1;
+        repeat (100) @(posedge clk_link);
+        replay_frame(frame, phase, taken_phase[1], start_delay[1], last_delay[1]);
+        note($sformatf("frame %0d replayed: frame start %0d and last pixel %0d clocks after its first word, %0d and %0d after an idle link reset",
+                       frame, start_delay[0], last_delay[0], start_delay[1], last_delay[1]));
+        if (taken_phase[1] < taken_phase[0] - 0.0005 || taken_phase[1] > taken_phase[0] + 0.0005)
+          report_error($sformatf("replays of frame %0d took their first word at %0.3f and %0.3f ns after a core edge",
+                                 frame, taken_phase[0], taken_phase[1]));
+        else if (start_delay[1] != start_delay[0] || last_delay[1] != last_delay[0])
+          report_error($sformatf("frame %0d after an idle link reset starts %0d and ends %0d clocks later than without it",
+                                 frame, start_delay[1] - start_delay[0], last_delay[1] - last_delay[0]));
         check_no_stream_errors();
       end
 
