@@ -230,6 +230,15 @@ slice-early-gpl: $(SLICE)/gpl.ok
 ci:
 	bash scripts/ci_steps.sh
 
+# Flat timing of both levels from their sign-off output, every mode and corner
+.PHONY: flat-timing lane-netlist
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --jobs 2
+
+# Lane latency on the final netlists of both levels
+lane-netlist:
+	$(MAKE) -C tests/lane_netlist final
+
 # ------------------------------------------------------------------------------
 # Full sign-off: both levels from the RTL to a filled GDS, the partition's
 # views in between, then the sign-off command and the project's own checks.
@@ -247,3 +256,5 @@ signoff-top: slice-views
 	$(MAKE) top-density
 	signoff run signoff/napoli_dsc.toml -j $(NUM_CORES)
 	$(MAKE) reset-check
+	$(MAKE) flat-timing
+	$(MAKE) lane-netlist

@@ -39,6 +39,8 @@ step dsc_slice_early signoff run signoff/dsc_slice.toml -j "$THREADS" --early bu
 step dsc_slice_floorplan python3 scripts/check_floorplan.py
 step scan_tests make -C tests/scan check
 step decap_spares_tests python3 -m pytest -q -p no:cacheprovider tests/decap_spares
+step flat_timing_tests make -C tests/flat_timing
+step lane_netlist_models make -C tests/lane_netlist models
 # Top level on a quick netlist with the partitions as black boxes
 step napoli_dsc_netlist bash scripts/top_netlist.sh
 step napoli_dsc_early signoff run signoff/napoli_dsc.toml -j "$THREADS" --early build/napoli_dsc_early/synth.v --out build/signoff/ci_napoli_dsc_early
