@@ -25,8 +25,11 @@ and the partition stack on the row grid.
      - width
      - reason
    * - west strip
-     - 150 um, on the site grid 150.24 um
-     - the plan's strip beside the stream pins
+     - 300 um, on the site grid
+     - the link FIFO, parser, frame queue, dealer and scheduler, about
+       2,300 flip-flops, filled a 150 um strip over its whole height, so
+       their paths ran up and down 2.7 mm; at 300 um they cluster beside
+       the stream pins
    * - partition column
      - the partition's width
      -

@@ -57,7 +57,7 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # derived in the top floorplan document. Widths and margins are in um,
 # channels and margins between stack and core edge in rows.
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/outline.tcl
-export WEST_STRIP = 150
+export WEST_STRIP = 300
 export EAST_STRIP = 444.40
 export MEMORY_SIDE_HALO = 27.76
 export SLICE_CHANNEL_ROWS = 7

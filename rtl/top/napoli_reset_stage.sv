@@ -11,6 +11,8 @@ module napoli_reset_stage (
 
   logic held_n;
 
+  // Kept, so that synthesis does not merge the copies into one register
+  (* keep *)
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       held_n <= 1'b0;
