@@ -42,22 +42,23 @@ set link_outside [at_mean_arrival clk_link]
 set jtag_outside [at_mean_arrival jtag_tck]
 
 # Scan chains
-# Bits 15:0 are the partitions' chains and 18:16 the top's own, all on
-# clk_core. Bit 19 is the top's chain on clk_link.
+# Bits 15:0 are the partitions' chains and 20:16 the top's own, all on
+# clk_core. Bit 21 is the top's chain on clk_link.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]
-  scan_in[15] scan_in[16] scan_in[17] scan_in[18]}]
+  scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
   scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
-  scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
+  scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19]
+  scan_out[20]}]
 set_input_delay {*}$core_outside -max 10.0 $core_scan_in
 set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max 10.0 $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
-set_input_delay {*}$link_outside -max 10.0 [get_ports {scan_in[19]}]
-set_input_delay {*}$link_outside -min 0.0 [get_ports {scan_in[19]}]
-set_output_delay {*}$link_outside -max 10.0 [get_ports {scan_out[19]}]
-set_output_delay {*}$link_outside -min 0.0 [get_ports {scan_out[19]}]
+set_input_delay {*}$link_outside -max 10.0 [get_ports {scan_in[21]}]
+set_input_delay {*}$link_outside -min 0.0 [get_ports {scan_in[21]}]
+set_output_delay {*}$link_outside -max 10.0 [get_ports {scan_out[21]}]
+set_output_delay {*}$link_outside -min 0.0 [get_ports {scan_out[21]}]
 
 # Functional ports, idle while shifting, at 40% of the shift period
 set_input_delay {*}$link_outside -max 20.0 [get_ports {link_valid link_data[*] link_last}]
