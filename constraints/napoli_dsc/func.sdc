@@ -79,16 +79,12 @@ set_input_delay {*}$link_outside -min 0.0 [get_ports {scan_in[21]}]
 set_output_delay {*}$link_outside -max 3.8 [get_ports {scan_out[21]}]
 set_output_delay {*}$link_outside -min 0.0 [get_ports {scan_out[21]}]
 
-# Resets
-set_input_delay {*}$core_outside -max 4.4 [get_ports core_rst_n]
-set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
-set_input_delay {*}$link_outside -max 4.4 [get_ports link_rst_n]
-set_input_delay {*}$link_outside -min 0.0 [get_ports link_rst_n]
-
 # Asynchronous resets
 # The core and link resets are released at any time and reach only the
-# reset synchronizers, which take the release through two flops. The bound
-# keeps the assertion within one core clock.
+# reset synchronizers, which take the release through two flops. They have
+# no clock, so no input delay: an input delay against the mean clock
+# arrival would add the tree's latency to the bound below. The bound keeps
+# the assertion within one core clock.
 set_max_delay 8.4 -ignore_clock_latency -from [get_ports {core_rst_n link_rst_n}]
 # The release may come in any phase of the clock, so removal is not checked.
 set_false_path -hold -from [get_ports {core_rst_n link_rst_n}]
