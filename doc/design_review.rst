@@ -22,8 +22,11 @@ rows S1 to S6 from a second review of the plan.
        117.6 MHz four slices give 468.9 Mpx/s, below 470.
      - high
      - ``clk_core`` is closed at 8.4 ns (119.05 MHz), which gives 474.7 Mpx/s.
-     - Bench run ``test=workload`` passes at 474.8 Mpx/s. Routed timing at
-       8.4 ns is still open.
+     - Bench run ``test=workload`` passes at 474.8 Mpx/s. The partition
+       meets -0.107 ns at global route after repair, within 5% of the period
+       (run ``dsc_slice_route_01``). The top misses by 1.232 ns at
+       global route on the memory read paths, a clock-tree skew (see R11).
+       Open until both levels meet on extracted parasitics.
    * - R2
      - Lane i's first pixels need lane i-1's last chroma of the same line, and
        4:2:0 needs chroma line k+2 for output line 2k+1. Four slice lines plus 13
@@ -85,18 +88,20 @@ rows S1 to S6 from a second review of the plan.
      - high
      - With ``test_mode`` at 1 the synchronizers pass the reset port through. No
        chain ends on a synchronizer's first stage.
-     - Scan shift simulation through every chain; ``crossings`` in every mode.
-       Open.
+     - Scan shift simulation (``make slice-scan``) passes through the
+       partition's four chains of 1,271 flops, 5,117 bits each, no mismatch.
+       The stitcher keeps synchronizer first stages off chain ends at both
+       levels. The top's chains are stitched but not yet simulated, and
+       ``crossings`` has not run on a final netlist. Open.
    * - R10
      - Stacked memories need about 40 um halos on pin edges, and the first memory
        column left 37 um between bands.
      - medium
      - The column is about 840 um wide with 130 um channels on the pin edges and
        20 um between back edges under a blockage.
-     - Top-level global-route trial: the memory column routes with no
-       overflow over the memories, in their channels or on the pixel and seam
-       nets. Closed for the column; the top's west-to-east wiring still
-       overflows over the partitions.
+     - Top-level global route with the partition's own abstract: no overflow
+       on any layer, the memory column included (run ``napoli_dsc_route_01``).
+       Closed for global routing; detailed routing is in the same record.
    * - R11
      - SRAM read data come about 6.5 ns after the clock at the slow corner,
        leaving about 1 ns at 8.4 ns.
@@ -105,14 +110,19 @@ rows S1 to S6 from a second review of the plan.
        compares a clock later.
      - Placed partition timing at the slow corner: the read paths have +0.435
        ns (line buffer) and +0.398 ns (rate buffer) in ``func``, and ``mbist``
-       uses the same constraints. The top's memory read paths are still open.
+       uses the same constraints. At the top's global route the lane memories'
+       read paths miss by up to 1.232 ns, because the tree clocks each memory
+       about 1.7 ns after its capture registers; the read itself (6.9 ns) fits
+       (run ``napoli_dsc_route_01``). Open: the memories' clock pins
+       must move onto the register tree.
    * - R12
      - The 53% utilization is a flat figure that no single level reports.
      - medium
      - It is measured by the project's own script over all levels, and each
        level's target is derived from it.
      - CI floorplan check of the partition and the top's script, which reads
-       53.0% on the first top placement. Closed for placement.
+       52.7% and 1.640:1 with a 300 um west strip
+       (run ``napoli_dsc_place_02``). Closed for placement.
    * - S1
      - The scheduler advanced the lanes only with the decoders, so the last four
        lines of a frame stayed in the lanes until the next frame arrived.

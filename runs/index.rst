@@ -82,3 +82,48 @@ produce the figure.
      - 42,027 (0 in the memory column)
      - -
      - 53.0% flat
+   * - :doc:`napoli_dsc_place_02`
+     - napoli_dsc
+     - detailed placement, 150 um west strip, repaired
+     - -3.292
+     - -2,204
+     - -
+     - -
+     - -
+     - 54.5% flat
+   * - :doc:`napoli_dsc_place_02`
+     - napoli_dsc
+     - detailed placement, 300 um west strip, partition views from its clock tree, repaired
+     - +0.006
+     - 0.000
+     - -
+     - -
+     - -
+     - 52.7% flat, 1.640:1
+   * - :doc:`dsc_slice_route_01`
+     - dsc_slice
+     - clock tree, repaired
+     - -0.544
+     - -4.712
+     - +0.076
+     - -
+     - -
+     - -
+   * - :doc:`dsc_slice_route_01`
+     - dsc_slice
+     - global route (first reserve), stopped
+     - -
+     - -
+     - -
+     - 122
+     - -
+     - -
+   * - :doc:`dsc_slice_route_01`
+     - dsc_slice
+     - global route, repaired
+     - -0.107
+     - -0.3
+     - +0.085
+     - 0
+     - -
+     - -

@@ -7,33 +7,39 @@ decoders that run in lockstep at one pixel a clock each, and leaves as four
 30-bit YCbCr 4:4:4 lanes after 4-tap vertical and polyphase horizontal
 chroma upsampling across the slice seams. The slice decoder (`dsc_slice`) is a
 hardened partition placed four times in the top level (`napoli_dsc`), with 16
-SRAMs in all. The design is not signed off: it has been taken through
-placement at both levels, and routing, sign-off and hand-off are still to
-come.
+SRAMs in all. The design is not signed off: the partition has been routed
+and run through the sign-off command, the top has been placed, clock-tree
+built and globally routed, and the open items are listed below and in
+`signoff/pending`.
 
-![napoli_dsc placed](runs/images/napoli_dsc_place.png)
+![napoli_dsc placed](runs/images/napoli_dsc_place_02.png)
 
-*The block after placement: the four partitions in one column (stand-in
-abstracts), the memory column with each lane's chroma line buffer and delay
-buffer facing across its channel, and the lanes' logic towards the east edge.*
+*The block after placement: the four partitions in one column, the stream
+logic clustered in the 300 um west strip beside its pins, the memory column
+with each lane's chroma line buffer and delay buffer facing across its
+channel, and the lanes' logic towards the east edge.*
 
 ## Targets and results
 
-Figures come from the runs named, on the commit that carries this README
-unless the run record says otherwise.
+Figures come from the runs named. The RTL is that of commit fef16d2; the
+layouts were built from the commits their run records give.
 
 | target | specification | measured | run | status |
 | --- | --- | --- | --- | --- |
 | throughput | at least 470 Mpx/s | 474.8 Mpx/s | bench `test=workload` | met on RTL |
-| core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV | placed WNS -0.053 ns (ideal clock) | [dsc_slice placement](runs/dsc_slice_place_01.rst) | within 5% of the period; not routed |
-| core clock, top | same | placed WNS -3.108 ns (ideal clock, stand-in partition views) | [napoli_dsc placement](runs/napoli_dsc_place_01.rst) | open: cross-block control paths need registers |
-| utilization | 53% flat over both levels, 1.6:1 | 53.0%, 1.585:1 (4,295 x 2,710 um) | [napoli_dsc placement](runs/napoli_dsc_place_01.rst) | met |
-| lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel | `make -C tests/lane` (29 runs) | met on RTL |
+| core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV | global route WNS -0.107 ns after repair | [dsc_slice routing](runs/dsc_slice_route_01.rst) | within 5%; extracted figures in the sign-off run |
+| core clock, top | same | placed WNS +0.006 ns (ideal clock); global route WNS -1.232 ns (tree propagated) | [napoli_dsc placement](runs/napoli_dsc_place_02.rst), [napoli_dsc routing](runs/napoli_dsc_route_01.rst) | placed met; routed open: memory clocks 1.7 ns late |
+| utilization | 53% flat over both levels, 1.6:1 | 52.7%, 1.640:1 (4,444 x 2,710 um) | [napoli_dsc placement](runs/napoli_dsc_place_02.rst) | met |
+| channels, pin sides | at most 30 um; stream west, pixels east | 26.46 um; 255 pins on their sides | same | met |
+| lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel, RTL and synthesized netlists | `make -C tests/lane`, `tests/lane_netlist` | met before layout |
 | bench | every run passes on RTL | 12 of 12 runs | `signoff run signoff/napoli_dsc.toml --only bench` | met |
-| mutants | 26 of 30 and 14 of 20 caught | top 26 of 30 and 18 of 20 (seed 2: 27 and 18); partition 26 of 30 and 18 of 20 | `--only mutants` at each level | met |
-| partition size | about 16,000 cells (limit 32,000) | about 47,500 cells after synthesis | partition synthesis | over plan, see below |
-| top size | about 16,000 cells of its own (limit 32,000) | about 48,000 without buffers at CHROMA_TAPS = 2 | top synthesis | over plan, see below |
-| timing, hold, IR, DRC, LVS, antenna | clean on the filled GDS | not yet run | | open |
+| coverage | 90% of lines and branches | top 98.4% and 97.1%; partition 99.5% and 98.1% | `--only coverage` at each level | met |
+| mutants | 26 of 30 and 14 of 20 caught | top 27 of 30 and 17 of 20 (seed 2: 28 and 18); partition 26 of 30 and 18 of 20 | `--only mutants` at each level | met |
+| scan | chains of at most 2,000, one clock each, lockup latches | partition 4 x 1,271 (32 latches), top 5 x 1,631 + 546 | `make slice-scan`, stitch reports | partition shift simulation passes |
+| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition 5.58% (worst window 5.45%), 2.22%; top 5.54%, but 55 channel windows without room | flow logs, `scripts/check_decap_spares.py` | partition met before routing; top open |
+| partition size | about 16,000 cells (limit 32,000) | about 47,500 cells after synthesis | partition synthesis | over plan |
+| top size | about 16,000 cells of its own (limit 32,000) | 40,141 without buffers at CHROMA_TAPS = 2 | quick top netlist | over plan |
+| timing, hold, IR, DRC, LVS, antenna | clean on the filled GDS | see `signoff/pending` | partition sign-off run | open |
 
 The cell counts are more than twice the plan's estimates. The color history,
 the reader's word queue and the neighbour terms make up most of the
@@ -45,9 +51,8 @@ both levels was derived again from the first synthesis, at 58% inside a
 partition and 1.6:1 for the block (see the partition and top floorplans in
 `doc/specification.rst`).
 
-No full sign-off run has been made yet, so `signoff/pending` lists nothing:
-the checks run so far (lock, design, bench, mutants and the early checks of
-both levels) pass. The open work is in the table above and the run records.
+The RTL is not frozen yet: the top's routed timing calls for clock-tree
+changes first, and the RTL may follow them.
 
 ## Using the repository
 
@@ -62,17 +67,32 @@ The test command, run by CI on every landing, is:
 make ci
 ```
 
-It runs the model's tests, `signoff run --only lock,design,bench,mutants` at
-both levels, the partition flow through global placement with its checks,
-`signoff run --early` on both levels and the floorplan checks, and ends with a
-line `ci: N passed, N failed`.
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, the partition flow through global placement with its checks,
+`signoff run --early` on both levels, the floorplan checks and the quick tests
+of the project's own scripts (scan stitch and shift, decap and spare density,
+flat timing, netlist cell models), and ends with a line
+`ci: N passed, N failed`.
+
+`make signoff` rebuilds both levels from a clean checkout to a filled GDS,
+writes the partition's views one corner a session, and runs the sign-off
+command and the project's own checks: scan shift, four-state reset check,
+flat timing across the hierarchy and lane latency on the netlists. It takes
+hours and runs outside CI.
+
+The sign-off command covers the gate-level simulation of every bench run on
+the final netlist, the BIST runs through JTAG with a faulty memory among
+them, so the project has no BIST script of its own.
 
 Other targets:
 
 | command | what it does |
 | --- | --- |
-| `make slice-synth`, `make slice-gpl`, `make slice-place` | partition flow by stage under `build/dsc_slice` |
-| `make top-synth`, `make top-place`, `make top-grt-trial` | top-level flow by stage under `build/napoli_dsc` |
+| `make slice-synth`, `make slice-gpl`, `make slice-place`, `make slice-cts`, `make slice-route`, `make slice-final` | partition flow by stage under `build/dsc_slice` |
+| `make slice-views` | the partition's LEF and one Liberty file per corner, each in a session of its own |
+| `make top-synth`, `make top-place`, `make top-cts`, `make top-final` | top-level flow by stage under `build/napoli_dsc` |
+| `make slice-scan`, `make reset-check`, `make flat-timing`, `make lane-netlist` | the project's own checks on built netlists |
+| `make signoff` | both levels to GDS and every sign-off check |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
 | `make -C tests/lane` | lane-level latency and value simulation |
 | `make -C tests/slice CASE=workload` | slice-level bench on one case |
