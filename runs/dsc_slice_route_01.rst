@@ -112,3 +112,78 @@ partition at a buffer every 100 um. The clock gates sit at 1.65 ns and their
 flops at 4.4 ns, so an enable path loses about 2.7 ns. That is where the
 -0.544 ns after the tree came from, and the route-stage repair recovered
 most of it.
+
+Detailed routing and finishing
+------------------------------
+
+Detailed routing reached 0 violations at its 13th iteration, after 21,795,
+9,638, 8,938, 638, 221 and 27 on the way. The antenna check then found 6
+nets over the ratio; the router's diode loop fixed them and routed the
+changes again to 0 violations, and ``check_antennas`` ends with none. Fill,
+the final report and the merged GDS followed.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0001] Found 0 pin violations.
+   [INFO ANT-0002] Found 0 net violations.
+   finish report_worst_slack
+   worst slack max -1.65
+   tns max -299.56
+   Percentage drop  : 0.71 %
+
+The flow's own report after routing reads -1.65 ns, against -0.107 ns at
+global route. The worst paths run through chains of ``sg13g2_buf_1`` that
+design repair built on high-fanout nets of the color history; with routed
+wires each stage costs 1.1 to 1.3 ns:
+
+.. code-block:: text
+
+   Startpoint: u_core/u_history/shift[1][5]$_SDFF_PN0_
+   Endpoint: u_core/u_history/entry[21][6]$_DFFE_PP_
+      1.32    5.35 ^ u_core/u_history/fanout8223/X (sg13g2_buf_1)
+      1.22    6.57 ^ u_core/u_history/fanout8220/X (sg13g2_buf_1)
+      1.29   11.47 ^ u_core/u_history/fanout6987/X (sg13g2_buf_1)
+      1.09   12.56 ^ u_core/u_history/fanout6985/X (sg13g2_buf_1)
+                                  -1.65   slack (VIOLATED)
+
+These are for the ECO stage on the routed database (repair with the
+extracted parasitics, then an incremental route), which is not written yet.
+
+The project's density check on the final DEF (``make slice-density``) shows
+what the route-stage repair did to the targets met before routing:
+
+.. code-block:: text
+
+   FAIL  decap by window: 2 of 168 windows with logic below 5.0%; worst 4.48% (70.8 of 1578.5 um2)
+         in window (0, 2) at (4.8, 185.2) to (103.1, 275.9) um
+   PASS  decap in all: 44884.6 um2 of decap, 5.57% of 806323.0 um2 of logic
+   FAIL  spare area: 126 clusters, 16003.0 um2 of gates and flops without ties, 1.98% of logic
+   PASS  spare coverage: 0 of 91 squares with rows hold no cluster
+   PASS  spare ties: 2142 of 2142 spare inputs driven by tie cells alone, clocks by the tree
+
+Both misses are small: the repair after global routing added logic after
+the last top-up. The margins (10% over each target) go up, or the top-up
+moves after the route-stage repair.
+
+.. list-table:: The route in figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - detailed route violations
+     - 0, 20 iterations with the antenna loop
+   * - antenna violations
+     - 0 by ``check_antennas``
+   * - wire length
+     - 3.46 m
+   * - setup WNS after routing (flow's report)
+     - -1.65 ns, TNS -299.6 ns
+   * - static drop (flow's own analysis)
+     - 0.71% of VDD
+
+.. image:: images/dsc_slice_route.png
+   :width: 100%
+
+Not run yet in this record: the ECO stage, and the sign-off run, whose
+results are in :doc:`dsc_slice_signoff_01`.

@@ -32,6 +32,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
+# The partition has no reset synchronizer or test multiplexer of its own,
+# so the test-mode port, kept for the same test interface at every level,
+# is read only at the top
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition takes its reset already synchronized and has no test multiplexer, so test mode has nothing to select inside it"
+
 # Lockup latches of the scan chains
 [[allow]]
 what = "latch"
