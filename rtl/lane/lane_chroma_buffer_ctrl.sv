@@ -470,13 +470,29 @@ module lane_chroma_buffer_ctrl #(
   // Schedule checks
   // A collect buffer must be written before its next word starts, the tail
   // before the next tail, and every seam read must go out before the line
-  // ends. These hold for every slice width and stall pattern.
-  always_ff @(posedge clk) begin
-    assert (!(take && !to_tail && this_slot == 2'd0 && pending[collect_sel]
-              && !(word_now && write_sel == collect_sel)));
-    assert (!(to_tail && tail_pending && !tail_now));
-    assert (!(v_wrap && !v_last && seam_item != 4'(SEAM_READS)));
+  // ends. These hold for every slice width and stall pattern. They start at
+  // the first reset, because gate-level runs begin with random register
+  // values.
+`ifndef SYNTHESIS
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      assert (!(take && !to_tail && this_slot == 2'd0 && pending[collect_sel]
+                && !(word_now && write_sel == collect_sel)));
+      assert (!(to_tail && tail_pending && !tail_now));
+      assert (!(v_wrap && !v_last && seam_item != 4'(SEAM_READS)));
+    end
+  end
+`endif
 
   // Read capture
   logic        tag_valid [2];

@@ -208,9 +208,25 @@ module lane_vertical_filter #(
     chroma <= seam_done ? seam_chroma : {cb_held, clamp_sample(total)};
   end
 
-  always_ff @(posedge clk) begin
-    assert (!(own_done && seam_done));
+  // Own and seam sums never finish in one clock. The check starts at the
+  // first reset, because gate-level runs begin with random register values.
+`ifndef SYNTHESIS
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
   end
+
+  always_ff @(posedge clk) begin
+    if (checks_on) begin
+      assert (!(own_done && seam_done));
+    end
+  end
+`endif
 
   function automatic logic [9:0] clamp_sample(input logic signed [19:0] value);
     logic signed [13:0] scaled;
