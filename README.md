@@ -21,7 +21,7 @@ channel, and the lanes' logic towards the east edge.*
 
 ## Targets and results
 
-Figures come from the runs named. The RTL is that of commit fef16d2; the
+Figures come from the runs named. The RTL is that of commit d92a525; the
 layouts were built from the commits their run records give.
 
 | target | specification | measured | run | status |
