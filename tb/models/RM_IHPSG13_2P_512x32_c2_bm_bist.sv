@@ -82,6 +82,20 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     return 0;
   endfunction
 
+  // A netlist names a flattened instance as an escaped identifier such as
+  // \u_line_buffer/u_macro, so the name is compared with dots throughout
+  function automatic string plain_name(string name);
+    string result;
+    result = "";
+    for (int i = 0; i < name.len(); i++) begin
+      if (name[i] == "/")
+        result = {result, "."};
+      else if (name[i] != "\\" && name[i] != " ")
+        result = {result, name.substr(i, i)};
+    end
+    return result;
+  endfunction
+
   // The plusarg may list several memories, separated by commas
   function automatic bit name_listed(string name, string list);
     int start;
@@ -104,7 +118,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     b_bist_mode_last = 0;
     a_request_last = 0;
     b_request_last = 0;
-    instance_name = $sformatf("%m");
+    instance_name = plain_name($sformatf("%m"));
     if ($value$plusargs("fault_mem=%s", fault_name) && name_listed(instance_name, fault_name)) begin
       faulty = 1;
       fault_mask[FAULT_BIT] = 1'b1;
