@@ -82,16 +82,28 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     return 0;
   endfunction
 
-  // A netlist names a flattened instance as an escaped identifier such as
-  // \u_line_buffer/u_macro, so the name is compared with dots throughout
+  // Names are compared in a plain form: dots throughout, no escapes, and no
+  // u_ prefix on any level. A netlist names a flattened instance as an
+  // escaped identifier such as \u_line_buffer/u_macro, and the gate-level
+  // flattening may prefix it again (u_u_line_buffer.u_macro).
   function automatic string plain_name(string name);
     string result;
+    int    i;
     result = "";
-    for (int i = 0; i < name.len(); i++) begin
-      if (name[i] == "/")
+    i = 0;
+    while (i < name.len()) begin
+      if (name[i] == "/" || name[i] == ".") begin
         result = {result, "."};
-      else if (name[i] != "\\" && name[i] != " ")
+        i++;
+      end else if (name[i] == "\\" || name[i] == " ") begin
+        i++;
+      end else if ((result.len() == 0 || result[result.len() - 1] == ".")
+                   && i + 1 < name.len() && name[i] == "u" && name[i + 1] == "_") begin
+        i += 2;
+      end else begin
         result = {result, name.substr(i, i)};
+        i++;
+      end
     end
     return result;
   endfunction
@@ -102,7 +114,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
     start = 0;
     for (int i = 0; i <= list.len(); i++) begin
       if (i == list.len() || list[i] == ",") begin
-        if (i > start && name_contains(name, list.substr(start, i - 1)))
+        if (i > start && name_contains(name, plain_name(list.substr(start, i - 1))))
           return 1;
         start = i + 1;
       end
