@@ -127,3 +127,39 @@ produce the figure.
      - 0
      - -
      - -
+   * - :doc:`dsc_slice_route_01`
+     - dsc_slice
+     - detailed route and fill, flow's report
+     - -1.65
+     - -299.6
+     - -
+     - 0
+     - 0 router violations, 0 antenna
+     - 806,323 um2 of logic
+   * - :doc:`dsc_slice_signoff_01`
+     - dsc_slice
+     - sign-off run, extracted
+     - -2.489
+     - -722.7
+     - met at every corner
+     - 0
+     - LVS clean; DRC running at this record
+     - -
+   * - :doc:`napoli_dsc_route_01`
+     - napoli_dsc
+     - global route, corrected constraints, tree propagated
+     - -1.232
+     - -270.6
+     - -0.521
+     - 0
+     - -
+     - -
+   * - :doc:`napoli_dsc_route_01`
+     - napoli_dsc
+     - detailed route and fill, flow's report (old reset constraints)
+     - -5.44
+     - -215.2
+     - -
+     - 0
+     - 0 router violations, 0 antenna
+     - 1,314,711 um2 of logic

@@ -97,3 +97,51 @@ Cells added on the way
        corridors have no free site left and hold none
    * - hold buffers at the tree
      - 4,629
+
+Detailed routing and finishing
+------------------------------
+
+Detailed routing reached 0 violations in its ninth iteration; the antenna
+loop then found none over the ratio, with the boundary diodes in place. Fill
+and the merged GDS, with the four partitions' own GDS inside, followed.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0001] Found 0 pin violations.
+   [INFO ANT-0002] Found 0 net violations.
+   Total wire length = 3743857 um.
+   finish report_worst_slack
+   worst slack max -5.44
+   tns max -215.21
+   Worstcase IR drop: 2.78e-02 V
+   Percentage drop  : 2.31 %
+
+The flow's slack still counts the reset ports' old constraints. Its own
+drop analysis reads 2.31% on VDD and 2.17% on VSS, against the top's share
+of 1.0%: the grid is fed only at the ten taps a rail on the north and south
+edges, 2.7 mm apart, and the partitions' own grids carry the middle of the
+block. This is the next floorplan question (straps over the partitions on
+TopMetal2 wider, or the partition's grid joined at more points).
+
+.. image:: images/napoli_dsc_route.png
+   :width: 100%
+
+Not run in this record: the top's full sign-off run, flat timing across
+both levels, the top's scan shift simulation and the density check on the
+final DEF.
+
+The density check on the final DEF (``make top-density``):
+
+.. code-block:: text
+
+   FAIL  decap by window: 106 of 384 windows with logic below 5.0%; worst 0.00% (0.0 of 187.8 um2)
+         in window (8, 14) at (825.1, 1392.9) to (923.9, 1489.7) um
+   PASS  decap in all: 72316.5 um2 of decap, 5.50% of 1314710.6 um2 of logic
+   PASS  spare area: 296 clusters, 37594.4 um2 of gates and flops without ties, 2.86% of logic
+   FAIL  spare coverage: 103 of 296 squares with rows hold no cluster
+
+The failing windows and squares are the channels between partitions and
+the corridors above and below the stack, whose seven rows hold the
+long-wire buffers. Decap and spares there need sites kept free for them
+before the repeaters go in.

@@ -7,9 +7,10 @@ decoders that run in lockstep at one pixel a clock each, and leaves as four
 30-bit YCbCr 4:4:4 lanes after 4-tap vertical and polyphase horizontal
 chroma upsampling across the slice seams. The slice decoder (`dsc_slice`) is a
 hardened partition placed four times in the top level (`napoli_dsc`), with 16
-SRAMs in all. The design is not signed off: the partition has been routed
-and run through the sign-off command, the top has been placed, clock-tree
-built and globally routed, and the open items are listed below and in
+SRAMs in all. The design is not signed off. Both levels have been routed to a filled
+GDS, the top merged with its partitions. The partition has been through a
+full sign-off run; the top has not, and its figures come from the flow and
+the project's own checks. Every miss of a run is listed in
 `signoff/pending`.
 
 ![napoli_dsc placed](runs/images/napoli_dsc_place_02.png)
@@ -27,7 +28,7 @@ layouts were built from the commits their run records give.
 | target | specification | measured | run | status |
 | --- | --- | --- | --- | --- |
 | throughput | at least 470 Mpx/s | 474.8 Mpx/s | bench `test=workload` | met on RTL |
-| core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV | global route WNS -0.107 ns after repair | [dsc_slice routing](runs/dsc_slice_route_01.rst) | within 5%; extracted figures in the sign-off run |
+| core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | sign-off setup -2.489 ns (781 endpoints), hold met at every corner; global route -0.107 ns | [dsc_slice sign-off](runs/dsc_slice_signoff_01.rst), [routing](runs/dsc_slice_route_01.rst) | open: weak fanout chains after routing, ECO stage to come |
 | core clock, top | same | placed WNS +0.006 ns (ideal clock); global route WNS -1.232 ns (tree propagated) | [napoli_dsc placement](runs/napoli_dsc_place_02.rst), [napoli_dsc routing](runs/napoli_dsc_route_01.rst) | placed met; routed open: memory clocks 1.7 ns late |
 | utilization | 53% flat over both levels, 1.6:1 | 52.7%, 1.640:1 (4,444 x 2,710 um) | [napoli_dsc placement](runs/napoli_dsc_place_02.rst) | met |
 | channels, pin sides | at most 30 um; stream west, pixels east | 26.46 um; 255 pins on their sides | same | met |
@@ -36,10 +37,12 @@ layouts were built from the commits their run records give.
 | coverage | 90% of lines and branches | top 98.4% and 97.1%; partition 99.5% and 98.1% | `--only coverage` at each level | met |
 | mutants | 26 of 30 and 14 of 20 caught | top 27 of 30 and 17 of 20 (seed 2: 28 and 18); partition 26 of 30 and 18 of 20 | `--only mutants` at each level | met |
 | scan | chains of at most 2,000, one clock each, lockup latches | partition 4 x 1,271 (32 latches), top 5 x 1,631 + 546 | `make slice-scan`, stitch reports | partition shift simulation passes |
-| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition 5.58% (worst window 5.45%), 2.22%; top 5.54%, but 55 channel windows without room | flow logs, `scripts/check_decap_spares.py` | partition met before routing; top open |
+| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | final partition: worst window 4.48%, spares 1.98%; final top: 106 channel windows and 103 squares short | `make slice-density`, `make top-density` | open |
 | partition size | about 16,000 cells (limit 32,000) | about 47,500 cells after synthesis | partition synthesis | over plan |
 | top size | about 16,000 cells of its own (limit 32,000) | 40,141 without buffers at CHROMA_TAPS = 2 | quick top netlist | over plan |
-| timing, hold, IR, DRC, LVS, antenna | clean on the filled GDS | see `signoff/pending` | partition sign-off run | open |
+| routing, antenna | no router violation, no antenna violation | partition 0 and 0; top 0 and 0 | [dsc_slice routing](runs/dsc_slice_route_01.rst), [napoli_dsc routing](runs/napoli_dsc_route_01.rst) | met on both GDS |
+| LVS, DRC | clean on the filled, merged GDS | partition LVS clean; partition DRC and both top decks not finished | [dsc_slice sign-off](runs/dsc_slice_signoff_01.rst) | open |
+| static IR | under 2% a rail, top 1.0% and partition 0.6% | partition passes the sign-off check; top 2.31% by the flow's own analysis | same, [napoli_dsc routing](runs/napoli_dsc_route_01.rst) | top open |
 
 The cell counts are more than twice the plan's estimates. The color history,
 the reader's word queue and the neighbour terms make up most of the
@@ -53,6 +56,21 @@ partition and 1.6:1 for the block (see the partition and top floorplans in
 
 The RTL is not frozen yet: the top's routed timing calls for clock-tree
 changes first, and the RTL may follow them.
+
+The open work, in the order it will be taken:
+
+- An ECO stage on the routed partition: repair with extracted parasitics
+  (the -2.489 ns setup and the slew and capacitance misses come from weak
+  fanout chains), then decap and spares topped up after it.
+- The top's clock tree: the lane memories are clocked 1.7 ns after their
+  capture registers (-1.232 ns on the read paths), and the register tree
+  carries about 50 delay buffers to match the partitions' insertion delay.
+- The top's grid (2.31% drop by the flow's analysis, against 1.0%), and
+  decap and spares in the channels between partitions.
+- The top's full sign-off run, flat timing across both levels, the top's
+  scan shift simulation and the lane latency on the final netlists; the
+  scripts exist and have passed on the synthesized and placed netlists.
+- RTL freeze, once these leave the RTL alone.
 
 ## Using the repository
 
