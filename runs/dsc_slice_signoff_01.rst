@@ -2,8 +2,9 @@ dsc_slice: first full sign-off run
 ==================================
 
 ``signoff run signoff/dsc_slice.toml -j 8`` ran on the routed, filled
-partition of :doc:`dsc_slice_route_01` (layout from commit 34219360, the
-lane RTL of the bench from the same commit). Three checks failed for the
+partition of :doc:`dsc_slice_route_01`, whose layout was built from commit
+9b47796. The run itself used the configuration, constraints and benches of
+commit c677491. Three checks failed for the
 description or the benches rather than the layout; each was mended and
 that check alone run again with ``--only``.
 
