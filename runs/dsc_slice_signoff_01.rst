@@ -29,7 +29,7 @@ that check alone run again with ``--only``.
      - the partition's reset was described as synchronous; its registers
        reset asynchronously, and the description now says so
    * - gatesim
-     - 0 of 24, then 20 of 24, then see below
+     - 0 of 24, then 20 of 24, then 24 of 24
      - the lane's schedule assertions fired before the first reset on random
        register values, and the memory models did not recognize the
        netlist's names of the faulty memory in the BIST fault runs
@@ -80,4 +80,11 @@ only the two BIST fault runs: the memory models plant a stuck bit in the
 memory that the run names (``+fault_mem=u_slice2.u_line_buffer``), and in
 the flattened netlist that memory is ``\u_u_line_buffer.u_macro``. The
 models now compare names without escapes, slashes or ``u_`` prefixes; the
-RTL bench passes with it and prints each planted fault.
+RTL bench passes with it and prints each planted fault, and
+``signoff run signoff/dsc_slice.toml --only gatesim`` passes all 24 runs on
+the synthesized and the final netlists, the BIST runs through JTAG with a
+faulty memory among them.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 369 s
