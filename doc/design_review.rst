@@ -81,8 +81,10 @@ rows S1 to S6 from a second review of the plan.
      - high
      - The controller stops traffic and keeps enables low a clock around each
        ``BIST_EN`` change. The partition has ``bist_fail[1:0]``.
-     - Bench runs ``test=bist`` and both ``test=bist_fault`` runs pass on RTL.
-       BIST on the final netlist is still open.
+     - Bench runs ``test=bist`` and both ``test=bist_fault`` runs pass on RTL,
+       and on the partition's synthesized and final netlists in the sign-off
+       gate-level check (run ``dsc_slice_signoff_01``). The top's final
+       netlist is still open.
    * - R9
      - Scanning the reset synchronizers lets shift data reset a whole domain.
      - high
