@@ -145,3 +145,28 @@ The failing windows and squares are the channels between partitions and
 the corridors above and below the stack, whose seven rows hold the
 long-wire buffers. Decap and spares there need sites kept free for them
 before the repeaters go in.
+
+First sign-off checks of the top
+--------------------------------
+
+``signoff run signoff/napoli_dsc.toml --only placement,routing,antenna,slack,clocks``
+ran on the final top with the partition's final views and the corrected
+constraints:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed
+   PASS  antenna      1 of 1 items passed
+   FAIL  slack        43 of 63 items passed
+         fail setup/func/slow_1p08V_125C: -1.8854 ns, u_lane0.u_chroma_bist.element[0]$_DFFE_PN0P_/Q
+              to u_lane0.u_chroma_bist.bist_addr[0]$_DFFE_PN0P_/D; 473 of 19240 endpoints miss
+         fail hold/func/slow_1p08V_125C: -0.99292 ns, u_slice0/dec_frame_start
+              to u_lane0.in_frame_start$_DFF_PN0_/D; 179 of 19190 endpoints miss
+         fail output_hold/func/slow_1p08V_125C: -0.39146 ns, u_slice0/scan_out[2] to scan_out[2]
+   PASS  routing      6 of 6 items passed
+
+The hold misses on the partitions' outputs come from the same tree: it was
+balanced against the partition's clock-tree views (written from its
+``4_cts`` database), and the final views put the partition's outputs
+earlier than the late register tree expects. The rest of the top's checks
+(function on the netlists, logic, power, drop, decks) have not run.
