@@ -163,3 +163,12 @@ produce the figure.
      - 0
      - 0 router violations, 0 antenna
      - 1,314,711 um2 of logic
+   * - :doc:`napoli_dsc_route_01`
+     - napoli_dsc
+     - sign-off timing, clocks and routing checks only, extracted
+     - -1.885
+     - -198
+     - -0.993 (slow), -0.429 (fast)
+     - 0
+     - 0 router violations, 0 antenna
+     - 12.045 mm2 core

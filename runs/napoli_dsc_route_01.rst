@@ -164,6 +164,10 @@ constraints:
               to u_lane0.in_frame_start$_DFF_PN0_/D; 179 of 19190 endpoints miss
          fail output_hold/func/slow_1p08V_125C: -0.39146 ns, u_slice0/scan_out[2] to scan_out[2]
    PASS  routing      6 of 6 items passed
+   FAIL  clocks       28 of 33 items passed
+         fail port_skew/func/slow_1p08V_125C/clk_core: 0.58213 ns (at most 0.5),
+              u_lane0.u_chroma_bist.stage[4]$_DFF_PN0_/CLK at 9.048, mean 8.466
+         fail slew/func/typ_1p20V_25C: 324.36 ps (at most 150), spare_21_13_0_sdfrbpq/CLK; 39 of 9294 pins over
 
 The hold misses on the partitions' outputs come from the same tree: it was
 balanced against the partition's clock-tree views (written from its
