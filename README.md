@@ -9,8 +9,9 @@ chroma upsampling across the slice seams. The slice decoder (`dsc_slice`) is a
 hardened partition placed four times in the top level (`napoli_dsc`), with 16
 SRAMs in all. The design is not signed off. Both levels have been routed to a filled
 GDS, the top merged with its partitions. The partition has been through a
-full sign-off run; the top has not, and its figures come from the flow and
-the project's own checks. Every miss of a run is listed in
+full sign-off run; the top through the sign-off's placement, routing,
+antenna, timing and clock checks, and its other figures come from the flow
+and the project's own checks. Every miss of a run is listed in
 `signoff/pending`.
 
 ![napoli_dsc placed](runs/images/napoli_dsc_place_02.png)
@@ -29,7 +30,7 @@ layouts were built from the commits their run records give.
 | --- | --- | --- | --- | --- |
 | throughput | at least 470 Mpx/s | 474.8 Mpx/s | bench `test=workload` | met on RTL |
 | core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | sign-off setup -2.489 ns (781 endpoints), hold met at every corner; global route -0.107 ns | [dsc_slice sign-off](runs/dsc_slice_signoff_01.rst), [routing](runs/dsc_slice_route_01.rst) | open: weak fanout chains after routing, ECO stage to come |
-| core clock, top | same | placed WNS +0.006 ns (ideal clock); global route WNS -1.232 ns (tree propagated) | [napoli_dsc placement](runs/napoli_dsc_place_02.rst), [napoli_dsc routing](runs/napoli_dsc_route_01.rst) | placed met; routed open: memory clocks 1.7 ns late |
+| core clock, top | same | placed WNS +0.006 ns (ideal clock); sign-off setup -1.885 ns, hold -0.993 ns at slow and -0.429 ns at fast | [napoli_dsc placement](runs/napoli_dsc_place_02.rst), [napoli_dsc routing](runs/napoli_dsc_route_01.rst) | placed met; routed open: the register tree runs 9.9 ns late and the memories later still |
 | utilization | 53% flat over both levels, 1.6:1 | 52.7%, 1.640:1 (4,444 x 2,710 um) | [napoli_dsc placement](runs/napoli_dsc_place_02.rst) | met |
 | channels, pin sides | at most 30 um; stream west, pixels east | 26.46 um; 255 pins on their sides | same | met |
 | lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel, RTL and synthesized netlists | `make -C tests/lane`, `tests/lane_netlist` | met before layout |
