@@ -45,8 +45,10 @@ that check alone run again with ``--only``.
      - 12 of 15
      - one clock pin at 244 ps of slew at the typical corner, limit 150 ps
    * - drc
-     - still running when this record was written
-     -
+     - not finished when this record was written
+     - the density deck flags the global minimum density (35%) on Activ and
+       Metal1 to Metal5, 6 items; the front, back and well decks and four of
+       the five extra decks had finished with none
 
 The worst setup path, as the sign-off reads it with extracted parasitics:
 
@@ -88,3 +90,11 @@ faulty memory among them.
 .. code-block:: text
 
    PASS  gatesim      24 of 24 items passed, 369 s
+
+Fill
+----
+
+The flow's fill (ORFS density fill with the platform's rules) leaves Activ
+and Metal1 to Metal5 under the kit's global minimum of 35%. The top's fill
+will need the same change: a fill of its own in tiles, with the cells'
+outlines as the Activ keep-out.
