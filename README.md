@@ -42,7 +42,7 @@ layouts were built from the commits their run records give.
 | partition size | about 16,000 cells (limit 32,000) | about 47,500 cells after synthesis | partition synthesis | over plan |
 | top size | about 16,000 cells of its own (limit 32,000) | 40,141 without buffers at CHROMA_TAPS = 2 | quick top netlist | over plan |
 | routing, antenna | no router violation, no antenna violation | partition 0 and 0; top 0 and 0 | [dsc_slice routing](runs/dsc_slice_route_01.rst), [napoli_dsc routing](runs/napoli_dsc_route_01.rst) | met on both GDS |
-| LVS, DRC | clean on the filled, merged GDS | partition LVS clean; partition DRC and both top decks not finished | [dsc_slice sign-off](runs/dsc_slice_signoff_01.rst) | open |
+| LVS, DRC | clean on the filled, merged GDS; density inside the rule windows after fill | partition LVS clean; partition DRC: global density under 35% on Activ and Metal1 to Metal5 after the flow's fill, the finished decks otherwise clean; top decks not run | [dsc_slice sign-off](runs/dsc_slice_signoff_01.rst) | open |
 | static IR | under 2% a rail, top 1.0% and partition 0.6% | partition passes the sign-off check; top 2.31% by the flow's own analysis | same, [napoli_dsc routing](runs/napoli_dsc_route_01.rst) | top open |
 
 The cell counts are more than twice the plan's estimates. The color history,
