@@ -149,9 +149,21 @@ $(SLICE_REPORTS)/3_place.png: $(SLICE_RESULTS)/3_place.odb
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/save_layout_image.tcl) RUN_LOG_NAME_STEM=image
 	test -s $@
 
+# Wire parasitics for the estimates from the tree on, fitted per corner to
+# the extraction of the routed partition, as signoff writes it
+LAYER_RC_CORNERS := slow typ fast
+LAYER_RC_FILES := flow/common/layer_rc.tcl $(foreach corner,$(LAYER_RC_CORNERS),flow/common/layer_rc_$(corner).tcl)
+.PHONY: rc-fit
+rc-fit:
+	for corner in $(LAYER_RC_CORNERS); do \
+	  $(PYTHON) scripts/fit_layer_rc.py --def $(SLICE_RESULTS)/6_final.def \
+	    --spef $$(ls $(BUILD)/signoff/dsc_slice/parasitics/$${corner}_*.spef) --corner $$corner \
+	    --tcl flow/common/layer_rc_$$corner.tcl --report $(SLICE_REPORTS)/layer_rc_$$corner.txt; \
+	done
+
 # Clock tree, routing and finishing
 SLICE_CTS_INPUTS = flow/dsc_slice/backend.mk flow/common/post_cts.tcl constraints/dsc_slice/flow.sdc \
-  flow/common/insert_decap_spares.tcl
+  flow/common/insert_decap_spares.tcl $(LAYER_RC_FILES)
 SLICE_ROUTE_INPUTS = flow/dsc_slice/fastroute.tcl flow/common/pre_global_route.tcl
 SLICE_FINAL_INPUTS = flow/dsc_slice/backend.mk
 

@@ -8,6 +8,10 @@ export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.05
 
+# Wire parasitics before extraction, per corner, fitted to the routed
+# partition's extraction
+export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
+
 # Decap, spare clusters and boundary diodes go in after placement, ahead of
 # the tree, and decap is topped up before global routing, where the tree
 # and its repair have diluted it.
