@@ -173,13 +173,17 @@ $(SLICE)/stamps/cts: $(SLICE)/stamps/place FORCE
 $(SLICE)/stamps/route: $(SLICE)/stamps/cts FORCE
 	$(call stamp,$< $(SLICE_ROUTE_INPUTS))
 
-$(SLICE)/stamps/final: $(SLICE)/stamps/route FORCE
+$(SLICE)/stamps/eco: $(SLICE)/stamps/route FORCE
+	$(call stamp,$< flow/common/eco.tcl)
+
+$(SLICE)/stamps/final: $(SLICE)/stamps/eco FORCE
 	$(call stamp,$< $(SLICE_FINAL_INPUTS))
 
-.PHONY: slice-cts slice-grt slice-route slice-final slice-views
+.PHONY: slice-cts slice-grt slice-route slice-eco slice-final slice-views
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
-slice-route: $(SLICE_RESULTS)/5_route.odb
+slice-route: $(SLICE_RESULTS)/5_3_fillcell.odb
+slice-eco: $(SLICE_RESULTS)/5_route.odb
 slice-final: $(SLICE_RESULTS)/6_final.gds
 slice-views: $(SLICE)/views.ok
 
@@ -189,8 +193,14 @@ $(SLICE_RESULTS)/4_cts.odb: $(SLICE)/stamps/cts $(SLICE)/place.ok
 $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE)/stamps/route $(SLICE_RESULTS)/4_cts.odb
 	$(SLICE_ORFS) do-5_1_grt
 
-$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
-	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell
+
+# Timing ECO on the routed partition, with its extraction
+$(SLICE_RESULTS)/5_route.odb: $(SLICE)/stamps/eco $(SLICE_RESULTS)/5_3_fillcell.odb
+	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_route.odb
+	$(SLICE_ORFS) do-5_route.sdc
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE)/stamps/final $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_ORFS) do-finish do-gds

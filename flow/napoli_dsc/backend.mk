@@ -4,7 +4,7 @@
 # again with the tree marked built and repairs from there.
 export SKIP_CTS_REPAIR_TIMING = 1
 export FLOW_SDC = $(PROJECT_ROOT)/constraints/napoli_dsc/flow.sdc
-export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.05
 
@@ -15,7 +15,7 @@ export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
 # Decap, spare clusters and boundary diodes go in after placement, ahead of
 # the tree, and decap is topped up before global routing, where the tree
 # and its repair have diluted it.
-export PRE_CTS_TCL = $(COMMON_FLOW)/insert_decap_spares.tcl
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/pre_global_route.tcl
 export DECAP_FRACTION = 0.05
 export DECAP_MARGIN = 0.1

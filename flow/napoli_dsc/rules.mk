@@ -33,18 +33,25 @@ top-place: top-floorplan
 	$(TOP_CHECK)
 
 # Clock tree, routing and finishing, each from the stage before
-.PHONY: top-cts top-grt top-route top-final top-density top-mode-timing
+.PHONY: top-cts top-grt top-route top-eco top-final top-density top-mode-timing
 top-cts: top-place
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 
-top-grt:
+top-grt: top-cts
 	$(TOP_ORFS) do-5_1_grt
 
 top-route: top-grt
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
+
+# Timing ECO on the routed top, with its extraction and the partitions'
+# final views
+top-eco: top-route
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_route.odb
+	$(TOP_ORFS) do-5_route.sdc
 
 # The GDS holds the partitions' own GDS, merged by KLayout
-top-final: top-route
+top-final: top-eco
 	$(TOP_ORFS) do-finish do-gds
 
 TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \

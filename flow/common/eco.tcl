@@ -1,0 +1,143 @@
+# Timing ECO on the routed database
+# Inputs: ECO_INPUT (a routed database in RESULTS_DIR), ECO_OUTPUT, FLOW_SDC.
+# Repairs run on the extraction, scaled to each corner as sign-off scales it;
+# cells that the repair leaves alone stay where they are, and only the nets
+# of new, resized or moved cells are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) 5_1_grt.sdc
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Sign-off scales the extracted capacitance by corner (C_UNIT of its SPEF).
+set ::eco_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
+define_process_corner -ext_model_index 0 X
+proc eco_extract { stem } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$stem.spef
+  write_spef $spef
+  foreach scene [sta::scenes] {
+    if {![dict exists $::eco_cap_scale $scene]} {
+      utl::error FLW 910 "No capacitance scale for corner $scene."
+    }
+    set in [open $spef]
+    set text [read $in]
+    close $in
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $::eco_cap_scale $scene] PF" text]} {
+      utl::error FLW 911 "$spef has no *C_UNIT 1 PF line."
+    }
+    set corner_spef $::env(RESULTS_DIR)/${stem}_$scene.spef
+    set out [open $corner_spef w]
+    puts -nonewline $out $text
+    close $out
+    read_spef -corner $scene $corner_spef
+  }
+}
+
+proc eco_report { label } {
+  set path $::env(REPORTS_DIR)/eco_timing.rpt
+  set out [open $path a]
+  puts $out [format "%-8s setup WNS %7.3f ns TNS %9.3f ns, hold WNS %7.3f ns TNS %8.3f ns, slew %d, capacitance %d" \
+    $label [sta::worst_slack -max] [sta::total_negative_slack -max] \
+    [sta::worst_slack -min] [sta::total_negative_slack -min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  close $out
+}
+
+file delete $::env(REPORTS_DIR)/eco_timing.rpt
+eco_extract 5_4_eco_before
+eco_report before
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_before_setup.rpt
+
+# Cells and places before the repair
+array set master_before {}
+array set location_before {}
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+  set location_before([$inst getName]) [$inst getLocation]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# Legalize with every untouched cell locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 912 "Placement violations after the ECO: [check_placement -verbose]."
+
+# Wires of every net on a new, resized or moved cell are rebuilt.
+set touched_nets {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
+      && $location_before($name) eq [$inst getLocation]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
+}
+set destroyed 0
+dict for {name net} $touched_nets {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 913 "ECO: $changed cells new, resized or moved; wires of $destroyed nets removed."
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 914 "Nets are left unrouted after the ECO."
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_extract 5_4_eco_after
+eco_report after
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_after_setup.rpt
+report_checks -path_delay min -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_after_hold.rpt
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

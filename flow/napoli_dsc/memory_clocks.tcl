@@ -1,0 +1,147 @@
+# Memory clock pins, taken off the clock net for the tree builder and hung
+# on the register tree afterwards
+#
+# The tree builder puts the memories on its macro tree with the partitions
+# and balances them against the partitions' internal insertion delay, so the
+# lane memories were clocked about 1.7 ns after the registers that capture
+# their read data. Hung on a branch of the register tree close by, they are
+# clocked with those registers.
+
+proc detach_memory_clocks { pattern } {
+  set ::memory_clock_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *_CLK [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      lappend ::memory_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
+      $iterm disconnect
+    }
+  }
+  utl::info FLW 920 "Memory clock pins taken off the tree: [llength $::memory_clock_pins]."
+}
+
+# Nets of the ungated tree below a root net, each with its driver
+proc ungated_tree_nets { root } {
+  set found {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master]} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+          lappend found [list [$out getNet] $out]
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc sink_count { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Each pin goes on the branch within max_distance whose arrival comes
+# nearest to the target, among branches with room under the fanout limit.
+proc attach_memory_clocks { max_fanout max_distance early } {
+  set block [ord::get_db_block]
+  foreach entry $::memory_clock_pins {
+    lassign $entry inst_name pin_name net_name
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set root [$block findNet $net_name]
+    lassign [$iterm getAvgXY] ok px py
+
+    set tree [ungated_tree_nets $root]
+    set arrivals {}
+    set best ""
+    set best_cost 1e30
+    set nearest ""
+    set nearest_distance 1e30
+    foreach branch $tree {
+      lassign $branch net driver
+      if {[sink_count $net] >= $max_fanout} {
+        continue
+      }
+      lassign [$driver getAvgXY] ok dx dy
+      set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+      if {$distance < $nearest_distance} {
+        set nearest_distance $distance
+        set nearest $branch
+      }
+      if {$distance > $max_distance * [ord::microns_to_dbu 1.0]} {
+        continue
+      }
+      set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+      lappend arrivals [list $branch $arrival $distance]
+    }
+    if {[llength $arrivals] == 0 && $nearest eq ""} {
+      utl::error FLW 921 "No branch of $net_name has room for $inst_name/$pin_name."
+    }
+
+    # The target is the mean clock arrival at the flops around the memory,
+    # less the early margin.
+    set total 0.0
+    set count 0
+    set reach [expr {$max_distance * [ord::microns_to_dbu 1.0]}]
+    foreach other [$block getInsts] {
+      if {![string match sg13g2_*df* [[$other getMaster] getName]]} {
+        continue
+      }
+      lassign [$other getLocation] ox oy
+      if {abs($ox - $px) + abs($oy - $py) > $reach} {
+        continue
+      }
+      set arrival [get_property [get_pins [$other getName]/CLK] arrival_max_rise]
+      if {$arrival ne ""} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+    if {$count == 0} {
+      utl::error FLW 923 "No flops within $max_distance um of $inst_name."
+    }
+    set target [expr {$total / $count - $early}]
+    foreach candidate $arrivals {
+      lassign $candidate branch arrival distance
+      set cost [expr {abs($arrival - $target) + $distance / [ord::microns_to_dbu 1.0] * 0.0005}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $branch
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      set best $nearest
+      set best_distance $nearest_distance
+    }
+    set net [lindex $best 0]
+    $iterm connect $net
+    utl::info FLW 922 [format "%s/%s on %s, %.0f um away." $inst_name $pin_name [$net getName] \
+      [expr {$best_distance / [ord::microns_to_dbu 1.0]}]]
+  }
+}
