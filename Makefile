@@ -174,7 +174,7 @@ $(SLICE)/stamps/route: $(SLICE)/stamps/cts FORCE
 	$(call stamp,$< $(SLICE_ROUTE_INPUTS))
 
 $(SLICE)/stamps/eco: $(SLICE)/stamps/route FORCE
-	$(call stamp,$< flow/common/eco.tcl)
+	$(call stamp,$< flow/common/eco.tcl flow/common/eco_extract.tcl)
 
 $(SLICE)/stamps/final: $(SLICE)/stamps/eco FORCE
 	$(call stamp,$< $(SLICE_FINAL_INPUTS))
@@ -198,8 +198,10 @@ $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/5_1_grt.odb
 
 # Timing ECO on the routed partition, with its extraction
 $(SLICE_RESULTS)/5_route.odb: $(SLICE)/stamps/eco $(SLICE_RESULTS)/5_3_fillcell.odb
+	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
+	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef
 	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_route.odb
+	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef ECO_OUTPUT=5_route.odb
 	$(SLICE_ORFS) do-5_route.sdc
 
 $(SLICE_RESULTS)/6_final.gds: $(SLICE)/stamps/final $(SLICE_RESULTS)/5_route.odb

@@ -1,5 +1,6 @@
 # Timing ECO on the routed database
-# Inputs: ECO_INPUT (a routed database in RESULTS_DIR), ECO_OUTPUT, FLOW_SDC.
+# Inputs: ECO_INPUT (a routed database in RESULTS_DIR), its extraction
+# ECO_SPEF, ECO_OUTPUT and FLOW_SDC.
 # Repairs run on the extraction, scaled to each corner as sign-off scales it;
 # cells that the repair leaves alone stay where they are, and only the nets
 # of new, resized or moved cells are routed again.
@@ -13,24 +14,21 @@ set block [ord::get_db_block]
 # Sign-off scales the extracted capacitance by corner (C_UNIT of its SPEF).
 set ::eco_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
-define_process_corner -ext_model_index 0 X
-proc eco_extract { stem } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$stem.spef
-  write_spef $spef
+proc eco_read_spef { spef } {
+  set in [open $spef]
+  set text [read $in]
+  close $in
   foreach scene [sta::scenes] {
     if {![dict exists $::eco_cap_scale $scene]} {
-      utl::error FLW 910 "No capacitance scale for corner $scene."
+      utl::error FLW 930 "No capacitance scale for corner $scene."
     }
-    set in [open $spef]
-    set text [read $in]
-    close $in
-    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT [dict get $::eco_cap_scale $scene] PF" text]} {
-      utl::error FLW 911 "$spef has no *C_UNIT 1 PF line."
+    set scaled $text
+    if {![regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT [dict get $::eco_cap_scale $scene] PF" scaled]} {
+      utl::error FLW 931 "$spef has no *C_UNIT 1 PF line."
     }
-    set corner_spef $::env(RESULTS_DIR)/${stem}_$scene.spef
+    set corner_spef [file rootname $spef]_$scene.spef
     set out [open $corner_spef w]
-    puts -nonewline $out $text
+    puts -nonewline $out $scaled
     close $out
     read_spef -corner $scene $corner_spef
   }
@@ -47,7 +45,7 @@ proc eco_report { label } {
 }
 
 file delete $::env(REPORTS_DIR)/eco_timing.rpt
-eco_extract 5_4_eco_before
+eco_read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 eco_report before
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_before_setup.rpt
 
@@ -59,7 +57,16 @@ foreach inst [$block getInsts] {
   set location_before([$inst getName]) [$inst getLocation]
 }
 
-remove_fillers
+# Filler cells out, decap kept (both are CORE SPACER in this kit, so
+# remove_fillers would take the decap too)
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+utl::info FLW 935 "ECO: $fillers filler cells removed."
 global_route -start_incremental
 
 repair_design_helper
@@ -67,7 +74,7 @@ repair_timing_helper -setup
 repair_timing_helper -hold
 
 # Legalize with every untouched cell locked, so that only new and resized
-# cells move.
+# cells move, then top up decap where the repair has diluted it.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -78,10 +85,12 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+set ::decap_only 1
+source $::env(COMMON_FLOW)/insert_decap_spares.tcl
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-utl::info FLW 912 "Placement violations after the ECO: [check_placement -verbose]."
+utl::info FLW 932 "Placement violations after the ECO: [check_placement -verbose]."
 
 # Wires of every net on a new, resized or moved cell are rebuilt.
 set touched_nets {}
@@ -111,7 +120,7 @@ dict for {name net} $touched_nets {
     incr destroyed
   }
 }
-utl::info FLW 913 "ECO: $changed cells new, resized or moved; wires of $destroyed nets removed."
+utl::info FLW 933 "ECO: $changed cells new, resized or moved; wires of $destroyed nets removed."
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -128,16 +137,20 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
-  utl::error FLW 914 "Nets are left unrouted after the ECO."
+  utl::error FLW 934 "Nets are left unrouted after the ECO."
 }
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-eco_extract 5_4_eco_after
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+
+# The figures after the ECO, from an extraction of the written database
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+eco_read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 eco_report after
 report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_after_setup.rpt
 report_checks -path_delay min -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_after_hold.rpt
-
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -105,8 +105,12 @@ proc decap_spares::map_free_sites {} {
       lappend obstacles [$inst getBBox] [is_hard $inst]
     }
   }
+  # Soft blockages only steer the global placer away from wiring channels,
+  # so their rows stay open to decap and spares.
   foreach blockage [$block getBlockages] {
-    lappend obstacles [$blockage getBBox] 1
+    if {![$blockage isSoft]} {
+      lappend obstacles [$blockage getBBox] 1
+    }
   }
   set taken {}
   set fixed {}

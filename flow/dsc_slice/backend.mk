@@ -10,6 +10,12 @@ export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.05
 
+# Design repair aims at half the kit's 2.5 ns slew limit and 80% of its
+# capacitance limits. Nets left just under the limits were the slowest
+# stages after routing (2.1 ns of slew on one gate at global route).
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
+
 # Wire parasitics before extraction, per corner, fitted to the routed
 # partition's extraction
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
@@ -23,7 +29,7 @@ export DECAP_FRACTION = 0.05
 export DECAP_MARGIN = 0.1
 export DECAP_WINDOW = 100
 export SPARE_FRACTION = 0.02
-export SPARE_MARGIN = 0.1
+export SPARE_MARGIN = 0.25
 export SPARE_PITCH = 150
 export SPARE_FLOP = sg13g2_sdfrbpq_1
 export SPARE_CLOCK_NET = clk_core

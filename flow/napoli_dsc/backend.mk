@@ -8,6 +8,12 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.08
 export SETUP_SLACK_MARGIN = 0.05
 
+# Design repair aims at half the kit's 2.5 ns slew limit and 80% of its
+# capacitance limits. Nets left just under the limits were the slowest
+# stages after routing (2.1 ns of slew on one gate at global route).
+export SLEW_MARGIN = 50
+export CAP_MARGIN = 20
+
 # Wire parasitics before extraction, per corner, fitted to the routed
 # partition's extraction
 export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl

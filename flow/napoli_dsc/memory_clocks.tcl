@@ -25,7 +25,7 @@ proc detach_memory_clocks { pattern } {
       $iterm disconnect
     }
   }
-  utl::info FLW 920 "Memory clock pins taken off the tree: [llength $::memory_clock_pins]."
+  utl::info FLW 940 "Memory clock pins taken off the tree: [llength $::memory_clock_pins]."
 }
 
 # Nets of the ungated tree below a root net, each with its driver
@@ -100,7 +100,7 @@ proc attach_memory_clocks { max_fanout max_distance early } {
       lappend arrivals [list $branch $arrival $distance]
     }
     if {[llength $arrivals] == 0 && $nearest eq ""} {
-      utl::error FLW 921 "No branch of $net_name has room for $inst_name/$pin_name."
+      utl::error FLW 941 "No branch of $net_name has room for $inst_name/$pin_name."
     }
 
     # The target is the mean clock arrival at the flops around the memory,
@@ -123,7 +123,7 @@ proc attach_memory_clocks { max_fanout max_distance early } {
       }
     }
     if {$count == 0} {
-      utl::error FLW 923 "No flops within $max_distance um of $inst_name."
+      utl::error FLW 943 "No flops within $max_distance um of $inst_name."
     }
     set target [expr {$total / $count - $early}]
     foreach candidate $arrivals {
@@ -141,7 +141,7 @@ proc attach_memory_clocks { max_fanout max_distance early } {
     }
     set net [lindex $best 0]
     $iterm connect $net
-    utl::info FLW 922 [format "%s/%s on %s, %.0f um away." $inst_name $pin_name [$net getName] \
+    utl::info FLW 942 [format "%s/%s on %s, %.0f um away." $inst_name $pin_name [$net getName] \
       [expr {$best_distance / [ord::microns_to_dbu 1.0]}]]
   }
 }
