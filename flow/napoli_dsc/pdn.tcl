@@ -27,7 +27,11 @@ set pair_offset [expr {fmod($channel_middle - $core_lly - $pair_width - $pair_sp
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 4.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 100.0 -offset 25.0 -extend_to_core_ring
+# The taps sit on the north and south edges only, so the current runs north
+# and south in the TopMetal1 straps of the strips and channels. Straps every
+# 50 um in place of 100 took the sign-off drop of the routed top from 1.50%
+# to about 0.85%.
+add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 50.0 -offset 25.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $pair_width -spacing $pair_spacing \
   -pitch $pair_pitch -offset $pair_offset -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2

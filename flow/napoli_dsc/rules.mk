@@ -32,8 +32,14 @@ top-place: top-floorplan
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/napoli_dsc/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
 	$(TOP_CHECK)
 
+# The supply grid rebuilt from pdn.tcl on the placed top, for a grid change
+# that leaves the placement as it is
+top-regrid:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/napoli_dsc/regrid.tcl RUN_LOG_NAME_STEM=3_7_regrid \
+	  REGRID_INPUT=3_place.odb REGRID_OUTPUT=3_place.odb
+
 # Clock tree, routing and finishing, each from the stage before
-.PHONY: top-cts top-grt top-route top-eco top-final top-density top-mode-timing
+.PHONY: top-regrid top-cts top-grt top-route top-eco top-final top-density top-mode-timing
 top-cts: top-place
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 
