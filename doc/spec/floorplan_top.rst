@@ -189,7 +189,7 @@ Power grid
        inside
      - carries the taps' current round the block
    * - TopMetal1
-     - 10 um straps every 100 um for each supply, the two supplies 50 um
+     - 10 um straps every 50 um for each supply, the two supplies 25 um
        apart, first at 25 um; cut over the partitions
      - carry the current north to south and feed the rails
    * - TopMetal2
@@ -209,7 +209,9 @@ The partitions are joined by TopMetal2 alone, through a macro grid that only
 adds the TopMetal1 to TopMetal2 vias. Their own TopMetal1 straps end at
 their outline, so north to south the current flows in the west strip, the
 memory column and the east strip, and reaches each partition sideways on
-TopMetal2. The rails join TopMetal1 through stacks limited to two via
+TopMetal2. With straps every 100 um the sign-off drop of the first routed
+top was 1.50% on VDD, almost all of it on the way north and south, against
+the top's share of 1.0%, so the straps were doubled. The rails join TopMetal1 through stacks limited to two via
 columns, which keeps each stack under a micron wide on Metal2 to Metal5
 where it would otherwise block 10 um of vertical tracks at every row.
 

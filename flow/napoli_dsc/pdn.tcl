@@ -11,26 +11,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid and ring
 # The TopMetal2 straps come in pairs, six pairs to a partition pitch, so that
-# one pair lies in each channel between partitions and feeds its rows. The
-# rails join TopMetal1 through stacks of two via columns, which keeps each
-# stack narrow on the signal layers below.
+# one pair lies in each channel between partitions and feeds its rows. At
+# 18 um a strap reaches 6 um over the partition beside the channel, past the
+# ends of its TopMetal1 supply pins, so each channel also draws on the
+# partitions' straps. The rails join TopMetal1 through stacks of two via
+# columns, which keeps each stack narrow on the signal layers below.
 source $::env(COMMON_FLOW)/floorplan_helpers.tcl
 lassign [core_edges] core_llx core_lly core_urx core_ury
 set upper [instance_box [[ord::get_db_block] findInst u_slice2]]
 set lower [instance_box [[ord::get_db_block] findInst u_slice3]]
 set pair_pitch [expr {([lindex $upper 1] - [lindex $lower 1]) / 6}]
-set pair_width 10.0
+set pair_width 18.0
 set pair_spacing 3.0
 set channel_middle [expr {([lindex $lower 3] + [lindex $upper 1]) / 2}]
 set pair_offset [expr {fmod($channel_middle - $core_lly - $pair_width - $pair_spacing / 2, $pair_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 4.0
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 14.0 -spacings 3.0 -core_offsets 4.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 # The taps sit on the north and south edges only, so the current runs north
-# and south in the TopMetal1 straps of the strips and channels. Straps every
-# 50 um in place of 100 took the sign-off drop of the routed top from 1.50%
-# to about 0.85%.
+# and south in the TopMetal1 straps of the strips and channels.
 add_pdn_stripe -grid core -layer TopMetal1 -width 10.0 -pitch 50.0 -offset 25.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width $pair_width -spacing $pair_spacing \
   -pitch $pair_pitch -offset $pair_offset -extend_to_core_ring
