@@ -40,6 +40,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+DENSITY_FILL = klayout -b -r $(abspath scripts/fill_tiles.py) -rd threads=$(NUM_CORES)
+
 # $(call orfs,CONFIG,FOLDER) runs ORFS on one design, with its results, logs,
 # reports and objects in FOLDER
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(1)) \
@@ -165,7 +167,7 @@ rc-fit:
 SLICE_CTS_INPUTS = flow/dsc_slice/backend.mk flow/common/post_cts.tcl constraints/dsc_slice/flow.sdc \
   flow/common/insert_decap_spares.tcl $(LAYER_RC_FILES)
 SLICE_ROUTE_INPUTS = flow/dsc_slice/fastroute.tcl flow/common/pre_global_route.tcl
-SLICE_FINAL_INPUTS = flow/dsc_slice/backend.mk
+SLICE_FINAL_INPUTS = flow/dsc_slice/backend.mk scripts/fill_tiles.py
 
 $(SLICE)/stamps/cts: $(SLICE)/stamps/place FORCE
 	$(call stamp,$< $(SLICE_CTS_INPUTS))
@@ -204,8 +206,12 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE)/stamps/eco $(SLICE_RESULTS)/5_3_fillcell.
 	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef ECO_OUTPUT=5_route.odb
 	$(SLICE_ORFS) do-5_route.sdc
 
+# The flow's fill leaves Activ and Metal1 to Metal5 under the kit's global
+# minimum density, so our own fill completes the final GDS.
 $(SLICE_RESULTS)/6_final.gds: $(SLICE)/stamps/final $(SLICE_RESULTS)/5_route.odb
 	$(SLICE_ORFS) do-finish do-gds
+	$(DENSITY_FILL) -rd input=$(abspath $(SLICE_RESULTS))/6_1_merged.gds \
+	  -rd output=$(abspath $@) -rd top=dsc_slice
 
 # The partition's views for the top: the abstract LEF and one Liberty file
 # per corner, each written in a session of its own, since with several
@@ -278,6 +284,7 @@ signoff-slice: slice-views slice-density slice-scan
 signoff-top: slice-views
 	$(MAKE) top-final
 	$(MAKE) top-density
+	$(MAKE) top-scan
 	signoff run signoff/napoli_dsc.toml -j $(NUM_CORES)
 	$(MAKE) reset-check
 	$(MAKE) flat-timing

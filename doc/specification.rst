@@ -1026,3 +1026,9 @@ Top floorplan
 -------------
 
 .. include:: spec/floorplan_top.rst
+
+
+Physical flow
+-------------
+
+.. include:: spec/physical_flow.rst

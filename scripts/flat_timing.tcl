@@ -95,6 +95,28 @@ lassign [annotation_counts] unannotated partial
 if {$drivers == 0} {
   give_up "the linked design has no drivers"
 }
+
+# Outputs that drive no load (the tree's dummy loads, spare cells, unused
+# memory outputs) have no wire to extract, so they leave the count.
+with_output_to_variable listing { report_parasitic_annotation -report_unannotated }
+set dangling 0
+foreach line [split $listing "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr dangling
+  }
+}
+set drivers [expr {$drivers - $dangling}]
+set unannotated [expr {$unannotated - $dangling}]
+puts $results "dangling $dangling"
 set annotated [expr {100.0 * ($drivers - $unannotated - $partial) / $drivers}]
 puts $results [format "annotated %.3f" $annotated]
 puts $results "drivers $drivers"
@@ -103,8 +125,8 @@ puts $results "partial $partial"
 flush $results
 report_parasitic_annotation -report_unannotated >> $report.unannotated
 if {$annotated < $::env(FLAT_MIN_ANNOTATED)} {
-  give_up [format "parasitics cover %.2f%% of %d drivers (%d unannotated, %d partly), below %s%%" \
-    $annotated $drivers $unannotated $partial $::env(FLAT_MIN_ANNOTATED)]
+  give_up [format "parasitics cover %.2f%% of %d drivers (%d unannotated, %d partly, %d without load left out), below %s%%" \
+    $annotated $drivers $unannotated $partial $dangling $::env(FLAT_MIN_ANNOTATED)]
 }
 
 # Constraints

@@ -47,3 +47,23 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a chain passes from one clock-gate branch to another through a latch that is open while the clock is low, so shift keeps its hold margin across branch skew"
+
+# Clock-domain crossings of the top level
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist.done", "u_bist.fail", "u_bist.start_ack", "u_bist.traffic_stop", "u_tap.bist_request",
+        "u_status.malformed_gray", "u_status.malformed_count[7]", "u_status.slice_error_gray", "u_status.slice_error_count[7]",
+        "u_link_fifo.u_write.write_gray", "u_link_fifo.u_read.read_gray", "u_link_fifo.u_write.link_ready",
+        "u_link_fifo.u_read.read_side_up"]
+reason = "levels and Gray codes, each bit into a two-stage synchronizer: the BIST request, handshake and result between jtag_tck and clk_core (fail is read one TCK behind done), the event counts in Gray code (after synthesis bit 7 of each Gray count is the same register as bit 7 of its binary count), the link FIFO's Gray pointers and ready level, and read_side_up, which falls asynchronously with a link reset and is synchronized on both sides"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "link_rst_n"]
+reason = "asynchronous reset ports, each released through two-stage reset synchronizers in every domain it resets, the link FIFO's sides by both"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link_fifo.u_write.entries"]
+to = ["u_link_fifo.u_read.word_data", "u_link_fifo.u_read.word_last"]
+reason = "FIFO words, read only at a pointer behind the synchronized Gray write pointer, so an entry is written at least two core clocks before it is read"

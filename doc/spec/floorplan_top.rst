@@ -185,7 +185,7 @@ Power grid
      - shape
      - role
    * - TopMetal1, TopMetal2
-     - ring of 10 um per supply, 3 um apart, 4 um outside the core, VSS
+     - ring of 14 um per supply, 3 um apart, 4 um outside the core, VSS
        inside
      - carries the taps' current round the block
    * - TopMetal1
@@ -193,8 +193,9 @@ Power grid
        apart, first at 25 um; cut over the partitions
      - carry the current north to south and feed the rails
    * - TopMetal2
-     - pairs of 10 um straps 3 um apart, six pairs to a partition pitch, one
-       pair centred in each partition channel
+     - pairs of 18 um straps 3 um apart, six pairs to a partition pitch, one
+       pair centred in each partition channel and reaching 6 um over the
+       partitions on both sides
      - carry the current east to west and join the partitions' TopMetal1
        supply pins
    * - Metal5
@@ -210,8 +211,12 @@ adds the TopMetal1 to TopMetal2 vias. Their own TopMetal1 straps end at
 their outline, so north to south the current flows in the west strip, the
 memory column and the east strip, and reaches each partition sideways on
 TopMetal2. With straps every 100 um the sign-off drop of the first routed
-top was 1.50% on VDD, almost all of it on the way north and south, against
-the top's share of 1.0%, so the straps were doubled. The rails join TopMetal1 through stacks limited to two via
+top was 1.50% on VDD against the top's share of 1.0%, almost all of it on
+the way north and south, so the straps were doubled (1.03%). What was left
+collected along the channels, which their pair fed from the strips alone. A
+wider ring and pairs of 18 um, which reach past the ends of the partitions'
+supply pins and so join each channel to the partitions' straps, took it
+further (run records give the figures). The rails join TopMetal1 through stacks limited to two via
 columns, which keeps each stack under a micron wide on Metal2 to Metal5
 where it would otherwise block 10 um of vertical tracks at every row.
 

@@ -21,8 +21,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: top-synth top-floorplan top-place top-check top-grt-trial top-early top-clean
 
+# The netlist is also kept as 1_synth.v, the name the sign-off reads
 top-synth:
 	$(TOP_ORFS) synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.v
 
 top-floorplan: top-synth
 	$(TOP_ORFS) floorplan
@@ -58,9 +60,12 @@ top-eco: top-route
 	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef ECO_OUTPUT=5_route.odb
 	$(TOP_ORFS) do-5_route.sdc
 
-# The GDS holds the partitions' own GDS, merged by KLayout
+# The GDS holds the partitions' own GDS, merged by KLayout, and our own
+# density fill
 top-final: top-eco
 	$(TOP_ORFS) do-finish do-gds
+	klayout -b -r $(TOP_ROOT)/scripts/fill_tiles.py -rd threads=$(TOP_THREADS) \
+	  -rd input=$(TOP_RESULTS)/6_1_merged.gds -rd output=$(TOP_RESULTS)/6_final.gds -rd top=napoli_dsc
 
 TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
@@ -69,6 +74,16 @@ TOP_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 top-density:
 	python3 $(TOP_ROOT)/scripts/check_decap_spares.py --def $(TOP_RESULTS)/6_final.def \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) | tee $(TOP_REPORTS)/density_check.txt
+
+# Shift simulation of the finished top with its four partitions, through
+# every chain: the partitions' own on scan_in[15:0], the top's on [21:16]
+.PHONY: top-scan
+top-scan:
+	python3 $(TOP_ROOT)/scripts/scan_shift.py --top napoli_dsc \
+	  --netlist $(TOP_RESULTS)/6_final.v --netlist $(TOP_ROOT)/build/dsc_slice/results/6_final.v \
+	  --chains $(TOP_REPORTS)/scan_chains.rpt \
+	  --chains $(TOP_ROOT)/build/dsc_slice/reports/scan_chains.rpt@0,4,8,12 \
+	  --work $(TOP_BUILD)/scan_shift
 
 # Setup and hold of each mode on the placed top
 top-mode-timing:

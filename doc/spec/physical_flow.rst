@@ -1,0 +1,142 @@
+Both levels run the same stages after placement, with the settings of each
+level's ``backend.mk`` and the hook scripts in ``flow/common``. The partition
+is built first, and the top reads its abstract and one Liberty view a
+corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what happens
+     - script
+   * - scan
+     - flops swapped for scan flops at the floorplan, chains stitched by
+       location after global placement, lockup latches between clock-gate
+       branches
+     - ``scan_replace.tcl``, ``scan_stitch.tcl``
+   * - before the tree
+     - decap to 5.5% of the logic in every 100 um window, spare clusters to
+       2% of the logic with one in every 150 um square, boundary diodes; at
+       the top the memories' clock pins leave the clock net
+     - ``insert_decap_spares.tcl``, ``napoli_dsc/pre_cts.tcl``
+   * - clock tree
+     - clusters of 8, a buffer every 100 um, no repair inside the tree step
+     - ORFS ``cts``
+   * - after the tree
+     - the flow constraints read again with the tree marked built, design
+       and timing repair; at the top the memories hung on the register tree
+     - ``post_cts.tcl``, ``napoli_dsc/post_cts.tcl``
+   * - global route
+     - layer adjustments, decap topped up, repair on global-route parasitics,
+       antenna repair with diodes
+     - ``pre_global_route.tcl``
+   * - detailed route
+     - the router's antenna loop, five rounds at most
+     - ORFS ``route``
+   * - ECO
+     - repair on the extraction of the routed database, only the nets of new,
+       resized or moved cells routed again, decap topped up
+     - ``eco_extract.tcl``, ``eco.tcl``
+   * - finishing
+     - the flow's fill, the final report, the GDS (at the top merged with the
+       partitions' GDS), then our own density fill
+     - ORFS ``finish``, ``scripts/fill_tiles.py``
+
+Repair settings
+~~~~~~~~~~~~~~~
+
+Setup is repaired at the slow corner to a margin of 0.05 ns and hold at the
+fast corner to 0.08 ns, which leaves room for the few picoseconds that a
+block's inner hold loses in the top's flat view. Design repair works to half
+of the kit's 2.5 ns slew limit and 80% of its capacitance limits. Nets left
+just under the limits were the slowest stages after routing.
+
+Wire parasitics
+~~~~~~~~~~~~~~~
+
+Every repair before detailed routing estimates wires from per-layer
+resistance and capacitance. The platform's values were fitted to small
+designs and put Metal5 at 0.086 fF/um, while the extraction of our routed
+partition gives 0.20. Repair at global route then saw long Metal5 nets at
+half their load, and the partition lost 2.4 ns between global route and
+sign-off. We fit the values per corner to the partition's sign-off
+extraction (``make rc-fit``, ``scripts/fit_layer_rc.py``) and load them from
+the tree on through ``LAYER_PARASITICS_FILE``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - C, slow (fF/um)
+     - C, typical (fF/um)
+     - C, fast (fF/um)
+     - R (ohm/um)
+     - platform C (fF/um)
+   * - Metal2
+     - 0.186
+     - 0.166
+     - 0.146
+     - 0.44
+     - 0.169
+   * - Metal3
+     - 0.198
+     - 0.177
+     - 0.156
+     - 0.44
+     - 0.183
+   * - Metal4
+     - 0.221
+     - 0.197
+     - 0.174
+     - 0.43
+     - 0.166
+   * - Metal5
+     - 0.225
+     - 0.201
+     - 0.177
+     - 0.44
+     - 0.086
+
+The fit covers 22,090 nets of at least 20 um and explains 96.7% of the
+variance of their capacitance. Vias come to 20 ohm a cut. The slow and fast
+values carry the sign-off's corner scaling of the extracted capacitance
+(1.12 and 0.88).
+
+The top's memory clocks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder puts the memories on its macro tree together with the
+partitions, and balances that tree against the partitions' internal
+insertion delay of about 4 ns. In the first routed top the lane memories
+were clocked 1.7 ns after the registers that capture their read data, and
+the read paths missed by 1.2 ns. The memories' clock pins now leave the
+clock net before the tree is built. After it, each pin goes on the branch of
+the ungated register tree within 300 um whose arrival is nearest to 0.3 ns
+ahead of the mean arrival at the flops around the memory, among branches
+with fewer than eight sinks. The read then starts a little early, the write
+data gains hold margin against the memory's long hold time, and the address
+has slack to spare.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+The ECO stage works on the routed database before finishing. A session of
+its own extracts the layout, because extraction drops the router's patches
+from the database it runs on. The ECO reads that SPEF once per corner with
+the capacitance scaled as sign-off scales it, removes the filler cells (by
+name, since decap and filler are both spacer cells in this kit), runs design
+repair, setup repair and hold repair, and legalizes with every untouched
+cell locked. Decap is then topped up where the repair has diluted it. The
+wires of every net on a new, resized or moved cell are removed, and the
+incremental global route and the detailed router rebuild them. Fill cells
+go back in last.
+
+Density fill
+~~~~~~~~~~~~
+
+The flow's fill draws Metal1 to Metal5 shapes but leaves every one of these
+layers, and Activ, under the kit's global minimum of 35%. Our own fill
+(``scripts/fill_tiles.py``) adds shapes on the fill datatypes in the top
+cell of the final GDS, tile by tile, away from every existing shape by the
+kit's fill rules, out of the memories and partitions, and for Activ and
+GatPoly out of every cell's outline.

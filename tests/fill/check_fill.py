@@ -1,0 +1,152 @@
+# Checks the fill that scripts/fill_tiles.py added to a layout.
+# Usage: klayout -b -r tests/fill/check_fill.py -rd before=IN.gds -rd after=OUT.gds -rd top=CELL
+#
+# Exit 0 when every check passes, 1 when one fails, 2 when the layouts cannot
+# be read. Each finding is a line "FAIL <layer> <check>: ...".
+
+import sys
+
+import klayout.db as db
+
+GRID = 5
+EDGE = 0.001
+
+# name: layer, width min and max, fill space, space to the layer's other
+# shapes, other keep-outs (layer, distance), device layer, global density
+RULES = {
+    "Activ": (1, 1.0, 5.0, 0.42, 0.42, [(5, 1.1), (6, 1.1), (31, 1.0)], True, 0.35, 0.55),
+    "GatPoly": (5, 0.7, 5.0, 0.8, 1.1, [(1, 1.1), (6, 1.1), (14, 1.1), (31, 1.1)], True, 0.15, 1.0),
+    "Metal1": (8, 1.0, 5.0, 0.42, 0.42, [], False, 0.35, 0.60),
+    "Metal2": (10, 1.0, 5.0, 0.42, 0.42, [], False, 0.35, 0.60),
+    "Metal3": (30, 1.0, 5.0, 0.42, 0.42, [], False, 0.35, 0.60),
+    "Metal4": (50, 1.0, 5.0, 0.42, 0.42, [], False, 0.35, 0.60),
+    "Metal5": (67, 1.0, 5.0, 0.42, 0.42, [], False, 0.35, 0.60),
+    "TopMetal1": (126, 5.0, 10.0, 3.0, 3.0, [], False, 0.25, 0.70),
+    "TopMetal2": (134, 5.0, 10.0, 3.0, 3.0, [], False, 0.25, 0.70),
+}
+
+
+def read(path, top_name):
+    layout = db.Layout()
+    try:
+        layout.read(path)
+    except RuntimeError as error:
+        print(f"check_fill: cannot read {path}: {error}")
+        sys.exit(2)
+    if not layout.has_cell(top_name):
+        print(f"check_fill: no cell {top_name} in {path}")
+        sys.exit(2)
+    return layout
+
+
+before_path, after_path, top_name = (globals().get(name) for name in ("before", "after", "top"))
+if not before_path or not after_path or not top_name:
+    print("check_fill: give -rd before=IN.gds -rd after=OUT.gds -rd top=CELL")
+    sys.exit(2)
+before = read(before_path, top_name)
+after = read(after_path, top_name)
+top = after.cell(top_name)
+um = after.dbu
+findings = []
+
+
+def fail(layer, check, region, text=""):
+    count = region if isinstance(region, int) else region.count()
+    if count:
+        where = "" if isinstance(region, int) else f", within {region.bbox().to_dtype(um)}"
+        findings.append(f"FAIL {layer} {check}: {count} {text}{where}")
+
+
+def shapes(layout, cell, number, datatypes=None, exclude=(), flat=True):
+    region = db.Region()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer != number or info.datatype in exclude:
+            continue
+        if datatypes is not None and info.datatype not in datatypes:
+            continue
+        if flat:
+            region.insert(cell.begin_shapes_rec(index))
+        else:
+            region.insert(cell.shapes(index))
+    return region
+
+
+# Nothing but the top cell may change
+
+for cell in before.each_cell():
+    other = after.cell(cell.name)
+    if other is None:
+        findings.append(f"FAIL all cells: {cell.name} is missing")
+        continue
+    if cell.name == top_name:
+        continue
+    for index in before.layer_indexes():
+        info = before.get_info(index)
+        mine = cell.shapes(index).size()
+        theirs = other.shapes(after.layer(info)).size() if after.find_layer(info) is not None else 0
+        if mine != theirs:
+            findings.append(f"FAIL all cells: {cell.name} has {theirs} shapes on {info}, was {mine}")
+if before.cell(top_name).child_instances() != top.child_instances():
+    findings.append("FAIL all instances: the top cell's instances changed")
+
+# Chip, cells and blocks as the fill script should have seen them
+
+boundary = [index for index in after.layer_indexes() if after.get_info(index).layer == 189 and after.get_info(index).datatype == 0]
+chip = top.bbox(boundary[0]) if boundary and not top.bbox(boundary[0]).empty() else top.bbox()
+outlines = db.Region()
+blocks = []
+for instance in top.each_inst():
+    cell = instance.cell
+    used = {after.get_info(index) for index in after.layer_indexes() if not cell.bbox(index).empty()}
+    if all(info.datatype == 22 for info in used):
+        continue
+    if cell.bbox().width() >= 20000 and cell.bbox().height() >= 20000:
+        blocks.append((instance.bbox(), {info.layer for info in used}, cell.name))
+        outlines.insert(instance.bbox())
+    elif any(info.layer in (1, 5, 6, 7, 14, 31) for info in used):
+        outlines.insert(instance.bbox())
+outlines.merge()
+
+# Layer by layer
+
+for name, (number, width_min, width_max, space, own_space, keepouts, device, low, high) in RULES.items():
+    new = shapes(after, top, number, datatypes=(22,), flat=False) - shapes(before, before.cell(top_name), number, datatypes=(22,), flat=False)
+    fill = shapes(after, top, number, datatypes=(22,))
+    if not new.is_empty():
+        off_grid = [polygon for polygon in new.each() if any(point.x % GRID or point.y % GRID for point in polygon.each_point_hull())]
+        fail(name, "grid", len(off_grid), "shapes off the 5 nm grid")
+        fail(name, "chip", new - db.Region(chip), "outside the chip")
+        fail(name, "width", new.width_check(int(round(width_min / um))), "edges under the minimum width")
+        too_big = [polygon for polygon in fill.merged().each()
+                   if max(polygon.bbox().width(), polygon.bbox().height()) > int(round((width_max + EDGE) / um))]
+        fail(name, "size", len(too_big), "fill polygons over the maximum width")
+        fail(name, "space", fill.merged().space_check(int(round(space / um))), "fill pairs under the fill space")
+        own = shapes(after, top, number, exclude=(22, 23))
+        fail(name, "touch", new & own, "overlaps with shapes of the layer")
+        fail(name, "own", new.separation_check(own, int(round(own_space / um))), "edges too close to shapes of the layer")
+        for layer, distance in keepouts:
+            other = shapes(after, top, layer, exclude=(23,))
+            fail(name, f"keepout {layer}", (new & other).count() + new.separation_check(other, int(round(distance / um))).count(),
+                 f"places under {distance} um from layer {layer}")
+        fail(name, "nofill", new & shapes(after, top, number, datatypes=(23,)), "in a nofill area")
+        if device:
+            fail(name, "outline", new & outlines, "over a cell or block outline")
+        for box, used, block in blocks:
+            over = new & db.Region(box)
+            if number in used:
+                fail(name, "block", over, f"over the block at {box.to_dtype(um)}")
+            elif not over.is_empty():
+                print(f"check_fill: {name} fill over {block}: {over.count()} shapes")
+
+    counted = shapes(after, top, number, datatypes=(0, 22, 20) if number == 1 else (0, 22))
+    counted -= shapes(after, top, number, datatypes=(24,))
+    density = counted.area() / chip.area()
+    print(f"check_fill: {name:<10} density {100 * density:6.2f}%, {new.count()} new fill shapes")
+    if density < low or density > high:
+        findings.append(f"FAIL {name} density: {100 * density:.2f}% outside {100 * low:.0f}% to {100 * high:.0f}%")
+
+for line in findings:
+    print(line)
+print(f"check_fill: {len(findings)} findings")
+sys.exit(1 if findings else 0)
