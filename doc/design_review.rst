@@ -22,11 +22,15 @@ rows S1 to S6 from a second review of the plan.
        117.6 MHz four slices give 468.9 Mpx/s, below 470.
      - high
      - ``clk_core`` is closed at 8.4 ns (119.05 MHz), which gives 474.7 Mpx/s.
-     - Bench run ``test=workload`` passes at 474.8 Mpx/s. The partition
-       meets -0.107 ns at global route after repair, within 5% of the period
-       (run ``dsc_slice_route_01``). The top misses by 1.232 ns at
-       global route on the memory read paths, a clock-tree skew (see R11).
-       Open until both levels meet on extracted parasitics.
+     - Bench run ``test=workload`` passes at 474.8 Mpx/s. Routed timing at
+       8.4 ns with extracted parasitics misses at both levels: the partition
+       by 2.489 ns inside its color history (run ``dsc_slice_signoff_02``),
+       the top by 1.036 ns (setup) and 0.810 ns (hold) at the partitions'
+       pins, where its tree was balanced for another pass of the partition
+       (run ``napoli_dsc_signoff_01``); flat timing agrees. The partition's
+       earlier -0.107 ns at global route came from wire estimates that put
+       Metal5 at half its extracted capacitance (run ``dsc_slice_route_02``).
+       Open.
    * - R2
      - Lane i's first pixels need lane i-1's last chroma of the same line, and
        4:2:0 needs chroma line k+2 for output line 2k+1. Four slice lines plus 13
@@ -90,20 +94,23 @@ rows S1 to S6 from a second review of the plan.
      - high
      - With ``test_mode`` at 1 the synchronizers pass the reset port through. No
        chain ends on a synchronizer's first stage.
-     - Scan shift simulation (``make slice-scan``) passes through the
-       partition's four chains of 1,271 flops, 5,117 bits each, no mismatch.
-       The stitcher keeps synchronizer first stages off chain ends at both
-       levels. The top's chains are stitched but not yet simulated, and
-       ``crossings`` has not run on a final netlist. Open.
+     - Scan shift simulation through all 22 chains of the final netlists of
+       both levels (``make top-scan``): the 16 partition chains of 1,271 flops
+       and the top's six, 8,197 clocks, no mismatch. The sign-off's
+       ``crossings`` passes on the final netlists in ``func`` and ``mbist``
+       at both levels (4 of 4 and 7 of 7), and the reset crossings are of the
+       reset scheme; ``shift`` only shifts the chains and is not searched
+       (runs ``dsc_slice_signoff_02``, ``napoli_dsc_signoff_01``). Closed.
    * - R10
      - Stacked memories need about 40 um halos on pin edges, and the first memory
        column left 37 um between bands.
      - medium
      - The column is about 840 um wide with 130 um channels on the pin edges and
        20 um between back edges under a blockage.
-     - Top-level global route with the partition's own abstract: no overflow
-       on any layer, the memory column included (run ``napoli_dsc_route_01``).
-       Closed for global routing; detailed routing is in the same record.
+     - Top-level global route with no overflow on any layer, the memory
+       column included, and detailed routing to no violation in seven
+       iterations; the sign-off's routing check passes on the routed top
+       (runs ``napoli_dsc_route_02``, ``napoli_dsc_signoff_01``). Closed.
    * - R11
      - SRAM read data come about 6.5 ns after the clock at the slow corner,
        leaving about 1 ns at 8.4 ns.
@@ -115,8 +122,16 @@ rows S1 to S6 from a second review of the plan.
        uses the same constraints. At the top's global route the lane memories'
        read paths miss by up to 1.232 ns, because the tree clocks each memory
        about 1.7 ns after its capture registers; the read itself (6.9 ns) fits
-       (run ``napoli_dsc_route_01``). Open: the memories' clock pins
-       must move onto the register tree.
+       (run ``napoli_dsc_route_01``). The memories' clock pins now hang on
+       the register tree 0.3 ns ahead of the flops around them (mean 7.73 ns
+       against 8.22 ns at the slow corner). At sign-off six of the eight lane
+       memories' read paths meet with 0.60 to 1.18 ns; lane 2's chroma buffer
+       misses by 0.373 ns (49 endpoints) and its delay buffer by 0.011 ns,
+       because the flops around it, which set the target, run later than the
+       registers that capture its read data (7.47 ns, the earliest of the
+       lanes, whose others run 7.55 to 7.81 ns) (run
+       ``napoli_dsc_signoff_01``). The partition's read paths meet in its
+       sign-off. Open: the target must come from the capture registers.
    * - R12
      - The 53% utilization is a flat figure that no single level reports.
      - medium
@@ -124,7 +139,10 @@ rows S1 to S6 from a second review of the plan.
        level's target is derived from it.
      - CI floorplan check of the partition and the top's script, which reads
        52.7% and 1.640:1 with a 300 um west strip
-       (run ``napoli_dsc_place_02``). Closed for placement.
+       (run ``napoli_dsc_place_02``). On the routed top with the routed
+       partition the same script reads 58.3%: the tree, repair, decap and
+       spare clusters add 5.6 points (run ``napoli_dsc_signoff_01``). Open
+       for the routed block.
    * - S1
      - The scheduler advanced the lanes only with the decoders, so the last four
        lines of a frame stayed in the lanes until the next frame arrived.

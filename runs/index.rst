@@ -172,3 +172,66 @@ produce the figure.
      - 0
      - 0 router violations, 0 antenna
      - 12.045 mm2 core
+   * - :doc:`dsc_slice_route_02`
+     - dsc_slice
+     - global route, fitted parasitics, repair margins
+     - -2.035
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - :doc:`dsc_slice_route_02`
+     - dsc_slice
+     - detailed route, stopped after 12 iterations
+     - -
+     - -
+     - -
+     - -
+     - 62 router violations left
+     - -
+   * - :doc:`dsc_slice_signoff_02`
+     - dsc_slice
+     - sign-off run on the first routed pass with our own fill, extracted
+     - -2.489
+     - -722.7
+     - met at every corner
+     - 0
+     - LVS clean; density and 8 of 10 decks clean, 2 unfinished
+     - -
+   * - :doc:`napoli_dsc_route_02`
+     - napoli_dsc
+     - clock tree repaired, placement parasitics
+     - -0.554
+     - -6.65
+     - +0.075
+     - -
+     - -
+     - -
+   * - :doc:`napoli_dsc_route_02`
+     - napoli_dsc
+     - global route repaired
+     - -0.315
+     - -
+     - +0.080
+     - 0
+     - -
+     - -
+   * - :doc:`napoli_dsc_route_02`
+     - napoli_dsc
+     - detailed route and fill, flow's report with the first pass's partition views
+     - -0.95
+     - -8.31
+     - -0.80
+     - 0
+     - 0 router violations, 0 antenna
+     - 58.3% flat
+   * - :doc:`napoli_dsc_signoff_01`
+     - napoli_dsc
+     - sign-off run, extracted
+     - -1.036
+     - -13.38
+     - -0.810 (slow), -0.197 (fast)
+     - 0
+     - routing and antenna clean; IR 0.69%; DRC and LVS unfinished
+     - 12.045 mm2 core

@@ -8,42 +8,45 @@ decoders that run in lockstep at one pixel a clock each, and leaves as four
 chroma upsampling across the slice seams. The slice decoder (`dsc_slice`) is a
 hardened partition placed four times in the top level (`napoli_dsc`), with 16
 SRAMs in all. The design is not signed off. Both levels have been routed to a filled
-GDS, the top merged with its partitions. The partition has been through a
-full sign-off run; the top through the sign-off's placement, routing,
-antenna, timing and clock checks, and its other figures come from the flow
-and the project's own checks. Every miss of a run is listed in
-`signoff/pending`.
+GDS, the top merged with its partitions, and each has been through a full
+sign-off run (`runs/dsc_slice_signoff_02.rst`, `runs/napoli_dsc_signoff_01.rst`).
+The partition in those runs is the first routed pass; the second pass, with
+the fitted wire parasitics and the repair margins, did not finish detailed
+routing. Every miss of a run is listed in `signoff/pending`.
 
-![napoli_dsc placed](runs/images/napoli_dsc_place_02.png)
+![napoli_dsc routed](runs/images/napoli_dsc_route_02.png)
 
-*The block after placement: the four partitions in one column, the stream
-logic clustered in the 300 um west strip beside its pins, the memory column
-with each lane's chroma line buffer and delay buffer facing across its
-channel, and the lanes' logic towards the east edge.*
+*The routed block: the four partitions in one column, the stream logic in
+the 300 um west strip beside its pins, the memory column with each lane's
+chroma line buffer and delay buffer facing across its channel, and the
+lanes' logic towards the east edge.*
 
 ## Targets and results
 
-Figures come from the runs named. The RTL is that of commit d92a525; the
-layouts were built from the commits their run records give.
+Figures come from the runs named. The RTL is frozen at commit d92a525 (see
+below); the layouts were built from the commits their run records give.
 
 | target | specification | measured | run | status |
 | --- | --- | --- | --- | --- |
 | throughput | at least 470 Mpx/s | 474.8 Mpx/s | bench `test=workload` | met on RTL |
-| core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | sign-off setup -2.489 ns (781 endpoints), hold met at every corner; global route -0.107 ns | [dsc_slice sign-off](runs/dsc_slice_signoff_01.rst), [routing](runs/dsc_slice_route_01.rst) | open: weak fanout chains after routing, ECO stage to come |
-| core clock, top | same | placed WNS +0.006 ns (ideal clock); sign-off setup -1.885 ns, hold -0.993 ns at slow and -0.429 ns at fast | [napoli_dsc placement](runs/napoli_dsc_place_02.rst), [napoli_dsc routing](runs/napoli_dsc_route_01.rst) | placed met; routed open: the register tree runs 9.9 ns late and the memories later still |
-| utilization | 53% flat over both levels, 1.6:1 | 52.7%, 1.640:1 (4,444 x 2,710 um) | [napoli_dsc placement](runs/napoli_dsc_place_02.rst) | met |
+| core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | sign-off setup -2.489 ns (781 endpoints), hold met at every corner; second pass -2.035 ns at global route | [dsc_slice sign-off](runs/dsc_slice_signoff_02.rst), [second pass](runs/dsc_slice_route_02.rst) | open |
+| core clock, top | same | sign-off setup -1.036 ns (scan inputs into the partitions) and -0.373 ns on lane 2's chroma buffer reads, hold -0.810 ns at slow and -0.197 ns at fast (partition outputs into the lanes) | [napoli_dsc sign-off](runs/napoli_dsc_signoff_01.rst) | open: the tree was balanced for the second pass's partition views |
+| flat timing | both levels' final netlists and SPEF | setup -2.489 ns (inside the partitions), -0.407 ns across the boundary; hold -0.257 ns at fast | `make flat-timing`, [napoli_dsc sign-off](runs/napoli_dsc_signoff_01.rst) | open |
+| utilization | 53% flat over both levels, 1.6:1 | 52.7% placed, 58.3% routed (tree, repair, decap and spares); 1.640:1 | [placement](runs/napoli_dsc_place_02.rst), [routing](runs/napoli_dsc_route_02.rst) | placed met, routed over |
 | channels, pin sides | at most 30 um; stream west, pixels east | 26.46 um; 255 pins on their sides | same | met |
-| lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel, RTL and synthesized netlists | `make -C tests/lane`, `tests/lane_netlist` | met before layout |
+| lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel, RTL, synthesized and final netlists | `make -C tests/lane`, `make lane-netlist` | met |
 | bench | every run passes on RTL | 12 of 12 runs | `signoff run signoff/napoli_dsc.toml --only bench` | met |
-| coverage | 90% of lines and branches | top 98.4% and 97.1%; partition 99.5% and 98.1% | `--only coverage` at each level | met |
-| mutants | 26 of 30 and 14 of 20 caught | top 27 of 30 and 17 of 20 (seed 2: 28 and 18); partition 26 of 30 and 18 of 20 | `--only mutants` at each level | met |
-| scan | chains of at most 2,000, one clock each, lockup latches | partition 4 x 1,271 (32 latches), top 5 x 1,631 + 546 | `make slice-scan`, stitch reports | partition shift simulation passes |
-| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | final partition: worst window 4.48%, spares 1.98%; final top: 106 channel windows and 103 squares short | `make slice-density`, `make top-density` | open |
+| gate-level and BIST | every run on the final netlist, BIST with a faulty memory | 24 of 24 at each level | sign-off `gatesim` | met |
+| coverage | 90% of lines and branches | top 98.4% and 97.1%; partition 99.5% and 98.1% | `--only coverage` at each level, in CI | met |
+| mutants | 26 of 30 and 14 of 20 caught | top 27 of 30 and 17 of 20; partition 26 of 30 and 18 of 20 | `--only mutants` at each level | met |
+| scan | chains of at most 2,000, one clock each, lockup latches | 16 partition chains of 1,271 and the top's 5 x 1,632 + 546, all 22 shifted through the final netlists without a mismatch | `make top-scan` | met |
+| crossings | every crossing listed and of a known scheme | partition 4 of 4, top 7 of 7 | sign-off `crossings` | met |
+| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 4.48%, spares 1.98%; top: 18 of 394 windows and 11 of 296 squares short | `make slice-density`, `make top-density` | open |
 | partition size | about 16,000 cells (limit 32,000) | about 47,500 cells after synthesis | partition synthesis | over plan |
-| top size | about 16,000 cells of its own (limit 32,000) | 40,141 without buffers at CHROMA_TAPS = 2 | quick top netlist | over plan |
-| routing, antenna | no router violation, no antenna violation | partition 0 and 0; top 0 and 0 | [dsc_slice routing](runs/dsc_slice_route_01.rst), [napoli_dsc routing](runs/napoli_dsc_route_01.rst) | met on both GDS |
-| LVS, DRC | clean on the filled, merged GDS; density inside the rule windows after fill | partition LVS clean; partition DRC: global density under 35% on Activ and Metal1 to Metal5 after the flow's fill, the finished decks otherwise clean; top decks not run | [dsc_slice sign-off](runs/dsc_slice_signoff_01.rst) | open |
-| static IR | under 2% a rail, top 1.0% and partition 0.6% | partition passes the sign-off check; top 2.31% by the flow's own analysis | same, [napoli_dsc routing](runs/napoli_dsc_route_01.rst) | top open |
+| top size | about 16,000 cells of its own (limit 32,000) | 50,407 in the final netlist, buffers and ties aside | sign-off `size` | over plan |
+| routing, antenna | no router violation, no antenna violation | partition 0 and 0; top 0 and 0 | sign-off `routing`, `antenna` | met |
+| LVS, DRC | clean on the filled, merged GDS | partition: LVS clean, density and the front, back, well and four of six extra decks clean after our fill, two unfinished; top: not finished, and the partition's TopMetal2 fill under the top's straps gives 73% TopMetal2 density against 70% | [dsc_slice sign-off](runs/dsc_slice_signoff_02.rst), [napoli_dsc sign-off](runs/napoli_dsc_signoff_01.rst) | open |
+| static IR | under 2% a rail, top 1.0% and partition 0.6% | partition passes; top 0.69% (VDD) and 0.60% (VSS) | sign-off `ir` | met |
 
 The cell counts are more than twice the plan's estimates. The color history,
 the reader's word queue and the neighbour terms make up most of the
@@ -55,23 +58,28 @@ both levels was derived again from the first synthesis, at 58% inside a
 partition and 1.6:1 for the block (see the partition and top floorplans in
 `doc/specification.rst`).
 
-The RTL is not frozen yet: the top's routed timing calls for clock-tree
-changes first, and the RTL may follow them.
+## RTL freeze
 
-The open work, in the order it will be taken:
+The RTL is frozen at commit d92a525. The routed runs of both levels call for
+no RTL change: their misses come from the clock tree, repair and routing.
+From here on an RTL change needs a reason from a report, a review or a
+failing test, and names it in its commit.
 
-- An ECO stage on the routed partition: repair with extracted parasitics
-  (the -2.489 ns setup and the slew and capacitance misses come from weak
-  fanout chains), then decap and spares topped up after it.
-- The top's clock tree: the lane memories are clocked 1.7 ns after their
-  capture registers (-1.232 ns on the read paths), and the register tree
-  carries about 50 delay buffers to match the partitions' insertion delay.
-- The top's grid (2.31% drop by the flow's analysis, against 1.0%), and
-  decap and spares in the channels between partitions.
-- The top's full sign-off run, flat timing across both levels, the top's
-  scan shift simulation and the lane latency on the final netlists; the
-  scripts exist and have passed on the synthesized and placed netlists.
-- RTL freeze, once these leave the RTL alone.
+## Open work
+
+In the order it will be taken:
+
+- The partition's second pass: global routing with the layer adjustments
+  0.65, 0.5 and 0.15 and more room for the prediction cluster's repair
+  cells, detailed routing to no violation, and the ECO stage to a finished
+  reroute. Its TopMetal1 and TopMetal2 fill must stay out of the bands where
+  the top draws its supply pairs.
+- The top from the tree on against the partition's final views, so that the
+  partitions' flops and the lanes are balanced again (hold -0.810 ns), and
+  the scan inputs' setup into the partitions.
+- The spare flops' clock pins in the channels (1.2 ns of slew at 89 pins),
+  one port register's skew, and decap in the last 18 windows.
+- The routed flat utilization (58.3% against 53%).
 
 ## Using the repository
 
@@ -90,13 +98,14 @@ It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutant
 at both levels, the partition flow through global placement with its checks,
 `signoff run --early` on both levels, the floorplan checks and the quick tests
 of the project's own scripts (scan stitch and shift, decap and spare density,
-flat timing, netlist cell models), and ends with a line
+flat timing, density fill, netlist cell models), and ends with a line
 `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to a filled GDS,
 writes the partition's views one corner a session, and runs the sign-off
-command and the project's own checks: scan shift, four-state reset check,
-flat timing across the hierarchy and lane latency on the netlists. It takes
+command and the project's own checks: scan shift through every chain of the
+finished top, decap and spare density, four-state reset check, flat timing
+across the hierarchy and lane latency on the netlists. It takes
 hours and runs outside CI.
 
 The sign-off command covers the gate-level simulation of every bench run on
@@ -107,10 +116,11 @@ Other targets:
 
 | command | what it does |
 | --- | --- |
-| `make slice-synth`, `make slice-gpl`, `make slice-place`, `make slice-cts`, `make slice-route`, `make slice-final` | partition flow by stage under `build/dsc_slice` |
+| `make slice-synth`, `make slice-gpl`, `make slice-place`, `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-eco`, `make slice-final` | partition flow by stage under `build/dsc_slice`; the final GDS gets our own density fill |
 | `make slice-views` | the partition's LEF and one Liberty file per corner, each in a session of its own |
-| `make top-synth`, `make top-place`, `make top-cts`, `make top-final` | top-level flow by stage under `build/napoli_dsc` |
-| `make slice-scan`, `make reset-check`, `make flat-timing`, `make lane-netlist` | the project's own checks on built netlists |
+| `make top-synth`, `make top-place`, `make top-regrid`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | top-level flow by stage under `build/napoli_dsc` |
+| `make rc-fit` | per-layer wire parasitics fitted to the partition's sign-off extraction |
+| `make slice-scan`, `make top-scan`, `make reset-check`, `make flat-timing`, `make lane-netlist`, `make top-density`, `make top-check` | the project's own checks on built netlists |
 | `make signoff` | both levels to GDS and every sign-off check |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
 | `make -C tests/lane` | lane-level latency and value simulation |
