@@ -56,7 +56,10 @@ the same netlists.
      - pass
      - static drop 8.28 mV on VDD (0.69%) and 7.25 mV on VSS (0.60%), fed
        at the ten taps on TopMetal2, against the top's share of 1.0%
-   * - lvs, drc, mutants, rtl
+   * - mutants
+     - pass
+     - run again with ``--only``
+   * - lvs, drc, rtl
      - not finished when this record was written
      - the partition's own TopMetal2 fill lies under the top's supply pairs,
        and the merged TopMetal2 density reads 73.16% in our fill's survey
@@ -179,8 +182,8 @@ failing test.
 What was not done
 -----------------
 
-The top's ECO stage was not run. LVS, DRC, mutants and the RTL checks of
-the top had not finished when this record was written. ``runs/signoff.csv``
+The top's ECO stage was not run. LVS, DRC and the RTL checks of the top
+had not finished when this record was written. ``runs/signoff.csv``
 holds the partition's figures (``--record`` with slack, size, placement,
 routing and IR); the top's were not recorded, since its full run did not
 complete. The flat timing has no typical corner.

@@ -38,7 +38,7 @@ below); the layouts were built from the commits their run records give.
 | bench | every run passes on RTL | 12 of 12 runs | `signoff run signoff/napoli_dsc.toml --only bench` | met |
 | gate-level and BIST | every run on the final netlist, BIST with a faulty memory | 24 of 24 at each level | sign-off `gatesim` | met |
 | coverage | 90% of lines and branches | top 98.4% and 97.1%; partition 99.5% and 98.1% | `--only coverage` at each level, in CI | met |
-| mutants | 26 of 30 and 14 of 20 caught | top 27 of 30 and 17 of 20; partition 26 of 30 and 18 of 20 | `--only mutants` at each level | met |
+| mutants | 26 of 30 and 14 of 20 caught | pass at both levels in the sign-off runs of this pass | sign-off `mutants` at each level | met |
 | scan | chains of at most 2,000, one clock each, lockup latches | 16 partition chains of 1,271 and the top's 5 x 1,632 + 546, all 22 shifted through the final netlists without a mismatch | `make top-scan` | met |
 | crossings | every crossing listed and of a known scheme | partition 4 of 4, top 7 of 7 | sign-off `crossings` | met |
 | decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 4.48%, spares 1.98%; top: 18 of 394 windows and 11 of 296 squares short | `make slice-density`, `make top-density` | open |
