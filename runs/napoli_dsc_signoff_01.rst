@@ -59,7 +59,25 @@ the same netlists.
    * - mutants
      - pass
      - run again with ``--only``
-   * - lvs, drc, rtl
+   * - lvs
+     - 10 of 12
+     - 299 faults at the partitions' edges, where top wires touch the
+       partition's inner Metal3 (first at 2188.83, 739.15 um), the strip
+       that the top's old abstract left open; and the partition is not yet
+       shown clean, because its own run had not finished its DRC
+   * - levels
+     - fail
+     - no finished run of the partition has judged its GDS yet
+   * - rtl
+     - 5 of 6
+     - 80 of 9,122 registers' next states differ from the RTL, all in the
+       frame queue's first entry (``u_frame_queue.entries[0][102]`` and on);
+       not yet investigated, while ``equiv`` passed on the same netlist
+   * - goals
+     - error
+     - the rerun with ``--only`` measures no throughput, which the full run's
+       bench gives
+   * - drc
      - not finished when this record was written
      - the partition's own TopMetal2 fill lies under the top's supply pairs,
        and the merged TopMetal2 density reads 73.16% in our fill's survey
@@ -182,8 +200,9 @@ failing test.
 What was not done
 -----------------
 
-The top's ECO stage was not run. LVS, DRC and the RTL checks of the top
-had not finished when this record was written. ``runs/signoff.csv``
+The top's ECO stage was not run. The top's DRC had not finished when this
+record was written, and the ``rtl`` difference in the frame queue has not
+been investigated. ``runs/signoff.csv``
 holds the partition's figures (``--record`` with slack, size, placement,
 routing and IR); the top's were not recorded, since its full run did not
 complete. The flat timing has no typical corner.
