@@ -45,7 +45,7 @@ below); the layouts were built from the commits their run records give.
 | partition size | about 16,000 cells (limit 32,000) | about 47,500 cells after synthesis | partition synthesis | over plan |
 | top size | about 16,000 cells of its own (limit 32,000) | 50,407 in the final netlist, buffers and ties aside | sign-off `size` | over plan |
 | routing, antenna | no router violation, no antenna violation | partition 0 and 0; top 0 and 0 | sign-off `routing`, `antenna` | met |
-| LVS, DRC | clean on the filled, merged GDS | partition: LVS clean, density and the front, back, well and four of six extra decks clean after our fill, two unfinished; top: not finished, and the partition's TopMetal2 fill under the top's straps gives 73% TopMetal2 density against 70% | [dsc_slice sign-off](runs/dsc_slice_signoff_02.rst), [napoli_dsc sign-off](runs/napoli_dsc_signoff_01.rst) | open |
+| LVS, DRC | clean on the filled, merged GDS | partition: LVS clean, density and the front, back, well and four of six extra decks clean after our fill, two unfinished; top: LVS 299 faults at the partitions' edges (top wires in a strip the top's old abstract left open), DRC not finished, and the partition's TopMetal2 fill under the top's straps gives 73% TopMetal2 density against 70% | [dsc_slice sign-off](runs/dsc_slice_signoff_02.rst), [napoli_dsc sign-off](runs/napoli_dsc_signoff_01.rst) | open |
 | static IR | under 2% a rail, top 1.0% and partition 0.6% | partition passes; top 0.69% (VDD) and 0.60% (VSS) | sign-off `ir` | met |
 
 The cell counts are more than twice the plan's estimates. The color history,
