@@ -2,14 +2,22 @@
 # The first placement pulled rate control west towards the parameter
 # registers, 1.2 mm from prediction, although the three loop stages close in
 # three clocks. The loop's modules are therefore held in one region that
-# straddles the line buffer's west edge: a third of the line buffer's width
+# straddles the line buffer's west edge: half of the line buffer's width
 # under it, and enough full-height rows west of it to hold the loop's cells
-# at half fill. The rest of the line buffer's width stays free
-# for its controller, its capture registers and the pixel output. The region
-# is inclusive, so other cells may share it. It guides global placement only
+# at 45% fill. The rest of the line buffer's width stays free for its
+# controller, its capture registers and the pixel output. The region is
+# inclusive, so other cells may share it. It guides global placement only
 # and is removed before legalization, because the detailed placer's region
 # handling fails on it (DPL-0017) while legalization moves cells only a few
 # microns anyway.
+#
+# With a third of the width and half fill, prediction's neighbour logic
+# piled up against the region's east edge, beside the line buffer's
+# controller: the second routed pass ended with 62 stubborn shorts and
+# spacing faults on Metal2 and Metal3, all within 12 um of that edge
+# (x 2,320 to 2,332 um), and a gate there was legalised 78 um from its
+# load. The wider, emptier region moves that edge under the line buffer and
+# gives the neighbour logic room beside the read data pins.
 source $::env(COMMON_FLOW)/floorplan_helpers.tcl
 
 set ::loop_modules {u_core/u_parser u_core/u_rate_control u_core/u_predictor u_core/u_reconstruct
@@ -42,11 +50,11 @@ proc create_loop_region {} {
   lassign [core_edges] core_llx core_lly core_urx core_ury
   set line_buffer [memory_instance RM_IHPSG13_1P_512x64_c2_bm_bist]
   lassign [instance_box $line_buffer] buffer_llx buffer_lly buffer_urx buffer_ury
-  set under_width [expr {($buffer_urx - $buffer_llx) / 3}]
+  set under_width [expr {($buffer_urx - $buffer_llx) / 2}]
   set under_height [expr {$buffer_lly - $::env(MEMORY_KEEPOUT_PIN_EDGE) - $core_lly}]
-  # Half fill, below the placement density of 0.65, leaves room for design
-  # repair's buffers and for the cells that join at legalization.
-  set rows_needed [expr {$area / 0.5}]
+  # A fill of 0.45, well below the placement density of 0.65, leaves room
+  # for design repair's buffers and for the cells that join at legalization.
+  set rows_needed [expr {$area / 0.45}]
   set west_width [expr {($rows_needed - $under_width * $under_height) / ($core_ury - $core_lly)}]
   set x1 [expr {$buffer_llx - $west_width}]
   set x2 [expr {$buffer_llx + $under_width}]
