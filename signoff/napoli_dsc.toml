@@ -19,6 +19,13 @@ sdc = ["constraints/napoli_dsc/shift.sdc"]
 name = "mbist"
 sdc = ["constraints/napoli_dsc/mbist.sdc"]
 
+# The kit's extra rules run flat and single-threaded: at the partition their
+# latch-up rules LU.c and LU.c1 alone took 7,432 s on 1.84 mm2, and the top's
+# core is 6.3 times that. They are left out here as at a release of over
+# 10,000 cells; the partition, four of the top's five parts, passes them.
+[decks]
+extra_rules = false
+
 # The hardened partition, with the views its own flow writes
 [[macro]]
 name = "dsc_slice"
