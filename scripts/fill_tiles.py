@@ -442,6 +442,18 @@ def choose(options, target):
     return picks, added
 
 
+def intruding_fill(rule):
+    """Fill from outside the blocks that reaches into a block using the layer."""
+    closed = db.Region()
+    for instance in blocks:
+        if rule.layer in block_use[instance.cell_index]:
+            closed.insert(instance.bbox())
+    if closed.is_empty():
+        return 0
+    return sum(db.Region(iterator(index, True, closed)).interacting(closed).count()
+               for index in layers_of(rule.layer, datatypes=(FILL,)))
+
+
 def drop_fill(rule):
     """Removes the layer's fill from the top cell and from the fill cells under it."""
     index = layout.find_layer(rule.layer, FILL)
@@ -460,12 +472,18 @@ for rule in LAYERS:
     if selected and rule.name not in selected:
         continue
     layer_start = time.time()
+    intruders = intruding_fill(rule)
+    if intruders:
+        print(f"fill_tiles: warning: {intruders} {rule.name} fill shapes from outside the blocks "
+              "reach into a block outline")
     tiles = survey(rule)
     existing = sum(value for _, value, _ in tiles.values())
     before = existing / chip_area
     if before >= rule.goal:
         print(f"fill_tiles: {rule.name} at {100 * before:.2f}%, goal {100 * rule.goal:.0f}%, not filled")
         results.append((rule, before, before, 0))
+        if rule.maximum and before > rule.maximum:
+            shortfall.append(f"{rule.name} {100 * before:.2f}% is over the maximum {100 * rule.maximum:.0f}%")
         continue
     if replace:
         removed = drop_fill(rule)

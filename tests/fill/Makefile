@@ -27,6 +27,7 @@ all:
 	@rm -rf $(BUILD) && mkdir -p $(BUILD)
 	$(call expect,cases,0,$(KLAYOUT) -b -r $(HERE)/make_case.py -rd out=$(BUILD))
 	$(call expect,fill,0,$(FILL) -rd input=$(BUILD)/tiny.gds -rd output=$(BUILD)/tiny_filled.gds -rd top=tiny)
+	$(call find,fill,warning: 1 Metal4 fill shapes from outside the blocks reach into a block outline)
 	$(call expect,check,0,$(CHECK) -rd before=$(BUILD)/tiny.gds -rd after=$(BUILD)/tiny_filled.gds)
 	$(call find,check,Metal5 fill over tiny_memory)
 	$(call find,check,TopMetal1 fill over tiny_memory)
@@ -50,7 +51,9 @@ all:
 	$(call find,unwritable,cannot write output)
 	$(call expect,poly_short,1,$(FILL) -rd input=$(BUILD)/poly_short.gds -rd output=$(BUILD)/poly_short_filled.gds -rd top=tiny)
 	$(call find,poly_short,GatPoly .* is under the minimum 15%)
-	@echo "fill test: 10 steps as expected"
+	$(call expect,over_maximum,1,$(FILL) -rd input=$(BUILD)/metal5_plate.gds -rd output=$(BUILD)/metal5_plate_filled.gds -rd top=tiny)
+	$(call find,over_maximum,Metal5 .* is over the maximum 60%)
+	@echo "fill test: 11 steps as expected"
 
 clean:
 	rm -rf $(BUILD)

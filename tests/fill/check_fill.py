@@ -57,7 +57,7 @@ def fail(layer, check, region, text=""):
         findings.append(f"FAIL {layer} {check}: {count} {text}{where}")
 
 
-def shapes(layout, cell, number, datatypes=None, exclude=(), flat=True):
+def shapes(layout, cell, number, datatypes=None, exclude=(), flat=True, window=None):
     region = db.Region()
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -65,10 +65,12 @@ def shapes(layout, cell, number, datatypes=None, exclude=(), flat=True):
             continue
         if datatypes is not None and info.datatype not in datatypes:
             continue
-        if flat:
+        if not flat:
+            region.insert(cell.shapes(index))
+        elif window is None:
             region.insert(cell.begin_shapes_rec(index))
         else:
-            region.insert(cell.shapes(index))
+            region.insert(cell.begin_shapes_rec_touching(index, window))
     return region
 
 
@@ -108,27 +110,32 @@ for instance in top.each_inst():
         outlines.insert(instance.bbox())
 outlines.merge()
 
-# Layer by layer
+# Layer by layer, in windows so that a large layout is never flattened whole
+
+WINDOW = 250000
+MARGIN = 5000
+windows = [db.Box(x, y, min(x + WINDOW, chip.right), min(y + WINDOW, chip.top))
+           for x in range(chip.left, chip.right, WINDOW) for y in range(chip.bottom, chip.top, WINDOW)]
+
+
+def distance(value):
+    return int(round(value / um))
+
 
 for name, (number, width_min, width_max, space, own_space, keepouts, device, low, high) in RULES.items():
     new = shapes(after, top, number, datatypes=(22,), flat=False) - shapes(before, before.cell(top_name), number, datatypes=(22,), flat=False)
-    fill = shapes(after, top, number, datatypes=(22,))
+    marks = {}
+    counted_area = 0
+
+    def mark(check, region, text):
+        for item in region.each():
+            marks.setdefault(check, (text, set()))[1].add(str(item.bbox().to_dtype(um)))
+
     if not new.is_empty():
         off_grid = [polygon for polygon in new.each() if any(point.x % GRID or point.y % GRID for point in polygon.each_point_hull())]
         fail(name, "grid", len(off_grid), "shapes off the 5 nm grid")
         fail(name, "chip", new - db.Region(chip), "outside the chip")
-        fail(name, "width", new.width_check(int(round(width_min / um))), "edges under the minimum width")
-        too_big = [polygon for polygon in fill.merged().each()
-                   if max(polygon.bbox().width(), polygon.bbox().height()) > int(round((width_max + EDGE) / um))]
-        fail(name, "size", len(too_big), "fill polygons over the maximum width")
-        fail(name, "space", fill.merged().space_check(int(round(space / um))), "fill pairs under the fill space")
-        own = shapes(after, top, number, exclude=(22, 23))
-        fail(name, "touch", new & own, "overlaps with shapes of the layer")
-        fail(name, "own", new.separation_check(own, int(round(own_space / um))), "edges too close to shapes of the layer")
-        for layer, distance in keepouts:
-            other = shapes(after, top, layer, exclude=(23,))
-            fail(name, f"keepout {layer}", (new & other).count() + new.separation_check(other, int(round(distance / um))).count(),
-                 f"places under {distance} um from layer {layer}")
+        fail(name, "width", new.width_check(distance(width_min)), "edges under the minimum width")
         fail(name, "nofill", new & shapes(after, top, number, datatypes=(23,)), "in a nofill area")
         if device:
             fail(name, "outline", new & outlines, "over a cell or block outline")
@@ -139,9 +146,31 @@ for name, (number, width_min, width_max, space, own_space, keepouts, device, low
             elif not over.is_empty():
                 print(f"check_fill: {name} fill over {block}: {over.count()} shapes")
 
-    counted = shapes(after, top, number, datatypes=(0, 22, 20) if number == 1 else (0, 22))
-    counted -= shapes(after, top, number, datatypes=(24,))
-    density = counted.area() / chip.area()
+    for window in windows:
+        near = window.enlarged(MARGIN, MARGIN)
+        counted = shapes(after, top, number, datatypes=(0, 22, 20) if number == 1 else (0, 22), window=window)
+        counted -= shapes(after, top, number, datatypes=(24,), window=window)
+        counted_area += counted.area(window)
+        mine = new.interacting(db.Region(window))
+        if mine.is_empty():
+            continue
+        fill = shapes(after, top, number, datatypes=(22,), window=near)
+        too_big = [polygon for polygon in fill.merged().each()
+                   if max(polygon.bbox().width(), polygon.bbox().height()) > distance(width_max + EDGE)]
+        mark("size", db.Region(too_big), "fill polygons over the maximum width")
+        mark("space", fill.merged().space_check(distance(space)), "fill pairs under the fill space")
+        own = shapes(after, top, number, exclude=(22, 23), window=near)
+        mark("touch", mine & own, "overlaps with shapes of the layer")
+        mark("own", mine.separation_check(own, distance(own_space)), "edges too close to shapes of the layer")
+        for layer, keep in keepouts:
+            other = shapes(after, top, layer, exclude=(23,), window=near)
+            mark(f"keepout {layer}", mine & other, f"overlaps with layer {layer}")
+            mark(f"keepout {layer}", mine.separation_check(other, distance(keep)), f"places under {keep} um from layer {layer}")
+    for check, (text, where) in marks.items():
+        if where:
+            findings.append(f"FAIL {name} {check}: {len(where)} {text}, first {sorted(where)[0]}")
+
+    density = counted_area / chip.area()
     print(f"check_fill: {name:<10} density {100 * density:6.2f}%, {new.count()} new fill shapes")
     if density < low or density > high:
         findings.append(f"FAIL {name} density: {100 * density:.2f}% outside {100 * low:.0f}% to {100 * high:.0f}%")

@@ -3,10 +3,12 @@
 # tiny.gds has a 200 x 120 um top cell "tiny" with rows of a small cell, a
 # memory that uses Metal1 to Metal4, a partition that uses every layer up to
 # TopMetal1, wires and vias in the top cell, a few flow fill shapes in a fill
-# cell and a Metal5 nofill marker. The blocks carry most of the GatPoly, so
-# that the layer starts a little over its 15% minimum and gets some fill. no_metal3.gds lacks
-# Metal3, and poly_short.gds lacks the blocks' GatPoly, which leaves too
-# little room to reach the 15% minimum.
+# cell (one of them reaching into the partition) and a Metal5 nofill marker.
+# The blocks carry most of the GatPoly, so that the layer starts a little
+# under its 15% minimum and gets some fill. no_metal3.gds lacks Metal3,
+# poly_short.gds lacks the blocks' GatPoly, which leaves too little room to
+# reach the minimum, and metal5_plate.gds has a Metal5 plate over three
+# quarters of the die.
 
 import os
 import sys
@@ -27,7 +29,7 @@ def box(cell, layer, x1, y1, x2, y2):
     cell.shapes(layer).insert(db.Box(um(x1), um(y1), um(x2), um(y2)))
 
 
-def build(with_metal3=True, poly_rich=True):
+def build(with_metal3=True, poly_rich=True, metal5_plate=False):
     layout = db.Layout()
     layout.dbu = 0.001
     layer = {name: layout.layer(number, datatype) for name, (number, datatype) in {
@@ -108,9 +110,12 @@ def build(with_metal3=True, poly_rich=True):
     # Flow fill and a nofill marker
     flow_fill = layout.create_cell("tiny_DEF_FILL")
     for column in range(5):
-        box(flow_fill, layer["metal4_fill"], 10.0 + column * 6.2, 100.0, 15.0 + column * 6.2, 102.0)
+        box(flow_fill, layer["metal4_fill"], 10.0 + column * 6.2, 113.0, 15.0 + column * 6.2, 115.0)
+    box(flow_fill, layer["metal4_fill"], 30.0, 108.5, 35.0, 110.5)
     top.insert(db.CellInstArray(flow_fill.cell_index(), db.Trans()))
     box(top, layer["metal5_nofill"], 150.0, 5.0, 190.0, 25.0)
+    if metal5_plate:
+        box(top, layer["metal5"], 2.0, 28.0, 198.0, 118.0)
 
     box(top, layer["boundary"], 0.0, 0.0, 200.0, 120.0)
     return layout
@@ -119,4 +124,5 @@ def build(with_metal3=True, poly_rich=True):
 build().write(os.path.join(out, "tiny.gds"))
 build(with_metal3=False).write(os.path.join(out, "no_metal3.gds"))
 build(poly_rich=False).write(os.path.join(out, "poly_short.gds"))
-print(f"make_case: wrote tiny.gds, no_metal3.gds and poly_short.gds in {out}")
+build(metal5_plate=True).write(os.path.join(out, "metal5_plate.gds"))
+print(f"make_case: wrote tiny.gds, no_metal3.gds, poly_short.gds and metal5_plate.gds in {out}")
