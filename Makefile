@@ -218,10 +218,17 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE)/stamps/final $(SLICE_RESULTS)/5_route.odb
 # corners loaded the fast view gets the slow corner's clock-to-output.
 # ABSTRACT_SOURCE can name an earlier stage (3_place, 4_cts) so that the
 # top can start before the partition is routed.
+# The views come from a copy of the final stage whose constraints have no
+# set_driving_cell: write_timing_model counts the driving cell into every
+# arc, which put the weak input driver's 0.7 ns into the clock port's
+# latency, while at the top the tree's own buffer drives that port.
 SLICE_VIEW_CORNERS := slow typ fast
 $(SLICE)/views.ok: $(SLICE_RESULTS)/6_final.gds
+	ln -f $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_views.odb
+	ln -f $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(SLICE_RESULTS)/6_final.sdc > $(SLICE_RESULTS)/6_views.sdc
 	for corner in $(SLICE_VIEW_CORNERS); do \
-	  $(SLICE_ORFS) do-generate_abstract CORNERS=$$corner; \
+	  $(SLICE_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views; \
 	  test -s $(SLICE_RESULTS)/dsc_slice_$$corner.lib; \
 	done
 	test -s $(SLICE_RESULTS)/dsc_slice.lef
