@@ -167,7 +167,7 @@ rc-fit:
 SLICE_CTS_INPUTS = flow/dsc_slice/backend.mk flow/common/post_cts.tcl constraints/dsc_slice/flow.sdc \
   flow/common/insert_decap_spares.tcl $(LAYER_RC_FILES)
 SLICE_ROUTE_INPUTS = flow/dsc_slice/fastroute.tcl flow/common/pre_global_route.tcl
-SLICE_FINAL_INPUTS = flow/dsc_slice/backend.mk scripts/fill_tiles.py
+SLICE_FINAL_INPUTS = flow/dsc_slice/backend.mk scripts/fill_tiles.py scripts/fill_config.py
 
 $(SLICE)/stamps/cts: $(SLICE)/stamps/place FORCE
 	$(call stamp,$< $(SLICE_CTS_INPUTS))
@@ -206,12 +206,21 @@ $(SLICE_RESULTS)/5_route.odb: $(SLICE)/stamps/eco $(SLICE_RESULTS)/5_3_fillcell.
 	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef ECO_OUTPUT=5_route.odb
 	$(SLICE_ORFS) do-5_route.sdc
 
+# The top's TopMetal2 supply pairs in partition coordinates: the first pair
+# from its lower edge, the pitch and the pair's height (18 + 3 + 18 um),
+# as flow/napoli_dsc/pdn.tcl places them over every partition.
+SLICE_TOP_PAIRS := -41.73:111.51:39.0
+
 # The flow's fill leaves Activ and Metal1 to Metal5 under the kit's global
-# minimum density, so our own fill completes the final GDS.
+# minimum density, so our own fill completes the final GDS. The top runs its
+# TopMetal2 supply pairs over the partition, so the flow draws no TopMetal2
+# fill here and ours keeps clear of the pairs' bands (SLICE_TOP_PAIRS).
 $(SLICE_RESULTS)/6_final.gds: $(SLICE)/stamps/final $(SLICE_RESULTS)/5_route.odb
-	$(SLICE_ORFS) do-finish do-gds
+	$(PYTHON) scripts/fill_config.py --input $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json \
+	  --output $(abspath $(SLICE))/fill.json --drop TopMetal2
+	$(SLICE_ORFS) do-finish do-gds FILL_CONFIG=$(abspath $(SLICE))/fill.json
 	$(DENSITY_FILL) -rd input=$(abspath $(SLICE_RESULTS))/6_1_merged.gds \
-	  -rd output=$(abspath $@) -rd top=dsc_slice
+	  -rd output=$(abspath $@) -rd top=dsc_slice -rd keepout=TopMetal2:$(SLICE_TOP_PAIRS)
 
 # The partition's views for the top: the abstract LEF and one Liberty file
 # per corner, each written in a session of its own, since with several
@@ -223,6 +232,18 @@ $(SLICE_RESULTS)/6_final.gds: $(SLICE)/stamps/final $(SLICE_RESULTS)/5_route.odb
 # arc, which put the weak input driver's 0.7 ns into the clock port's
 # latency, while at the top the tree's own buffer drives that port.
 SLICE_VIEW_CORNERS := slow typ fast
+
+# The flow's abstract obstructs only the extent of the partition's own
+# shapes, so the top routed and filled up to 3 um inside its outline. The
+# whole outline is closed on Metal1 to TopMetal1, and TopMetal2 stays open
+# for the top's supply pairs.
+define SLICE_CLOSE_ABSTRACT
+	test -s $(SLICE_RESULTS)/dsc_slice.lef
+	mv $(SLICE_RESULTS)/dsc_slice.lef $(SLICE_RESULTS)/dsc_slice_flow.lef
+	$(PYTHON) scripts/abstract_lef.py --input $(SLICE_RESULTS)/dsc_slice_flow.lef \
+	  --output $(SLICE_RESULTS)/dsc_slice.lef \
+	  --tech $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+endef
 $(SLICE)/views.ok: $(SLICE_RESULTS)/6_final.gds
 	ln -f $(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_views.odb
 	ln -f $(SLICE_RESULTS)/6_final.spef $(SLICE_RESULTS)/6_views.spef
@@ -231,7 +252,7 @@ $(SLICE)/views.ok: $(SLICE_RESULTS)/6_final.gds
 	  $(SLICE_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=6_views; \
 	  test -s $(SLICE_RESULTS)/dsc_slice_$$corner.lib; \
 	done
-	test -s $(SLICE_RESULTS)/dsc_slice.lef
+	$(SLICE_CLOSE_ABSTRACT)
 	touch $@
 
 # Decap and spare-cell density of the finished partition
@@ -251,6 +272,7 @@ slice-early-views:
 	for corner in $(SLICE_VIEW_CORNERS); do \
 	  $(SLICE_ORFS) do-generate_abstract CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE); \
 	done
+	$(SLICE_CLOSE_ABSTRACT)
 
 # Early sign-off of the placed partition: constraints and taps in every mode
 slice-early: $(SLICE)/place.ok

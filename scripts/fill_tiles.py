@@ -1,5 +1,6 @@
 # Density fill for the final GDS of either level.
 # Usage: klayout -b -r scripts/fill_tiles.py -rd input=IN.gds -rd output=OUT.gds -rd top=CELL [-rd threads=4]
+#        [-rd keepout=LAYER:START:PITCH:HEIGHT,...]
 #
 # We cut the die into square tiles and work out, layer by layer, where fill may
 # go in each tile: away from every existing shape by the kit's fill rules, out
@@ -7,7 +8,8 @@
 # Activ and GatPoly out of every cell's outline. Each tile gets the sparsest of
 # a few fill patterns that brings it to a common target, and the target is
 # raised until the layer's global density reaches its goal. The fill is drawn
-# as plain shapes on the fill datatype in the top cell.
+# as plain shapes on the fill datatype in the top cell. A layer can also be
+# kept out of bands repeated in y, where a level above draws metal of its own.
 
 import concurrent.futures
 import math
@@ -205,9 +207,30 @@ if threads < 1 or tile_um < 20:
     fail("threads must be at least 1 and tile at least 20 um")
 replace = option("replace", "0") not in ("0", "no", "false")
 selected = [name for name in option("layers", "").split(",") if name]
-unknown = [name for name in selected if name not in [rule.name for rule in LAYERS]]
+known = [rule.name for rule in LAYERS]
+unknown = [name for name in selected if name not in known]
 if unknown:
-    fail("unknown layers " + ", ".join(unknown) + "; known are " + ", ".join(rule.name for rule in LAYERS))
+    fail("unknown layers " + ", ".join(unknown) + "; known are " + ", ".join(known))
+
+# Keep-out bands, full width, repeated at a pitch in y
+band_specs = {}
+for item in option("keepout", "").split(","):
+    if not item:
+        continue
+    fields = item.split(":")
+    if len(fields) != 4:
+        fail(f"keep-out {item} must read LAYER:START:PITCH:HEIGHT")
+    try:
+        start_y, pitch, height = (float(field) for field in fields[1:])
+    except ValueError:
+        fail(f"keep-out {item}: start, pitch and height must be numbers in um")
+    if fields[0] not in known:
+        fail(f"keep-out {item}: unknown layer {fields[0]}; known are " + ", ".join(known))
+    if not all(math.isfinite(value) for value in (start_y, pitch, height)) or pitch <= 0 or height <= 0:
+        fail(f"keep-out {item}: pitch and height must be positive and finite")
+    if height >= pitch:
+        fail(f"keep-out {item}: height must be under the pitch, or the bands close the whole layer")
+    band_specs.setdefault(fields[0], []).append((start_y, pitch, height))
 
 if not os.path.isfile(input_path):
     fail(f"input {input_path} not found")
@@ -292,6 +315,53 @@ print(f"fill_tiles: {sum(1 for kind in kinds.values() if kind == 'cell')} cell t
       + ", ".join(sorted({layout.cell(index).name for index in block_cells})) + ")")
 
 
+# Keep-out bands
+#
+# A band stands for metal that a level above draws over this layout, such as
+# the top's supply straps over a partition, so fill keeps the spacing to
+# metal of its layer from it. Fill already inside that spacing is not taken
+# out, because it may sit in the flow's fill cell, which the database holds
+# too: the run stops instead.
+
+bands = {}
+conflicts = []
+margin = max(rule.halo for rule in LAYERS) + 1.0
+for rule in LAYERS:
+    if rule.name not in band_specs:
+        continue
+    low, high = chip.bottom * dbu - margin, chip.top * dbu + margin
+    region = db.Region()
+    for start_y, pitch, height in band_specs[rule.name]:
+        for step in range(math.ceil((low - height - start_y) / pitch), math.floor((high - start_y) / pitch) + 1):
+            bottom = start_y + step * pitch
+            region.insert(db.Box(chip.left - units(margin), units(bottom), chip.right + units(margin),
+                                 units(bottom + height)))
+    region.merge()
+    bands[rule.name] = region
+    closed = (region.sized(units(rule.own_space)) & db.Region(chip)).area() * dbu * dbu
+    print(f"fill_tiles: {rule.name} keep-out of {region.count()} bands, {closed / 1e6:.4f} mm2 "
+          f"({100 * closed / chip_area:.1f}% of the chip) closed to fill with the {rule.own_space} um spacing")
+
+    near = region.sized(units(rule.own_space) - 1)
+    fill = db.Region()
+    fill.merged_semantics = False
+    for index in layers_of(rule.layer, datatypes=(FILL,)):
+        fill.insert(top.begin_shapes_rec(index))
+    drawn = db.Region()
+    drawn.merged_semantics = False
+    for index in layers_of(rule.layer, exclude=(FILL, NOFILL)):
+        drawn.insert(top.begin_shapes_rec(index))
+    inside = fill.interacting(near).count()
+    over = drawn.overlapping(region).count()
+    if inside:
+        conflicts.append(f"{inside} {rule.name} fill shapes lie within {rule.own_space} um of a keep-out band "
+                         "(run the flow's fill without this layer)")
+    if over:
+        conflicts.append(f"{over} drawn {rule.name} shapes overlap a keep-out band")
+if conflicts:
+    fail("; ".join(conflicts))
+
+
 def allowed_region(rule):
     # Whatever lies outside a block keeps its own distance to the block's
     # outline (the top keeps cells and fill away from a partition by the full
@@ -305,6 +375,8 @@ def allowed_region(rule):
             region -= db.Region(instance.bbox().enlarged(halo, halo))
     if rule.device:
         region -= outlines
+    if rule.name in bands:
+        region -= bands[rule.name].sized(units(rule.keep(rule.own_space)))
     return region
 
 

@@ -4,22 +4,16 @@ ROOT    := $(abspath ../..)
 BUILD   ?= $(ROOT)/build/fill_test
 KLAYOUT ?= klayout
 HERE    := $(ROOT)/tests/fill
+comma   := ,
 
 FILL  = $(KLAYOUT) -b -r $(ROOT)/scripts/fill_tiles.py -rd threads=2
 CHECK = $(KLAYOUT) -b -r $(HERE)/check_fill.py -rd top=tiny
 
-# $(call expect,NAME,CODE,COMMAND) runs one case and fails unless it exits
-# with CODE
-define expect
-	@$(3) > $(BUILD)/$(1).out 2>&1; code=$$?; \
-	  if [ $$code -eq $(2) ]; then echo "$(1): exit $$code as expected"; \
-	  else cat $(BUILD)/$(1).out; echo "$(1): exit $$code, expected $(2)"; exit 1; fi
-endef
+# The partition's bands under the top's TopMetal2 straps, and one TopMetal1
+# band to try a second layer
+KEEPOUT := TopMetal2:-41.73:111.51:39.0,TopMetal1:50:100:10
 
-# $(call find,NAME,TEXT) fails unless the case's output holds TEXT
-define find
-	@grep -q -- "$(2)" $(BUILD)/$(1).out || { cat $(BUILD)/$(1).out; echo "$(1): no line with '$(2)'"; exit 1; }
-endef
+include $(ROOT)/tests/expect.mk
 
 .PHONY: all clean
 
@@ -53,7 +47,35 @@ all:
 	$(call find,poly_short,GatPoly .* is under the minimum 15%)
 	$(call expect,over_maximum,1,$(FILL) -rd input=$(BUILD)/metal5_plate.gds -rd output=$(BUILD)/metal5_plate_filled.gds -rd top=tiny)
 	$(call find,over_maximum,Metal5 .* is over the maximum 60%)
-	@echo "fill test: 11 steps as expected"
+	$(call expect,keepout,0,$(FILL) -rd input=$(BUILD)/tiny.gds -rd output=$(BUILD)/tiny_keepout.gds -rd top=tiny -rd keepout=$(KEEPOUT))
+	$(call find,keepout,TopMetal2 keep-out of 2 bands)
+	$(call find,keepout,TopMetal1 keep-out of 1 bands)
+	$(call find,keepout,TopMetal2 .* [1-9][0-9]* shapes on)
+	$(call expect,check_keepout,0,$(CHECK) -rd before=$(BUILD)/tiny.gds -rd after=$(BUILD)/tiny_keepout.gds -rd keepout=$(KEEPOUT))
+	$(call find,check_keepout,TopMetal2 *keep-out of 2 bands$(comma) 0 fill places)
+	$(call find,check_keepout,TopMetal1 *keep-out of 1 bands$(comma) 0 fill places)
+	$(call expect,check_no_keepout,1,$(CHECK) -rd before=$(BUILD)/tiny.gds -rd after=$(BUILD)/tiny_filled.gds -rd keepout=$(KEEPOUT))
+	$(call find,check_no_keepout,FAIL TopMetal2 keepout band)
+	$(call find,check_no_keepout,FAIL TopMetal1 keepout space)
+	$(call expect,check_bad_keepout,2,$(CHECK) -rd before=$(BUILD)/tiny.gds -rd after=$(BUILD)/tiny_keepout.gds -rd keepout=TopMetal3:0:100:10)
+	$(call find,check_bad_keepout,keep-out TopMetal3:0:100:10 must read)
+	$(call expect,keepout_short,1,$(FILL) -rd input=$(BUILD)/tiny.gds -rd output=$(BUILD)/tiny_short.gds -rd top=tiny -rd keepout=TopMetal2:0:25:12)
+	$(call find,keepout_short,TopMetal2 .* is under the minimum 25%)
+	$(call expect,keepout_fill,1,$(FILL) -rd input=$(BUILD)/topmetal2_fill.gds -rd output=$(BUILD)/x.gds -rd top=tiny -rd keepout=TopMetal2:15:200:30)
+	$(call find,keepout_fill,7 TopMetal2 fill shapes lie within 3.0 um of a keep-out band)
+	$(call expect,keepout_metal,1,$(FILL) -rd input=$(BUILD)/topmetal2_fill.gds -rd output=$(BUILD)/x.gds -rd top=tiny -rd keepout=TopMetal2:-41.73:111.51:39.0)
+	$(call find,keepout_metal,1 drawn TopMetal2 shapes overlap a keep-out band)
+	$(call expect,keepout_layer,1,$(FILL) -rd input=$(BUILD)/tiny.gds -rd output=$(BUILD)/x.gds -rd top=tiny -rd keepout=TopMetal3:0:100:10)
+	$(call find,keepout_layer,unknown layer TopMetal3)
+	$(call expect,keepout_pitch,1,$(FILL) -rd input=$(BUILD)/tiny.gds -rd output=$(BUILD)/x.gds -rd top=tiny -rd keepout=TopMetal2:0:0:10)
+	$(call find,keepout_pitch,pitch and height must be positive)
+	$(call expect,keepout_height,1,$(FILL) -rd input=$(BUILD)/tiny.gds -rd output=$(BUILD)/x.gds -rd top=tiny -rd keepout=TopMetal2:0:100:-5)
+	$(call find,keepout_height,pitch and height must be positive)
+	$(call expect,keepout_cover,1,$(FILL) -rd input=$(BUILD)/tiny.gds -rd output=$(BUILD)/x.gds -rd top=tiny -rd keepout=TopMetal2:0:50:50)
+	$(call find,keepout_cover,height must be under the pitch)
+	$(call expect,keepout_format,1,$(FILL) -rd input=$(BUILD)/tiny.gds -rd output=$(BUILD)/x.gds -rd top=tiny -rd keepout=TopMetal2:0:100)
+	$(call find,keepout_format,must read LAYER:START:PITCH:HEIGHT)
+	@echo "fill test: 23 steps as expected"
 
 clean:
 	rm -rf $(BUILD)

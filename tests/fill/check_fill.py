@@ -1,9 +1,13 @@
 # Checks the fill that scripts/fill_tiles.py added to a layout.
 # Usage: klayout -b -r tests/fill/check_fill.py -rd before=IN.gds -rd after=OUT.gds -rd top=CELL
+#        [-rd keepout=LAYER:START:PITCH:HEIGHT,...]
 #
-# Exit 0 when every check passes, 1 when one fails, 2 when the layouts cannot
-# be read. Each finding is a line "FAIL <layer> <check>: ...".
+# Exit 0 when every check passes, 1 when one fails, 2 when the layouts or the
+# options cannot be read. Each finding is a line "FAIL <layer> <check>: ...".
+# Keep-out bands take the syntax of the fill script. No fill of their layer
+# may lie in them or closer to them than the fill's space to drawn metal.
 
+import math
 import sys
 
 import klayout.db as db
@@ -43,6 +47,20 @@ before_path, after_path, top_name = (globals().get(name) for name in ("before", 
 if not before_path or not after_path or not top_name:
     print("check_fill: give -rd before=IN.gds -rd after=OUT.gds -rd top=CELL")
     sys.exit(2)
+band_specs = {}
+for item in (globals().get("keepout") or "").split(","):
+    if not item:
+        continue
+    fields = item.split(":")
+    try:
+        start_y, pitch, height = (float(field) for field in fields[1:])
+    except ValueError:
+        start_y = pitch = height = 0.0
+    if len(fields) != 4 or fields[0] not in RULES or not math.isfinite(start_y + pitch) or not 0 < height < pitch:
+        print(f"check_fill: keep-out {item} must read LAYER:START:PITCH:HEIGHT with 0 < HEIGHT < PITCH "
+              f"and a layer among {', '.join(RULES)}")
+        sys.exit(2)
+    band_specs.setdefault(fields[0], []).append((start_y, pitch, height))
 before = read(before_path, top_name)
 after = read(after_path, top_name)
 top = after.cell(top_name)
@@ -122,10 +140,21 @@ def distance(value):
     return int(round(value / um))
 
 
+def band_region(specs):
+    region = db.Region()
+    low, high = (chip.bottom - MARGIN) * um, (chip.top + MARGIN) * um
+    for start_y, pitch, height in specs:
+        for step in range(math.ceil((low - height - start_y) / pitch), math.floor((high - start_y) / pitch) + 1):
+            bottom = start_y + step * pitch
+            region.insert(db.Box(chip.left - MARGIN, distance(bottom), chip.right + MARGIN, distance(bottom + height)))
+    return region.merged()
+
+
 for name, (number, width_min, width_max, space, own_space, keepouts, device, low, high) in RULES.items():
     new = shapes(after, top, number, datatypes=(22,), flat=False) - shapes(before, before.cell(top_name), number, datatypes=(22,), flat=False)
     marks = {}
     counted_area = 0
+    bands = band_region(band_specs[name]) if name in band_specs else None
 
     def mark(check, region, text):
         for item in region.each():
@@ -151,6 +180,12 @@ for name, (number, width_min, width_max, space, own_space, keepouts, device, low
         counted = shapes(after, top, number, datatypes=(0, 22, 20) if number == 1 else (0, 22), window=window)
         counted -= shapes(after, top, number, datatypes=(24,), window=window)
         counted_area += counted.area(window)
+        if bands is not None:
+            # Every fill counts here, the flow's included
+            fill = shapes(after, top, number, datatypes=(22,), window=window)
+            mark("keepout band", fill & bands, "fill shapes in a keep-out band")
+            mark("keepout space", fill.separation_check(bands, distance(own_space)),
+                 f"places under {own_space} um from a keep-out band")
         mine = new.interacting(db.Region(window))
         if mine.is_empty():
             continue
@@ -172,6 +207,10 @@ for name, (number, width_min, width_max, space, own_space, keepouts, device, low
 
     density = counted_area / chip.area()
     print(f"check_fill: {name:<10} density {100 * density:6.2f}%, {new.count()} new fill shapes")
+    if bands is not None:
+        found = sum(len(marks.get(check, ("", ()))[1]) for check in ("keepout band", "keepout space"))
+        print(f"check_fill: {name:<10} keep-out of {bands.count()} bands, {found} fill places in or under "
+              f"{own_space} um from them")
     if density < low or density > high:
         findings.append(f"FAIL {name} density: {100 * density:.2f}% outside {100 * low:.0f}% to {100 * high:.0f}%")
 

@@ -8,7 +8,8 @@
 # under its 15% minimum and gets some fill. no_metal3.gds lacks Metal3,
 # poly_short.gds lacks the blocks' GatPoly, which leaves too little room to
 # reach the minimum, and metal5_plate.gds has a Metal5 plate over three
-# quarters of the die.
+# quarters of the die. topmetal2_fill.gds adds a TopMetal2 wire and TopMetal2
+# fill in both the fill cell and the top cell, for the keep-out cases.
 
 import os
 import sys
@@ -29,14 +30,15 @@ def box(cell, layer, x1, y1, x2, y2):
     cell.shapes(layer).insert(db.Box(um(x1), um(y1), um(x2), um(y2)))
 
 
-def build(with_metal3=True, poly_rich=True, metal5_plate=False):
+def build(with_metal3=True, poly_rich=True, metal5_plate=False, topmetal2_fill=False):
     layout = db.Layout()
     layout.dbu = 0.001
     layer = {name: layout.layer(number, datatype) for name, (number, datatype) in {
         "activ": (1, 0), "gatpoly": (5, 0), "cont": (6, 0), "psd": (14, 0), "nwell": (31, 0),
         "metal1": (8, 0), "metal1_pin": (8, 2), "via1": (19, 0), "metal2": (10, 0), "metal3": (30, 0),
         "metal4": (50, 0), "metal5": (67, 0), "metal5_nofill": (67, 23), "topmetal1": (126, 0),
-        "metal4_fill": (50, 22), "boundary": (189, 4)}.items()}
+        "metal4_fill": (50, 22), "topmetal2": (134, 0), "topmetal2_fill": (134, 22),
+        "boundary": (189, 4)}.items()}
     top = layout.create_cell("tiny")
 
     # Standard cell, 2.4 x 3.78 um
@@ -116,6 +118,12 @@ def build(with_metal3=True, poly_rich=True, metal5_plate=False):
     box(top, layer["metal5_nofill"], 150.0, 5.0, 190.0, 25.0)
     if metal5_plate:
         box(top, layer["metal5"], 2.0, 28.0, 198.0, 118.0)
+    if topmetal2_fill:
+        box(top, layer["topmetal2"], 5.0, 100.0, 195.0, 104.0)
+        for column in range(4):
+            box(flow_fill, layer["topmetal2_fill"], 10.0 + column * 20.0, 10.0, 15.0 + column * 20.0, 20.0)
+        for column in range(3):
+            box(top, layer["topmetal2_fill"], 110.0 + column * 20.0, 40.0, 119.0 + column * 20.0, 49.0)
 
     box(top, layer["boundary"], 0.0, 0.0, 200.0, 120.0)
     return layout
@@ -125,4 +133,5 @@ build().write(os.path.join(out, "tiny.gds"))
 build(with_metal3=False).write(os.path.join(out, "no_metal3.gds"))
 build(poly_rich=False).write(os.path.join(out, "poly_short.gds"))
 build(metal5_plate=True).write(os.path.join(out, "metal5_plate.gds"))
-print(f"make_case: wrote tiny.gds, no_metal3.gds, poly_short.gds and metal5_plate.gds in {out}")
+build(topmetal2_fill=True).write(os.path.join(out, "topmetal2_fill.gds"))
+print(f"make_case: wrote tiny.gds, no_metal3.gds, poly_short.gds, metal5_plate.gds and topmetal2_fill.gds in {out}")
