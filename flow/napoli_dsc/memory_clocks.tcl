@@ -1,11 +1,11 @@
 # Memory clock pins, taken off the clock net for the tree builder and hung
-# on the register tree afterwards
+# on the register tree afterwards, and the spare flops' own clock net
 #
 # The tree builder puts the memories on its macro tree with the partitions
 # and balances them against the partitions' internal insertion delay, so the
 # lane memories were clocked about 1.7 ns after the registers that capture
 # their read data. Hung on a branch of the register tree close by, they are
-# clocked with those registers.
+# clocked just ahead of those registers.
 
 proc detach_memory_clocks { pattern } {
   set ::memory_clock_pins {}
@@ -65,6 +65,27 @@ proc sink_count { net } {
   return $count
 }
 
+proc capture_clock_arrival { inst } {
+  set outputs {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] eq "OUTPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      lappend outputs [get_pins [$inst getName]/[$mterm getName]]
+    }
+  }
+  set earliest ""
+  foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+    set register [get_cells -of_objects $pin]
+    if {![string match sg13g2_*df* [get_property $register ref_name]]} {
+      continue
+    }
+    set arrival [get_property [get_pins [get_full_name $register]/CLK] arrival_max_rise]
+    if {$arrival ne "" && ($earliest eq "" || $arrival < $earliest)} {
+      set earliest $arrival
+    }
+  }
+  return $earliest
+}
+
 # Each pin goes on the branch within max_distance whose arrival comes
 # nearest to the target, among branches with room under the fanout limit.
 proc attach_memory_clocks { max_fanout max_distance early } {
@@ -103,29 +124,14 @@ proc attach_memory_clocks { max_fanout max_distance early } {
       utl::error FLW 941 "No branch of $net_name has room for $inst_name/$pin_name."
     }
 
-    # The target is the mean clock arrival at the flops around the memory,
-    # less the early margin.
-    set total 0.0
-    set count 0
-    set reach [expr {$max_distance * [ord::microns_to_dbu 1.0]}]
-    foreach other [$block getInsts] {
-      if {![string match sg13g2_*df* [[$other getMaster] getName]]} {
-        continue
-      }
-      lassign [$other getLocation] ox oy
-      if {abs($ox - $px) + abs($oy - $py) > $reach} {
-        continue
-      }
-      set arrival [get_property [get_pins [$other getName]/CLK] arrival_max_rise]
-      if {$arrival ne ""} {
-        set total [expr {$total + $arrival}]
-        incr count
-      }
+    # The target is the earliest clock arrival at the registers that
+    # capture the memory's read data, less the early margin. Lane 2's
+    # chroma reads missed by 0.37 ns against the mean of the flops nearby.
+    set target [capture_clock_arrival $inst]
+    if {$target eq ""} {
+      utl::error FLW 943 "No register captures the read data of $inst_name."
     }
-    if {$count == 0} {
-      utl::error FLW 943 "No flops within $max_distance um of $inst_name."
-    }
-    set target [expr {$total / $count - $early}]
+    set target [expr {$target - $early}]
     foreach candidate $arrivals {
       lassign $candidate branch arrival distance
       set cost [expr {abs($arrival - $target) + $distance / [ord::microns_to_dbu 1.0] * 0.0005}]
@@ -144,4 +150,53 @@ proc attach_memory_clocks { max_fanout max_distance early } {
     utl::info FLW 942 [format "%s/%s on %s, %.0f um away." $inst_name $pin_name [$net getName] \
       [expr {$best_distance / [ord::microns_to_dbu 1.0]}]]
   }
+}
+
+# The spare flops get a tree of their own, behind a buffer on the clock
+# root. Most stand in the channels, where the register tree has no branch
+# within 300 um, and the flops' latency matters to nothing.
+proc build_spare_clock_net { root_name pattern } {
+  set block [ord::get_db_block]
+  set box [[$block findBTerm $root_name] getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] spare_clock_root]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block spare_clock]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $root_name]
+  [$buffer findITerm X] connect $net
+
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        $iterm connect $net
+        incr count
+      }
+    }
+  }
+  utl::info FLW 944 "Spare flop clock pins behind their own root buffer: $count."
+}
+
+# A spare flop far from the spare tree's last branch gets a buffer beside
+# its clock pin, since the tree builder ran the last wire straight to it
+# (0.46 ns of clock slew at the slow corner in the trial).
+proc buffer_spare_clocks { pattern limit } {
+  set count 0
+  foreach pin [get_pins $pattern] {
+    if {[get_property $pin slew_max] <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [[$iterm getInst] getLocation] x y
+    set name [[$iterm getInst] getName]
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+    incr count
+  }
+  utl::info FLW 947 "Spare flop clock pins given a buffer of their own: $count."
 }
