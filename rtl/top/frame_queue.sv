@@ -17,7 +17,10 @@ module frame_queue #(
   input  logic             clear
 );
 
-  logic [WIDTH-1:0] entries [4];
+  // Packed, so that synthesis keeps each flop under its RTL bit: as an
+  // unpacked array it became a memory whose constant lanes were dropped and
+  // the remaining bits renumbered.
+  logic [3:0][WIDTH-1:0] entries;
   logic [1:0]       write_index;
   logic [1:0]       read_index;
   logic [2:0]       count;
@@ -43,9 +46,11 @@ module frame_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (do_push) begin
-      entries[write_index] <= push_settings;
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (do_push && write_index == 2'(entry)) begin
+        entries[entry] <= push_settings;
+      end
     end
   end
 
