@@ -38,7 +38,9 @@ foreach net_name {VDD VSS} {
   foreach wire [list $north $south] {
     set width [expr {[$wire yMax] - [$wire yMin]}]
     for {set k 0} {$k < $tap_count} {incr k} {
+      # On the 5 nm manufacturing grid, since the deck checks pin shapes too
       set x [ord::microns_to_dbu [expr {$core_llx + ($k + 0.5) * ($core_urx - $core_llx) / $tap_count}]]
+      set x [expr {$x / 10 * 10}]
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $layer [expr {$x - $width / 2}] [$wire yMin] [expr {$x + $width / 2}] [$wire yMax]
       $pin setPlacementStatus FIRM
