@@ -235,3 +235,14 @@ produce the figure.
      - 0
      - routing and antenna clean; IR 0.69%; DRC and LVS unfinished
      - 12.045 mm2 core
+   * - :doc:`napoli_dsc_signoff_02`
+     - napoli_dsc
+     - recorded full sign-off run on the same layout, extracted
+     - -1.036
+     - -13.38
+     - -0.810 (slow), -0.197 (fast)
+     - 0
+     - IR 1.18% with the partitions' power; DRC back end 20,224 markers
+       (fill at the partitions' edges and under the supply pairs, kit memory
+       pins inside the partitions), front-end deck killed
+     - 12.045 mm2 core
