@@ -176,7 +176,9 @@ $(SLICE)/stamps/route: $(SLICE)/stamps/cts FORCE
 	$(call stamp,$< $(SLICE_ROUTE_INPUTS))
 
 $(SLICE)/stamps/eco: $(SLICE)/stamps/route FORCE
-	$(call stamp,$< flow/common/eco.tcl flow/common/eco_extract.tcl)
+	@mkdir -p $(@D)
+	@{ sha256sum $< flow/common/eco.tcl flow/common/eco_extract.tcl; echo "SLICE_ECO=$(SLICE_ECO)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE)/stamps/final: $(SLICE)/stamps/eco FORCE
 	$(call stamp,$< $(SLICE_FINAL_INPUTS))
@@ -198,12 +200,19 @@ $(SLICE_RESULTS)/5_1_grt.odb: $(SLICE)/stamps/route $(SLICE_RESULTS)/4_cts.odb
 $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/5_1_grt.odb
 	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell
 
-# Timing ECO on the routed partition, with its extraction
+# Timing ECO on the routed partition, with its extraction. It is off by
+# default: on the third pass it took setup from -0.166 to -1.748 ns, because
+# the repair's new nets had no parasitics, and its fix has not had a run yet.
+SLICE_ECO ?= 0
 $(SLICE_RESULTS)/5_route.odb: $(SLICE)/stamps/eco $(SLICE_RESULTS)/5_3_fillcell.odb
+ifeq ($(SLICE_ECO),1)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef
 	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
 	  ECO_INPUT=5_3_fillcell.odb ECO_SPEF=5_4_eco_before.spef ECO_OUTPUT=5_route.odb
+else
+	cp $(SLICE_RESULTS)/5_3_fillcell.odb $@
+endif
 	$(SLICE_ORFS) do-5_route.sdc
 
 # The top's TopMetal2 supply pairs in partition coordinates: the first pair

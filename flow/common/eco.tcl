@@ -69,6 +69,14 @@ foreach inst [$block getInsts] {
 utl::info FLW 935 "ECO: $fillers filler cells removed."
 global_route -start_incremental
 
+# The extraction covers only the nets it was made from, so every net that
+# the repair creates would be timed with its pins alone: on the partition's
+# third pass design repair's new fanout buffers drove 0.24 pF unseen and
+# the ECO ended 1.6 ns worse than it began. Placement estimates go on every
+# net first and the extraction over them, so that new nets get estimates.
+estimate_parasitics -placement
+eco_read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+
 repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
