@@ -167,7 +167,7 @@ rc-fit:
 SLICE_CTS_INPUTS = flow/dsc_slice/backend.mk flow/common/post_cts.tcl constraints/dsc_slice/flow.sdc \
   flow/common/insert_decap_spares.tcl $(LAYER_RC_FILES)
 SLICE_ROUTE_INPUTS = flow/dsc_slice/fastroute.tcl flow/common/pre_global_route.tcl
-SLICE_FINAL_INPUTS = flow/dsc_slice/backend.mk scripts/fill_tiles.py scripts/fill_config.py
+SLICE_FINAL_INPUTS = flow/dsc_slice/backend.mk scripts/fill_tiles.py
 
 $(SLICE)/stamps/cts: $(SLICE)/stamps/place FORCE
 	$(call stamp,$< $(SLICE_CTS_INPUTS))
@@ -220,14 +220,13 @@ endif
 # as flow/napoli_dsc/pdn.tcl places them over every partition.
 SLICE_TOP_PAIRS := -41.73:111.51:39.0
 
-# The flow's fill leaves Activ and Metal1 to Metal5 under the kit's global
-# minimum density, so our own fill completes the final GDS. The top runs its
-# TopMetal2 supply pairs over the partition, so the flow draws no TopMetal2
-# fill here and ours keeps clear of the pairs' bands (SLICE_TOP_PAIRS).
+# Our own fill draws all of the partition's density fill, and the flow's is
+# left out (USE_FILL=0): on top of the flow's, Metal2 ended at 34.90%
+# against the 35% minimum, and on its own at 36.66%. The top runs its
+# TopMetal2 supply pairs over the partition, so our fill keeps clear of the
+# pairs' bands (SLICE_TOP_PAIRS).
 $(SLICE_RESULTS)/6_final.gds: $(SLICE)/stamps/final $(SLICE_RESULTS)/5_route.odb
-	$(PYTHON) scripts/fill_config.py --input $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json \
-	  --output $(abspath $(SLICE))/fill.json --drop TopMetal2
-	$(SLICE_ORFS) do-finish do-gds FILL_CONFIG=$(abspath $(SLICE))/fill.json
+	$(SLICE_ORFS) do-finish do-gds USE_FILL=0
 	$(DENSITY_FILL) -rd input=$(abspath $(SLICE_RESULTS))/6_1_merged.gds \
 	  -rd output=$(abspath $@) -rd top=dsc_slice -rd keepout=TopMetal2:$(SLICE_TOP_PAIRS)
 
