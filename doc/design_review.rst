@@ -30,6 +30,10 @@ rows S1 to S6 from a second review of the plan.
        (run ``napoli_dsc_signoff_01``); flat timing agrees. The partition's
        earlier -0.107 ns at global route came from wire estimates that put
        Metal5 at half its extracted capacitance (run ``dsc_slice_route_02``).
+       The third partition pass, with the group loop's region widened, routes
+       clean and reads -0.166 ns on its own extraction (run
+       ``dsc_slice_route_03``); the recorded sign-off runs still judge the
+       first pass (runs ``dsc_slice_signoff_03``, ``napoli_dsc_signoff_02``).
        Open.
    * - R2
      - Lane i's first pixels need lane i-1's last chroma of the same line, and
@@ -131,7 +135,10 @@ rows S1 to S6 from a second review of the plan.
        registers that capture its read data (7.47 ns, the earliest of the
        lanes, whose others run 7.55 to 7.81 ns) (run
        ``napoli_dsc_signoff_01``). The partition's read paths meet in its
-       sign-off. Open: the target must come from the capture registers.
+       sign-off. The top's flow now takes the target from the registers
+       that capture each memory's read data, 0.7 ns ahead of the earliest
+       of them; a tree trial on the placed top ran it, and no routed top
+       has been built with it yet. Open.
    * - R12
      - The 53% utilization is a flat figure that no single level reports.
      - medium

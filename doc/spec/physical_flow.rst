@@ -17,7 +17,8 @@ corner.
    * - before the tree
      - decap to 5.5% of the logic in every 100 um window, spare clusters to
        2% of the logic with one in every 150 um square, boundary diodes; at
-       the top the memories' clock pins leave the clock net
+       the top the memories' clock pins leave the clock net and the spare
+       flops go on a clock net of their own
      - ``insert_decap_spares.tcl``, ``napoli_dsc/pre_cts.tcl``
    * - clock tree
      - clusters of 8, a buffer every 100 um, no repair inside the tree step
@@ -25,6 +26,7 @@ corner.
    * - after the tree
      - the flow constraints read again with the tree marked built, design
        and timing repair; at the top the memories hung on the register tree
+       and a buffer beside each spare flop whose clock slew is over 0.1 ns
      - ``post_cts.tcl``, ``napoli_dsc/post_cts.tcl``
    * - global route
      - layer adjustments, decap topped up, repair on global-route parasitics,
@@ -35,12 +37,18 @@ corner.
      - ORFS ``route``
    * - ECO
      - repair on the extraction of the routed database, only the nets of new,
-       resized or moved cells routed again, decap topped up
+       resized or moved cells routed again, decap topped up; off in the
+       partition's chain by default
      - ``eco_extract.tcl``, ``eco.tcl``
    * - finishing
-     - the flow's fill, the final report, the GDS (at the top merged with the
-       partitions' GDS), then our own density fill
+     - the final report, the GDS (at the top merged with the partitions'
+       GDS), then our own density fill; at the top the flow's fill first
      - ORFS ``finish``, ``scripts/fill_tiles.py``
+   * - partition views
+     - one Liberty file a corner, each in a session of its own, from
+       constraints without ``set_driving_cell``; the abstract closed over
+       the whole outline on Metal1 to TopMetal1
+     - ORFS ``generate_abstract``, ``scripts/abstract_lef.py``
 
 Repair settings
 ~~~~~~~~~~~~~~~
@@ -111,11 +119,21 @@ insertion delay of about 4 ns. In the first routed top the lane memories
 were clocked 1.7 ns after the registers that capture their read data, and
 the read paths missed by 1.2 ns. The memories' clock pins now leave the
 clock net before the tree is built. After it, each pin goes on the branch of
-the ungated register tree within 300 um whose arrival is nearest to 0.3 ns
-ahead of the mean arrival at the flops around the memory, among branches
-with fewer than eight sinks. The read then starts a little early, the write
-data gains hold margin against the memory's long hold time, and the address
-has slack to spare.
+the ungated register tree within 300 um whose arrival is nearest to 0.7 ns
+ahead of the earliest arrival at the registers that capture the memory's
+read data, among branches with fewer than eight sinks. The read then starts
+early, the write data gains hold margin against the memory's long hold
+time, and the address has slack to spare. With the mean of the flops
+around each memory as the target, 0.3 ns ahead, lane 2's chroma buffer
+missed by 0.37 ns, because its capture registers run earlier than its
+neighbours.
+
+The spare flops stand mostly in the channels, where the register tree has
+no branch within 300 um, and on the shared tree they reached 1.2 ns of clock
+slew. They are clocked by a net of their own behind a buffer on the clock
+root, so that the tree builder gives them their own tree, and a spare whose
+clock slew still exceeds 0.1 ns at the slow corner gets a buffer beside its
+clock pin. Their latency matters to nothing.
 
 The ECO stage
 ~~~~~~~~~~~~~
@@ -129,13 +147,21 @@ repair, setup repair and hold repair, and legalizes with every untouched
 cell locked. Decap is then topped up where the repair has diluted it. The
 wires of every net on a new, resized or moved cell are removed, and the
 incremental global route and the detailed router rebuild them. Fill cells
-go back in last.
+go back in last. The extraction covers only the nets that existed, so the
+ECO first puts placement estimates on every net and reads the extraction
+over them, and the repair's new nets are timed. Without that, the third
+partition pass went from -0.166 to -1.748 ns through new fanout buffers
+whose nets it could not see, and the partition's chain leaves the ECO out
+until a run shows the fix.
 
 Density fill
 ~~~~~~~~~~~~
 
 The flow's fill draws Metal1 to Metal5 shapes but leaves every one of these
-layers, and Activ, under the kit's global minimum of 35%. Our own fill
+layers, and Activ, under the kit's global minimum of 35%. At the top our
+fill completes the flow's. In the partition our fill draws everything,
+because over the flow's fill Metal2 ended at 34.90%, and its TopMetal2 fill
+keeps out of the bands where the top runs its supply pairs. Our own fill
 (``scripts/fill_tiles.py``) adds shapes on the fill datatypes in the top
 cell of the final GDS, tile by tile, away from every existing shape by the
 kit's fill rules, out of the memories and partitions, and for Activ and
