@@ -115,3 +115,42 @@ supply pairs.
 The views come from the final database with constraints that have no
 ``set_driving_cell``, one corner a session, and the abstract is closed over
 the whole outline on Metal1 to TopMetal1.
+
+Sign-off checks on the third pass
+---------------------------------
+
+``signoff run`` with a copy of the partition's configuration pointed at this
+pass's files ran ``--only
+parasitics,slack,clocks,electrical,routing,antenna,ir,lvs,placement,macros``
+(no record, since the recorded partition run judges the first pass and the
+top is built on it). DRC, the simulations and the proofs were not run on
+this pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first pass (recorded)
+     - third pass
+   * - setup, slow
+     - -2.489 ns, 781 endpoints
+     - -0.166 ns, 12 endpoints, TNS -0.37 ns (color history)
+   * - hold, fast
+     - +0.020 ns
+     - +0.020 ns
+   * - clock-pin slew, typical
+     - 244 ps at one pin
+     - 322 ps at 22 pins (line buffer controller's ``pending`` registers)
+   * - slew and capacitance
+     - 78 and 70 pins over
+     - one pin over, the line buffer's ``A_BIST_BM[3]`` (0.85 ns against the
+       memory's 0.60 ns at slow); ``scan_in[2]`` meets logic with no buffer
+   * - routing, antenna, placement, macros, LVS
+     - pass
+     - pass
+   * - IR drop
+     - 0.12% VDD, 0.10% VSS
+     - 0.14% VDD, 0.09% VSS
+
+The remaining misses are small and local, and the ECO with its fix is the
+next step on this database.

@@ -246,3 +246,30 @@ produce the figure.
        (fill at the partitions' edges and under the supply pairs, kit memory
        pins inside the partitions), front-end deck killed
      - 12.045 mm2 core
+   * - :doc:`dsc_slice_signoff_03`
+     - dsc_slice
+     - recorded full sign-off run of the first routed pass, extracted
+     - -2.489
+     - -722.7
+     - met at every corner
+     - 0
+     - DRC clean with the extra rules, LVS clean
+     - -
+   * - :doc:`dsc_slice_route_03`
+     - dsc_slice
+     - global route repaired, group loop region widened
+     - -0.27
+     - -0.42
+     - -
+     - 0
+     - -
+     - -
+   * - :doc:`dsc_slice_route_03`
+     - dsc_slice
+     - detailed route, own fill, sign-off checks without DRC
+     - -0.166
+     - -0.37
+     - +0.020 (fast)
+     - 0
+     - 0 router violations, 0 antenna; LVS clean
+     - 858,400 um2 of cells

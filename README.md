@@ -9,10 +9,12 @@ chroma upsampling across the slice seams. The slice decoder (`dsc_slice`) is a
 hardened partition placed four times in the top level (`napoli_dsc`), with 16
 SRAMs in all. The design is not signed off. Both levels have been routed to a filled
 GDS, the top merged with its partitions, and each has been through a full
-sign-off run (`runs/dsc_slice_signoff_02.rst`, `runs/napoli_dsc_signoff_01.rst`).
-The partition in those runs is the first routed pass; the second pass, with
-the fitted wire parasitics and the repair margins, did not finish detailed
-routing. Every miss of a run is listed in `signoff/pending`.
+sign-off run whose figures are recorded in `runs/signoff.csv`
+(`runs/dsc_slice_signoff_03.rst`, `runs/napoli_dsc_signoff_02.rst`). Those
+runs judge the first routed partition. A third partition pass, with the
+group loop's region widened, routed clean and reads -0.166 ns on its own
+extraction (`runs/dsc_slice_route_03.rst`); the top has not yet been built
+against it. Every miss of a run is listed in `signoff/pending`.
 
 ![napoli_dsc routed](runs/images/napoli_dsc_route_02.png)
 
@@ -23,14 +25,15 @@ lanes' logic towards the east edge.*
 
 ## Targets and results
 
-Figures come from the runs named. The RTL is frozen at commit d92a525 (see
-below); the layouts were built from the commits their run records give.
+Figures come from the runs named. The RTL was frozen at commit d92a525 and
+changed once since, with a reason (see below); the layouts were built from
+the commits their run records give.
 
 | target | specification | measured | run | status |
 | --- | --- | --- | --- | --- |
 | throughput | at least 470 Mpx/s | 474.8 Mpx/s | bench `test=workload` | met on RTL |
-| core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | sign-off setup -2.489 ns (781 endpoints), hold met at every corner; second pass -2.035 ns at global route | [dsc_slice sign-off](runs/dsc_slice_signoff_02.rst), [second pass](runs/dsc_slice_route_02.rst) | open |
-| core clock, top | same | sign-off setup -1.036 ns (scan inputs into the partitions) and -0.373 ns on lane 2's chroma buffer reads, hold -0.810 ns at slow and -0.197 ns at fast (partition outputs into the lanes) | [napoli_dsc sign-off](runs/napoli_dsc_signoff_01.rst) | open: the tree was balanced for the second pass's partition views |
+| core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | first pass: sign-off setup -2.489 ns (781 endpoints), hold met at every corner; third pass: -0.166 ns on its own extraction | [dsc_slice sign-off](runs/dsc_slice_signoff_03.rst), [third pass](runs/dsc_slice_route_03.rst) | open |
+| core clock, top | same | sign-off setup -1.036 ns (scan inputs into the partitions) and -0.373 ns on lane 2's chroma buffer reads, hold -0.810 ns at slow and -0.197 ns at fast (partition outputs into the lanes) | [napoli_dsc sign-off](runs/napoli_dsc_signoff_02.rst) | open: the tree was balanced for the second pass's partition views |
 | flat timing | both levels' final netlists and SPEF | setup -2.489 ns (inside the partitions), -0.407 ns across the boundary; hold -0.257 ns at fast | `make flat-timing`, [napoli_dsc sign-off](runs/napoli_dsc_signoff_01.rst) | open |
 | utilization | 53% flat over both levels, 1.6:1 | 52.7% placed, 58.3% routed (tree, repair, decap and spares); 1.640:1 | [placement](runs/napoli_dsc_place_02.rst), [routing](runs/napoli_dsc_route_02.rst) | placed met, routed over |
 | channels, pin sides | at most 30 um; stream west, pixels east | 26.46 um; 255 pins on their sides | same | met |
@@ -45,8 +48,8 @@ below); the layouts were built from the commits their run records give.
 | partition size | about 16,000 cells (limit 32,000) | about 47,500 cells after synthesis | partition synthesis | over plan |
 | top size | about 16,000 cells of its own (limit 32,000) | 50,407 in the final netlist, buffers and ties aside | sign-off `size` | over plan |
 | routing, antenna | no router violation, no antenna violation | partition 0 and 0; top 0 and 0 | sign-off `routing`, `antenna` | met |
-| LVS, DRC | clean on the filled, merged GDS | partition: LVS clean, density and the front, back, well and four of six extra decks clean after our fill, two unfinished; top: LVS 299 faults at the partitions' edges (top wires in a strip the top's old abstract left open), DRC not finished, and the partition's TopMetal2 fill under the top's straps gives 73% TopMetal2 density against 70% | [dsc_slice sign-off](runs/dsc_slice_signoff_02.rst), [napoli_dsc sign-off](runs/napoli_dsc_signoff_01.rst) | open |
-| static IR | under 2% a rail, top 1.0% and partition 0.6% | partition passes; top 0.69% (VDD) and 0.60% (VSS) | sign-off `ir` | met |
+| LVS, DRC | clean on the filled, merged GDS | partition: LVS and every deck clean, the kit's extra rules included; top: LVS 299 faults at the partitions' edges (top wires in a strip the top's old abstract left open), back-end deck 20,224 markers (fill at the partitions' edges and under the supply pairs, TopVia1 at the memory column, 4,096 in the kit's memories inside the partitions), TopMetal2 density 73% against 70% | [dsc_slice sign-off](runs/dsc_slice_signoff_03.rst), [napoli_dsc sign-off](runs/napoli_dsc_signoff_02.rst) | open |
+| static IR | under 2% a rail, top 1.0% and partition 0.6% | partition 0.12%; top 1.18% (VDD) and 1.11% (VSS) with the partitions' power | sign-off `ir` | open at the top |
 
 The cell counts are more than twice the plan's estimates. The color history,
 the reader's word queue and the neighbour terms make up most of the
@@ -60,26 +63,39 @@ partition and 1.6:1 for the block (see the partition and top floorplans in
 
 ## RTL freeze
 
-The RTL is frozen at commit d92a525. The routed runs of both levels call for
-no RTL change: their misses come from the clock tree, repair and routing.
-From here on an RTL change needs a reason from a report, a review or a
-failing test, and names it in its commit.
+The RTL is frozen at commit d92a525. From there an RTL change needs a reason
+from a report, a review or a failing test, and names it in its commit. One
+change has been made (commit 910a694): the top's frame queue is a packed
+array, because as an unpacked one synthesis dropped its always-zero lanes
+and renumbered the rest, and the sign-off's `rtl` check, which pairs
+registers by name, then compared different bits (80 registers). Behaviour
+is unchanged; the next top synthesis takes it.
+
+## A fault of the sign-off command
+
+At the top the command checks the kit's memories inside the partition's GDS
+flat, although it takes them as black boxes where they are placed, and
+their own Metal1 pin shapes lie off the 5 nm grid (4,096 markers, all inside
+the partitions' line buffers). The item stays open in `signoff/pending` as a
+fault of the command. `make top-offgrid` (`scripts/check_offgrid.py`) checks
+every other shape of the merged GDS against the grid in its place.
 
 ## Open work
 
 In the order it will be taken:
 
-- The partition's second pass: global routing with the layer adjustments
-  0.65, 0.5 and 0.15 and more room for the prediction cluster's repair
-  cells, detailed routing to no violation, and the ECO stage to a finished
-  reroute. Its TopMetal1 and TopMetal2 fill must stay out of the bands where
-  the top draws its supply pairs.
-- The top from the tree on against the partition's final views, so that the
-  partitions' flops and the lanes are balanced again (hold -0.810 ns), and
-  the scan inputs' setup into the partitions.
-- The spare flops' clock pins in the channels (1.2 ns of slew at 89 pins),
-  one port register's skew, and decap in the last 18 windows.
-- The routed flat utilization (58.3% against 53%).
+- The top from synthesis against the third partition pass: the packed
+  frame queue, the partition's new views (no driving cell in the
+  constraints, abstract closed over the outline), the spare flops' own
+  tree, memory clocks from their capture registers, and the supply taps on
+  the grid. Then its DRC without the fill faults, and LVS at the edges.
+- The top's IR drop (1.18% against 1.0%): more conduction from the north
+  and south taps to the middle channel.
+- A sign-off run of the third partition pass, and the ECO stage with its
+  parasitics fix on both levels.
+- Port skew at one lane-3 link register, decap in the last 18 windows, the
+  routed flat utilization (58.3% against 53%), and the duplicate kit cells
+  in the merged GDS.
 
 ## Using the repository
 
@@ -98,14 +114,16 @@ It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutant
 at both levels, the partition flow through global placement with its checks,
 `signoff run --early` on both levels, the floorplan checks and the quick tests
 of the project's own scripts (scan stitch and shift, decap and spare density,
-flat timing, density fill, netlist cell models), and ends with a line
+flat timing, density fill, abstract rewrite, off-grid check, netlist cell
+models), and ends with a line
 `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to a filled GDS,
 writes the partition's views one corner a session, and runs the sign-off
 command and the project's own checks: scan shift through every chain of the
-finished top, decap and spare density, four-state reset check, flat timing
-across the hierarchy and lane latency on the netlists. It takes
+finished top, decap and spare density, the merged GDS's grid, four-state
+reset check, flat timing across the hierarchy and lane latency on the
+netlists. It takes
 hours and runs outside CI.
 
 The sign-off command covers the gate-level simulation of every bench run on
@@ -116,11 +134,11 @@ Other targets:
 
 | command | what it does |
 | --- | --- |
-| `make slice-synth`, `make slice-gpl`, `make slice-place`, `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-eco`, `make slice-final` | partition flow by stage under `build/dsc_slice`; the final GDS gets our own density fill |
+| `make slice-synth`, `make slice-gpl`, `make slice-place`, `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-eco`, `make slice-final` | partition flow by stage under `build/dsc_slice`; the ECO runs only with `SLICE_ECO=1`; the final GDS gets our own density fill |
 | `make slice-views` | the partition's LEF and one Liberty file per corner, each in a session of its own |
 | `make top-synth`, `make top-place`, `make top-regrid`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | top-level flow by stage under `build/napoli_dsc` |
 | `make rc-fit` | per-layer wire parasitics fitted to the partition's sign-off extraction |
-| `make slice-scan`, `make top-scan`, `make reset-check`, `make flat-timing`, `make lane-netlist`, `make top-density`, `make top-check` | the project's own checks on built netlists |
+| `make slice-scan`, `make top-scan`, `make reset-check`, `make flat-timing`, `make lane-netlist`, `make top-density`, `make top-check`, `make top-offgrid` | the project's own checks on built netlists and layouts |
 | `make signoff` | both levels to GDS and every sign-off check |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
 | `make -C tests/lane` | lane-level latency and value simulation |
