@@ -178,7 +178,7 @@ $(SLICE)/stamps/route: $(SLICE)/stamps/cts FORCE
 
 $(SLICE)/stamps/eco: $(SLICE)/stamps/route FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $< flow/common/eco.tcl flow/common/eco_local.tcl flow/common/eco_extract.tcl; echo "SLICE_ECO=$(SLICE_ECO)"; } > $@.new
+	@{ sha256sum $< flow/common/eco.tcl flow/common/eco_local.tcl flow/common/eco_extract.tcl flow/common/eco_skew.tcl flow/common/clock_tree.tcl; echo "SLICE_ECO=$(SLICE_ECO) $(ECO_SKEW)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE)/stamps/final: $(SLICE)/stamps/eco FORCE
@@ -207,6 +207,16 @@ $(SLICE_RESULTS)/5_3_fillcell.odb: $(SLICE_RESULTS)/5_1_grt.odb
 # and without estimates under the extraction, the timing repair took setup
 # from -0.166 to -1.748 ns, because its new nets had no parasitics.
 SLICE_ECO ?= 1
+# Useful skew in the timing step (flow/common/eco_skew.tcl): the setup
+# slack that the delayed registers' inputs should reach, the slack their
+# outputs keep, the buffers in series at most on one group, the cell, and
+# the delay counted for each (0.09 to 0.13 ns at the slow corner in a trial
+# on the partition's fourth pass). The margin covers the gap between the
+# ECO's timing and sign-off's (0.09 ns at the fourth pass). The settings
+# are given here, not in backend.mk, so that they are inputs of the ECO
+# stage alone.
+ECO_SKEW = ECO_SKEW_MARGIN=0.1 ECO_SKEW_RESERVE=0.5 ECO_SKEW_LEVELS=6 ECO_SKEW_CELL=sg13g2_buf_2 \
+  ECO_SKEW_STEP=0.1
 $(SLICE_RESULTS)/5_route.odb: $(SLICE)/stamps/eco $(SLICE_RESULTS)/5_3_fillcell.odb
 ifeq ($(SLICE_ECO),1)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco_local \
@@ -214,7 +224,8 @@ ifeq ($(SLICE_ECO),1)
 	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco_extract.tcl) RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_INPUT=5_4_local.odb ECO_SPEF=5_4_eco_before.spef
 	$(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_STEP=timing ECO_INPUT=5_4_local.odb ECO_SPEF=5_4_eco_before.spef ECO_OUTPUT=5_route.odb
+	  ECO_STEP=timing ECO_INPUT=5_4_local.odb ECO_SPEF=5_4_eco_before.spef ECO_OUTPUT=5_route.odb \
+	  $(ECO_SKEW)
 else
 	cp $(SLICE_RESULTS)/5_3_fillcell.odb $@
 endif

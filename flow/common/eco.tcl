@@ -3,8 +3,9 @@
 # and FLOW_SDC; the timing step also reads the extraction ECO_SPEF.
 #   local   the local repairs of eco_local.tcl (far clock sinks, far tie
 #           cells, unbuffered inputs), which need no timing
-#   timing  design and timing repair on the extraction of the local step's
-#           database, scaled to each corner as sign-off scales it
+#   timing  useful skew (eco_skew.tcl), then design and timing repair, on
+#           the extraction of the local step's database, scaled to each
+#           corner as sign-off scales it
 # Cells that a step leaves alone stay where they are, and only the nets of
 # new, resized or moved cells are routed again. The local step comes first
 # so that the timing step's extraction already holds its new and moved
@@ -38,6 +39,13 @@ proc eco_read_spef { spef } {
     close $out
     read_spef -corner $scene $corner_spef
   }
+}
+
+# Placement estimates on every net and the extraction over them, so that
+# nets that the repair creates get estimates
+proc eco_parasitics { } {
+  estimate_parasitics -placement
+  eco_read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
 
 proc eco_report { label } {
@@ -92,16 +100,53 @@ if {$step eq "local"} {
   # The extraction covers only the nets it was made from, so every net
   # that the repair creates would be timed with its pins alone: on the
   # partition's third pass design repair's new fanout buffers drove
-  # 0.24 pF unseen and the ECO ended 1.6 ns worse than it began. Placement
-  # estimates go on every net first and the extraction over them, so that
-  # new nets get estimates.
-  estimate_parasitics -placement
-  eco_read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+  # 0.24 pF unseen and the ECO ended 1.6 ns worse than it began, hence
+  # eco_parasitics.
+  eco_parasitics
 
+  # Registers that miss at their inputs with time to spare at their
+  # outputs are clocked later (eco_skew.tcl), ahead of the repair.
+  source $::env(COMMON_FLOW)/eco_skew.tcl
+  set skewed [eco_useful_skew $::env(ECO_SKEW_MARGIN) $::env(ECO_SKEW_RESERVE) \
+    $::env(ECO_SKEW_LEVELS) $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_STEP)]
+  utl::info FLW 938 "ECO timing: $skewed useful-skew buffers inserted."
+  if {$skewed > 0} {
+    eco_report skew
+  }
+
+  # Memories' clock points from their own read and write slack
+  # (eco_skew.tcl), on the top only: the partition's memories keep the
+  # tree builder's clock.
+  if {[env_var_exists_and_non_empty ECO_MEMORY_PATTERN]} {
+    set memories [eco_balance_memory_clocks $::env(ECO_MEMORY_PATTERN) 300 8 $::env(HOLD_SLACK_MARGIN) 0.05]
+    utl::info FLW 939 "ECO timing: $memories memory clocks moved."
+    eco_report memories
+  }
+
+  # Ports that each sign-off mode holds constant by case analysis (the
+  # flow's constraints hold them as the functional mode does) carry nets
+  # that design repair passes over as constant, while sign-off checks their
+  # slew and capacitance in every mode: the top's test_mode net reached
+  # 4.75 ns of slew and a gate behind it 12.7 ns at its fourth global
+  # route. Design repair runs with their case analysis lifted.
+  set held {}
+  if {[env_var_exists_and_non_empty ECO_HELD_PORTS]} {
+    foreach port [get_ports $::env(ECO_HELD_PORTS)] {
+      set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+      if {$value in {0 1}} {
+        lappend held [list $port $value]
+        unset_case_analysis $port
+      }
+    }
+  }
   # Buffer removal under incremental global routing stopped the third
   # pass's ECO with GRT-0703 (a removed buffer's pin left in the routing).
   set ::env(SKIP_BUFFER_REMOVAL) 1
   repair_design_helper
+  foreach entry $held {
+    lassign $entry port value
+    set_case_analysis $value $port
+  }
   repair_timing_helper -setup
   repair_timing_helper -hold
 }

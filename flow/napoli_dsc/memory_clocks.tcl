@@ -28,43 +28,13 @@ proc detach_memory_clocks { pattern } {
   utl::info FLW 940 "Memory clock pins taken off the tree: [llength $::memory_clock_pins]."
 }
 
+source $::env(COMMON_FLOW)/clock_tree.tcl
+
 # Nets of the ungated tree below a root net, each with its driver. The
 # spare flops' tree is left out: its shallow branches looked early enough
 # to take six memories, whose clocks then hung on nothing timed.
 proc ungated_tree_nets { root } {
-  set found {}
-  set queue [list $root]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] && [[$iterm getMTerm] getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![string match sg13g2_buf_* $master] || [string match spare_clock_root* [$inst getName]]} {
-        continue
-      }
-      foreach out [$inst getITerms] {
-        if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
-          lappend found [list [$out getNet] $out]
-          lappend queue [$out getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
-proc sink_count { net } {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} {
-      incr count
-    }
-  }
-  return $count
+  return [clock_buffer_tree_nets $root spare_clock_root*]
 }
 
 proc capture_clock_arrival { inst } {
@@ -107,7 +77,7 @@ proc attach_memory_clocks { max_fanout max_distance early } {
     set nearest_distance 1e30
     foreach branch $tree {
       lassign $branch net driver
-      if {[sink_count $net] >= $max_fanout} {
+      if {[clock_sink_count $net] >= $max_fanout} {
         continue
       }
       lassign [$driver getAvgXY] ok dx dy

@@ -52,14 +52,19 @@ top-route: top-grt
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
 
 # Timing ECO on the routed top, with its extraction and the partitions'
-# final views
+# final views. Its timing step takes the partition's useful-skew settings
+# (ECO_SKEW in the Makefile), moves the kit memories' clock pins along the
+# ungated tree by their read and write slack, and repairs the nets of the
+# ports that every sign-off mode holds constant (flow/common/eco.tcl).
+TOP_ECO_TIMING = ECO_MEMORY_PATTERN='RM_IHPSG13_*' ECO_HELD_PORTS=test_mode
 top-eco: top-route
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_local \
 	  ECO_STEP=local ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_local.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_INPUT=5_4_local.odb ECO_SPEF=5_4_eco_before.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_STEP=timing ECO_INPUT=5_4_local.odb ECO_SPEF=5_4_eco_before.spef ECO_OUTPUT=5_route.odb
+	  ECO_STEP=timing ECO_INPUT=5_4_local.odb ECO_SPEF=5_4_eco_before.spef ECO_OUTPUT=5_route.odb \
+	  $(ECO_SKEW) $(TOP_ECO_TIMING)
 	$(TOP_ORFS) do-5_route.sdc
 
 # The GDS holds the partitions' own GDS, merged by KLayout, with each kit
