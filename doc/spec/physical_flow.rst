@@ -38,9 +38,12 @@ corner.
    * - ECO
      - local repairs first (far clock sinks, far ties, unbuffered inputs, a
        buffer beside a clock port with a long net), then repair on the
-       extraction of their result; only the nets of new, resized or moved
-       cells routed again, decap topped up
-     - ``eco_local.tcl``, ``eco_extract.tcl``, ``eco.tcl``
+       extraction of their result: useful skew, at the top the memories'
+       clock points and the nets behind ports held constant, then design,
+       setup and hold repair; only the nets of new, resized or moved cells
+       routed again, decap topped up
+     - ``eco_local.tcl``, ``eco_extract.tcl``, ``eco_skew.tcl``,
+       ``eco_memory.tcl``, ``clock_tree.tcl``, ``eco.tcl``
    * - finishing
      - the final report, the GDS (at the top merged with the partitions'
        GDS), one copy of each kit cell, then our own density fill
@@ -206,8 +209,43 @@ A session of its own then extracts that database, because extraction drops
 the router's patches from the database it runs on. The timing step reads
 the SPEF once per corner with the capacitance scaled as sign-off scales it,
 removes the filler cells (by name, since decap and filler are both spacer
-cells in this kit), runs design repair, setup repair and hold repair, and
-legalizes with every untouched cell locked. Decap is then topped up where
+cells in this kit), makes the clock edits below, runs design repair, setup
+repair and hold repair, and legalizes with every untouched cell locked.
+
+The clock edits come first, because the hold repair that follows closes
+what they take from hold:
+
+- Useful skew (``eco_skew.tcl``). A register whose data input misses setup
+  by less than 0.1 ns of margin, while its outputs keep more than 0.5 ns,
+  is clocked later: the clock pins of such registers on one leaf net go
+  behind a chain of ``buf_2`` cells at their centre, as many as the miss
+  asks for at 0.1 ns each, six at most, in up to three rounds with the
+  extraction read again between them. The tree builder ignores
+  ``set_clock_latency`` on pins, so the delay has to be a cell. On the
+  partition's fourth pass the color history's ``entries_read`` registers
+  missed by 0.140 ns at sign-off with their clock 0.26 ns ahead of that of
+  the index registers that launch into them, and a second round of timing
+  repair on a copy made the miss worse (-0.200 ns). A trial of the skew
+  alone on that database took the step's setup from -0.370 to +0.104 ns
+  ahead of repair, with hold at the delayed registers' scan inputs at
+  -0.070 ns for the hold repair.
+- Memory clock points (top only, ``eco_memory.tcl``). The tree stage
+  hangs each kit memory on the branch whose arrival comes nearest to that
+  of the registers that capture its read data, less 0.7 ns, and does not
+  see its write paths. The ECO shifts the clock of a memory whose worse
+  side misses the margin so that its input and output setup slacks come
+  out equal: later behind a chain of ``buf_2`` cells at its clock pins
+  (0.1 ns each, six at most), since the ungated tree has no later branch
+  near the lane memories, whose write registers hang behind the lanes'
+  clock gates; earlier by a move to an earlier branch of the ungated tree
+  within 300 um, undone if the worse side gains less than 0.025 ns. On the fourth
+  top lane 3's chroma buffer was clocked 1.19 ns before the register that
+  launches its write data through 8 ns of logic, -0.59 ns at global route.
+- Ports held constant (top only, ``ECO_HELD_PORTS``). Design repair passes
+  over nets that case analysis holds constant, while sign-off checks their
+  slew and capacitance in every mode, so the repair runs with the case
+  analysis of ``test_mode`` lifted. On the fourth top its net had 4.75 ns
+  of slew and a gate behind it 12.7 ns at global route. Decap is then topped up where
 the repair has diluted it. The wires of every net on a new, resized or
 moved cell are removed, and the incremental global route and the detailed
 router rebuild them. Fill cells go back in last. The extraction covers only

@@ -115,11 +115,13 @@ if {$step eq "local"} {
   }
 
   # Memories' clock points from their own read and write slack
-  # (eco_skew.tcl), on the top only: the partition's memories keep the
+  # (eco_memory.tcl), on the top only: the partition's memories keep the
   # tree builder's clock.
   if {[env_var_exists_and_non_empty ECO_MEMORY_PATTERN]} {
-    set memories [eco_balance_memory_clocks $::env(ECO_MEMORY_PATTERN) 300 8 $::env(HOLD_SLACK_MARGIN) 0.05]
-    utl::info FLW 939 "ECO timing: $memories memory clocks moved."
+    source $::env(COMMON_FLOW)/eco_memory.tcl
+    set memories [eco_balance_memory_clocks $::env(ECO_MEMORY_PATTERN) 300 8 $::env(ECO_SKEW_MARGIN) 0.05 \
+      $::env(ECO_SKEW_LEVELS) $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_STEP)]
+    utl::info FLW 939 "ECO timing: $memories memory clocks shifted."
     eco_report memories
   }
 
