@@ -125,7 +125,7 @@ domain's own clock after the pin rises, and the partitions and lanes leave
 reset one core clock later still. A release therefore needs the domain's
 clock running.
 
-At power-up we expect the chip to hold all three resets low until the
+At power-up the chip is expected to hold all three resets low until the
 supplies and ``clk_core`` and ``clk_link`` are stable, and then to release
 ``core_rst_n`` and ``link_rst_n`` in either order. ``link_ready`` stays low
 until both domains are out of reset, so the link layer sends nothing before
@@ -302,7 +302,7 @@ registers in :doc:`interface`. A BIST run takes four steps.
 2. The core stops traffic. ``link_ready`` falls and the scheduler sends no
    advance. When nothing has moved for 128 core clocks, all 16 memories are
    tested in parallel with March C- (10 operations a word, 5,120 clocks for
-   512 words), each by its own engine. By our count from the RTL, the
+   512 words), each by its own engine. Counted from the RTL, the
    request reaches done in about 5,260 core clocks (44 us at 8.4 ns) once
    traffic has drained.
 3. Load BIST_STATUS (``1001``) and read its 18 bits until bit 16 (done) is
@@ -347,7 +347,7 @@ be set on the command line (``HANDOFF``, ``HANDOFF_TOP_FINAL``,
 and ``HANDOFF_TOP_SLICE_VIEWS`` for the partition views that the top was
 built with). The scripts' own test is ``make -C tests/handoff``.
 
-We measured the target on the second routed top and the third partition
+The target was measured on the second routed top and the third partition
 pass with their sign-off output. With four jobs it took 4 min 14 s (14 min of
 CPU). Each of the three Liberty sessions of the top took about a minute at
 1.2 GB, and each ``sta`` read-back of the top about 35 s at 0.6 GB. All 36

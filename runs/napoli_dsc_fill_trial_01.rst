@@ -4,9 +4,9 @@ napoli_dsc: fill across the levels and kit cells in the merged GDS
 The sign-off of the second routed top (:doc:`napoli_dsc_signoff_02`) found
 15,942 markers on the kit's fill rules in its back-end deck and TopMetal2 at
 73.16% of the die against the 70% maximum (TM2.d). Its merged GDS also held
-every kit cell that the partition uses with its shapes twice. We traced
-both to the two levels' GDS and fill, changed the fill and added a repair
-of the merged GDS, and tried the changes on copies of that run's GDS. No
+every kit cell that the partition uses with its shapes twice. Both were
+traced to the two levels' GDS and fill; the fill was changed, a repair of
+the merged GDS added, and the changes tried on copies of that run's GDS. No
 flow stage was run again.
 
 Causes

@@ -30,7 +30,7 @@ large, and the outline follows it.
    * - line buffer (784.48 x 191.34 um)
      - 150,100
 
-At 58% the core needs (746,800 + 300,750) / 0.58 = 1.81 mm2. We keep the
+At 58% the core needs (746,800 + 300,750) / 0.58 = 1.81 mm2. The plan keeps the
 whole block at 1.6:1 with the top's other columns as planned (150 um west
 strip, 840 um memory column, 400 um east strip) and with seven rows (26.46
 um) between stacked partitions. A partition core of W x H then satisfies W x

@@ -387,9 +387,8 @@ is not valid, and the delay buffer writes a word of zero marks and reads one
 that was written in a drain step after the frame's last pixel, so its marks
 are zero too and ``pix_valid`` stays low. The timers, filters and chroma
 reads may move on, but everything they hold is set up again from
-``frame_begin`` and the priming line before the next frame uses it. We ran
-the top-level bench with a scheduler that gave 600 extra steps after every
-drain, and all twelve runs passed.
+``frame_begin`` and the priming line before the next frame uses it. The top-level bench, run with a scheduler
+that gave 600 extra steps after every drain, passed all twelve runs.
 
 Rules chosen for the lane
 ~~~~~~~~~~~~~~~~~~~~~~~~~

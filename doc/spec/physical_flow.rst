@@ -82,12 +82,12 @@ Wire parasitics
 
 Every repair before detailed routing estimates wires from per-layer
 resistance and capacitance. The platform's values were fitted to small
-designs and put Metal5 at 0.086 fF/um, while the extraction of our routed
+designs and put Metal5 at 0.086 fF/um, while the extraction of the routed
 partition gives 0.20. Repair at global route then saw long Metal5 nets at
 half their load, and the partition lost 2.4 ns between global route and
-sign-off. We fit the values per corner to the partition's sign-off
-extraction (``make rc-fit``, ``scripts/fit_layer_rc.py``) and load them from
-the tree on through ``LAYER_PARASITICS_FILE``:
+sign-off. The values are fitted per corner to the partition's sign-off
+extraction (``make rc-fit``, ``scripts/fit_layer_rc.py``), and both levels
+load them from the tree on through ``LAYER_PARASITICS_FILE``:
 
 .. list-table::
    :header-rows: 1

@@ -18,7 +18,7 @@ user-estimate and characterized-block cases of "What will their value be?"
 and "Where will they be located?" in *Voltage drop analysis and
 verification - static (constant-current) sources*.
 
-The method has known limits, and we accept them for this block. An average
+The method has known limits, accepted for this block. An average
 current leaves out the switching peaks, which the decap in every 100 um
 window is there to supply ("Static Power Grid Analysis" in *IR Drop and
 Ground Bounce in Power Grids*). All current is taken from the feed points,
