@@ -178,7 +178,7 @@ $(SLICE)/stamps/route: $(SLICE)/stamps/cts FORCE
 
 $(SLICE)/stamps/eco: $(SLICE)/stamps/route FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $< flow/common/eco.tcl flow/common/eco_local.tcl flow/common/eco_extract.tcl flow/common/eco_skew.tcl flow/common/eco_memory.tcl flow/common/clock_tree.tcl; echo "SLICE_ECO=$(SLICE_ECO) $(ECO_SKEW)"; } > $@.new
+	@{ sha256sum $< flow/common/eco.tcl flow/common/eco_local.tcl flow/common/eco_extract.tcl flow/common/eco_skew.tcl flow/common/eco_memory.tcl flow/common/clock_tree.tcl flow/common/unique_names.tcl; echo "SLICE_ECO=$(SLICE_ECO) $(ECO_SKEW)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SLICE)/stamps/final: $(SLICE)/stamps/eco FORCE

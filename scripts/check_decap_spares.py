@@ -15,7 +15,10 @@ DECAP_CELLS = ["sg13g2_decap_8", "sg13g2_decap_4"]
 TIE_CELLS = ["sg13g2_tielo", "sg13g2_tiehi"]
 # Flop clock pins, which the tree drives rather than a tie
 CLOCK_PINS = {"CLK"}
-SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(\d+)_(\w+)$")
+# Spare cells are spare_<x>_<y>_<k>_<kind>. A buffer that the top's clock
+# tree puts beside a far spare flop's clock pin is named after the flop
+# (<flop>_clock_buffer<n>) and belongs to the tree, not to the cluster.
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(\d+)_(?!\w*_clock_buffer\d*$)(\w+)$")
 
 
 class InputError(Exception):

@@ -224,6 +224,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# insert_buffer numbers cell and net names from one counter, so a new net
+# can take a new cell's name, which no Verilog netlist allows
+source $::env(COMMON_FLOW)/unique_names.tcl
+utl::info FLW 961 "ECO: [unique_net_names] nets renamed apart from cells."
+
 orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
 
 if {$step eq "timing"} {

@@ -111,6 +111,16 @@ def test_spare_clock_on_tie_fails():
     assert "spare_1_1_0_sdfrbpq/CLK on spare_1_1_0_low_0" in failed[0]
 
 
+def test_spare_clock_buffer_belongs_to_the_tree():
+    code, lines = run(CASES / "spare_clock_buffer.def")
+    assert code == 0, "\n".join(lines)
+    assert verdicts(lines)["spare ties"] == "PASS"
+    good = run(CASES / "good.def")[1]
+    clusters = [line for line in lines if line.startswith("PASS  spare area")]
+    assert clusters and clusters[0].split(":")[1].split(",")[0] == \
+        [line for line in good if line.startswith("PASS  spare area")][0].split(":")[1].split(",")[0]
+
+
 def test_spare_area_short_fails():
     code, lines = run(CASES / "good.def", "--spare-fraction", "0.05")
     assert code == 1

@@ -18,7 +18,7 @@ CUT_SITES = 320
 WIDTH = {
     "sg13g2_nand2_1": 4, "sg13g2_nor2_1": 4, "sg13g2_inv_2": 4, "sg13g2_mux2_1": 10,
     "sg13g2_and2_1": 5, "sg13g2_xor2_1": 8, "sg13g2_sdfrbpq_1": 35, "sg13g2_tielo": 4,
-    "sg13g2_tiehi": 4, "sg13g2_decap_8": 7, "sg13g2_decap_4": 4,
+    "sg13g2_tiehi": 4, "sg13g2_decap_8": 7, "sg13g2_decap_4": 4, "sg13g2_buf_2": 5,
 }
 INPUTS = {
     "sg13g2_nand2_1": ["A", "B"], "sg13g2_nor2_1": ["A", "B"], "sg13g2_inv_2": ["A"],
@@ -246,6 +246,17 @@ def main():
     case.nets["clk"].remove(("spare_1_1_0_sdfrbpq", "CLK"))
     case.nets["spare_1_1_0_low_0"].append(("spare_1_1_0_sdfrbpq", "CLK"))
     case.write(out / "spare_clock_tied.def", "One spare flop has its clock tied low, off the clock tree.")
+
+    # The top's tree gives a far spare flop a buffer of its own beside its
+    # clock pin, named after the flop (flow/napoli_dsc/memory_clocks.tcl).
+    case = build()
+    _, line, site = case.components["spare_1_1_0_sdfrbpq"]
+    buffer = "spare_1_1_0_sdfrbpq_clock_buffer7"
+    case.place_near(buffer, "sg13g2_buf_2", line, site)
+    case.nets["clk"].remove(("spare_1_1_0_sdfrbpq", "CLK"))
+    case.nets["clk"].append((buffer, "A"))
+    case.nets["spare_1_1_0_sdfrbpq_clock8"] = [(buffer, "X"), ("spare_1_1_0_sdfrbpq", "CLK")]
+    case.write(out / "spare_clock_buffer.def", "One spare flop is clocked through a tree buffer named after it.")
 
     text = (out / "good.def").read_text().replace("All targets met: decap in every window, a cluster in every square with rows.",
                                                  "One component has a master that no LEF holds.")
