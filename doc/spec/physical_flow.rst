@@ -160,7 +160,11 @@ no branch within 300 um, and on the shared tree they reached 1.2 ns of clock
 slew. They are clocked by a net of their own behind a buffer on the clock
 root, so that the tree builder gives them their own tree, and a spare whose
 clock slew still exceeds 0.1 ns at the slow corner gets a buffer beside its
-clock pin. Their latency matters to nothing.
+clock pin. Their latency matters to nothing. The tree builder takes those
+root buffers off the clock net it rebuilds: on the fourth top four of the
+five were left with an open input, their 242 flops unclocked at sign-off,
+so after the tree each root buffer goes back on the clock port's net, and
+the stage stops if one is not there.
 
 Decap and spares
 ~~~~~~~~~~~~~~~~

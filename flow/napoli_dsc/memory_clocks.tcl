@@ -176,6 +176,38 @@ proc build_spare_clock_net { root_name pattern } {
   utl::info FLW 944 "Spare flop clock pins behind their own root buffers: $count in [dict size $bands] bands."
 }
 
+# The tree builder takes the spare trees' root buffers off the clock net
+# it rebuilds: on the fourth top four of the five were left with an open
+# input (their flops unclocked, 242 registers at sign-off), and the fifth
+# hung on a delay chain of the register tree. After the tree each root
+# buffer goes back on the clock port's net.
+proc reattach_spare_clock_roots { root_name pattern } {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $root_name] getNet]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} {
+      continue
+    }
+    set input [$inst findITerm A]
+    if {[$input getNet] eq $root} {
+      continue
+    }
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $root
+    incr moved
+  }
+  utl::info FLW 962 "Spare clock root buffers put back on [$root getName]: $moved."
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst findITerm A] getNet] ne $root} {
+      utl::error FLW 963 "Spare clock root [$inst getName] is not on [$root getName]."
+    }
+  }
+  return $moved
+}
+
 # A spare flop far from the spare tree's last branch gets a buffer beside
 # its clock pin, since the tree builder ran the last wire straight to it
 # (0.46 ns of clock slew at the slow corner in the trial).

@@ -4,6 +4,7 @@
 # period, its write data needs a long hold time and its address has slack
 # to spare. At 0.3 ns lane 2's chroma reads missed by 0.37 ns.
 set ::clock_tree_built 1
+reattach_spare_clock_roots clk_core spare_clock_root_*
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
