@@ -34,13 +34,20 @@ proc eco_split_far_clock_sinks { max_um cluster_um far_cell near_cell } {
   set cluster_dbu [eco_dbu $cluster_um]
   set nets {}
   foreach inst [$block getInsts] {
-    # Registers only: a clock gate moved behind two more buffers would
-    # shift its whole branch against the free registers.
+    # Registers and latches only: a clock gate moved behind two more
+    # buffers would shift its whole branch against the free registers.
     set master [$inst getMaster]
-    if {![$master isSequential] || [string match *lgcp* [$master getName]]} {
+    if {!([$master isSequential] || [$master findMTerm GATE_N] ne "NULL")
+        || [string match *lgcp* [$master getName]]} {
       continue
     }
+    # A scan lockup latch's clock pin is GATE_N: on the fourth top four of
+    # them, on long branches, reached 826 ps of clock slew at the typical
+    # corner while this step looked at CLK pins only.
     set clk [$inst findITerm CLK]
+    if {$clk eq "NULL"} {
+      set clk [$inst findITerm GATE_N]
+    }
     if {$clk eq "NULL" || [$clk getNet] eq "NULL"} {
       continue
     }
