@@ -35,9 +35,12 @@ rows S1 to S6 from a second review of the plan.
        ``dsc_slice_route_03``). The fourth pass, with the flow no longer
        timing paths from the held scan enable, reads -0.140 ns at two
        color-history endpoints after its ECO, in the sign-off's own timing
-       check (run ``dsc_slice_route_05``); the recorded sign-off runs still
-       judge the first pass (runs ``dsc_slice_signoff_03``,
-       ``napoli_dsc_signoff_02``). Open.
+       check (run ``dsc_slice_route_05``). With useful skew in the ECO the
+       same pass meets setup at +0.044 ns and hold at +0.020 ns in the
+       sign-off (run ``dsc_slice_eco_06``), and the fourth top, finished
+       on that partition's views, meets +0.129 ns and +0.0015 ns in every
+       mode and corner (run ``napoli_dsc_route_04``). Closed in timing at
+       both levels; the top's recorded run is still to come.
    * - R2
      - Lane i's first pixels need lane i-1's last chroma of the same line, and
        4:2:0 needs chroma line k+2 for output line 2k+1. Four slice lines plus 13
@@ -94,8 +97,12 @@ rows S1 to S6 from a second review of the plan.
        ``BIST_EN`` change. The partition has ``bist_fail[1:0]``.
      - Bench runs ``test=bist`` and both ``test=bist_fault`` runs pass on RTL,
        and on the partition's synthesized and final netlists in the sign-off
-       gate-level check (run ``dsc_slice_signoff_01``). The top's final
-       netlist is still open.
+       gate-level check (runs ``dsc_slice_signoff_01``, ``dsc_slice_eco_06``),
+       and on the fourth top's final netlist with its four partitions'
+       final netlists, with a stuck bit planted in the line buffer of
+       ``u_slice2`` and in ``u_slice1``'s rate buffer and lane 3's delay
+       buffer: 24 of 24 gate-level runs (run ``napoli_dsc_route_04``,
+       ``--only function``). Closed.
    * - R9
      - Scanning the reset synchronizers lets shift data reset a whole domain.
      - high
