@@ -358,29 +358,54 @@ failed on 16 of them, by up to 0.663 ns.
 Open items
 ----------
 
-To be filled from the release run.
+The figures of the latest layouts of both levels: the partition's ECO-06
+pass with its full recorded sign-off run (run ``dsc_slice_eco_06``), and
+the fourth top, finished on that partition's views, LEF and GDS, with its
+sign-off run in parts (run ``napoli_dsc_route_04``). The release run is
+still to come, and these figures change with it.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - figure
-     - cause
+     - cause or state
    * - worst setup slack, ``func``, slow corner
-     -
-     -
+     - partition +0.044 ns; top +0.129 ns
+     - met; the top's is a memory read in lane 3's chroma buffer
    * - worst hold slack, every mode, fast corner
-     -
-     -
+     - partition +0.020 ns; top +0.0015 ns
+     - met
    * - static drop from the taps, VDD and VSS
-     -
-     -
+     - top 14.5 mV (1.21%) and 11.4 mV (0.95%), against its 1.35%;
+       partition 1.86 mV (0.155%) and 1.34 mV (0.111%), against its 0.25%
+     - met, with ideal sources at the taps; the chip grid's drop comes on
+       top (see Supply)
    * - power at the workload, and mean current a tap
-     -
-     -
+     - 280 mW for the block with its four partitions (45.48 mW each);
+       23.3 mA a tap on each rail's ten taps
+     - from the sign-off's simulated workload at 8.4 ns
    * - clock insertion delay of each clock at each corner
-     -
-     -
+     - ``clk_core`` at the top's registers 6.43 to 8.12 ns (slow), 4.14 to
+       5.40 ns (typical), 2.89 to 3.78 ns (fast); ``clk_link`` 0.95 to
+       1.01, 0.60 to 0.64, 0.40 to 0.43 ns; ``jtag_tck`` 0.72 to 0.78,
+       0.47 to 0.51, 0.32 to 0.35 ns; inside a partition, from its clock
+       pin, 3.32 to 4.29, 2.17 to 2.77 and 1.49 to 1.93 ns
+     - the top's ``clk_core`` tree is balanced against the partitions'
+       own insertion delay, which its registers wait for
+   * - spare flops of the top
+     - 242 of 284 unclocked
+     - the tree builder left four of the five spare trees' root buffers
+       with an open input; fixed in the flow from the next tree build
+   * - clock pin slew, typical corner
+     - four scan lockup latches at up to 826 ps against 150 ps
+     - far from their branch; the ECO now splits them off
+   * - memory output load
+     - lane 1 chroma buffer ``A_DOUT[51]`` at 66.73 fF against 64 fF
+     - a buffer beside the pin in the next ECO
+   * - decap in 100 um windows
+     - 23 of 512 top windows under 5%
+     - windows whose rows the logic fills
    * - pin positions against the committed pin table
-     -
-     -
+     - not compared on the fourth top
+     - ``make handoff-doc`` writes the table from the final abstract

@@ -345,11 +345,31 @@ produce the figure.
      - 53.3% flat placed, 1.640:1
    * - :doc:`napoli_dsc_route_04`
      - napoli_dsc
-     - tree and global route on the partition's final views (detailed route
-       not finished)
+     - tree and global route on the partition's fourth-pass views
      - -0.59
      - -10.79
      - +0.080 (repair)
      - 0
      - -
+     - -
+   * - :doc:`dsc_slice_eco_06`
+     - dsc_slice
+     - the fourth pass's ECO timing step again with useful skew (39 clock
+       buffers on 18 groups), filled, views; full recorded sign-off
+     - +0.044
+     - 0
+     - +0.020 (fast)
+     - 0
+     - 0 router violations, 0 antenna; LVS clean, DRC 0 with the extra rules; SIGNOFF PASS
+     - -
+   * - :doc:`napoli_dsc_route_04`
+     - napoli_dsc
+     - detailed route, ECO (local; timing with useful skew, the memory
+       clock shift and the held port's repair), filled, merged; sign-off
+       in parts
+     - +0.129
+     - 0
+     - +0.0015 (fast)
+     - 0
+     - 0 router violations, 0 antenna; LVS clean; DRC not finished
      - -

@@ -43,7 +43,8 @@ corner.
        setup and hold repair; only the nets of new, resized or moved cells
        routed again, decap topped up
      - ``eco_local.tcl``, ``eco_extract.tcl``, ``eco_skew.tcl``,
-       ``eco_memory.tcl``, ``clock_tree.tcl``, ``eco.tcl``
+       ``eco_memory.tcl``, ``clock_tree.tcl``, ``unique_names.tcl``,
+       ``eco.tcl``
    * - finishing
      - the final report, the GDS (at the top merged with the partitions'
        GDS), one copy of each kit cell, then our own density fill
@@ -197,8 +198,8 @@ The ECO stage
 
 The ECO stage works on the routed database before finishing, in two steps
 of a session each. The local step makes repairs that need no timing. A
-register whose clock pin lies more than 400 um from the buffer that drives
-it gets, with its neighbours, a buffer at their centre, fed by a second
+register or scan lockup latch whose clock pin lies more than 400 um from
+the buffer that drives it gets, with its neighbours, a buffer at their centre, fed by a second
 buffer beside the driver, so that neither the far nor the near sinks see
 the long wire. On the third partition pass the tree builder had clustered
 line buffer controller registers with leaves up to 1.9 mm away (322 ps of
@@ -242,15 +243,16 @@ what they take from hold:
   (0.1 ns each, six at most), since the ungated tree has no later branch
   near the lane memories, whose write registers hang behind the lanes'
   clock gates; earlier by a move to an earlier branch of the ungated tree
-  within 300 um, undone if the worse side gains less than 0.025 ns. On the fourth
-  top lane 3's chroma buffer was clocked 1.19 ns before the register that
+  within 300 um, undone if the worse side gains less than 0.025 ns. On
+  the fourth top lane 3's chroma buffer was clocked 1.19 ns before the register that
   launches its write data through 8 ns of logic, -0.59 ns at global route.
 - Ports held constant (top only, ``ECO_HELD_PORTS``). Design repair passes
   over nets that case analysis holds constant, while sign-off checks their
   slew and capacitance in every mode, so the repair runs with the case
   analysis of ``test_mode`` lifted. On the fourth top its net had 4.75 ns
-  of slew and a gate behind it 12.7 ns at global route. Decap is then topped up where
-the repair has diluted it. The wires of every net on a new, resized or
+  of slew and a gate behind it 12.7 ns at global route.
+
+Decap is then topped up where the repair has diluted it. The wires of every net on a new, resized or
 moved cell are removed, and the incremental global route and the detailed
 router rebuild them. Fill cells go back in last. The extraction covers only
 the nets that existed, so the ECO first puts placement estimates on every
@@ -258,7 +260,11 @@ net and reads the extraction over them, and the repair's new nets are
 timed. Without that, the third partition pass went from -0.166 to
 -1.748 ns through new fanout buffers whose nets it could not see. Buffer
 removal is left out, because removing a buffer under incremental global
-routing stopped the repair with GRT-0703.
+routing stopped the repair with GRT-0703. Before each step writes its
+database, a net that shares its name with a cell is renamed
+(``unique_names.tcl``): ``insert_buffer`` numbers cell and net names from
+one counter, and on the fourth top a buffer and the next insertion's net
+were both ``eco_clock_port17965``, which no Verilog netlist allows.
 
 Density fill
 ~~~~~~~~~~~~

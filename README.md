@@ -7,21 +7,25 @@ decoders that run in lockstep at one pixel a clock each, and leaves as four
 30-bit YCbCr 4:4:4 lanes after 4-tap vertical and polyphase horizontal
 chroma upsampling across the slice seams. The slice decoder (`dsc_slice`) is a
 hardened partition placed four times in the top level (`napoli_dsc`), with 16
-SRAMs in all. The design is not signed off.
+SRAMs in all. The partition is signed off; the block is not.
 
-Both levels have been routed to a filled, merged GDS and through a full
-sign-off run, whose figures are in `runs/signoff.csv`
-(`runs/dsc_slice_signoff_03.rst`, `runs/napoli_dsc_signoff_02.rst`); those
-runs judge earlier passes. The partition's fourth pass, rebuilt from
-synthesis with the flow as committed, is routed, filled and viewed, and the
-sign-off's checks other than DRC find one class of miss on it: setup
--0.140 ns at two color-history endpoints (`runs/dsc_slice_route_05.rst`).
-The top's fourth pass is placed at 53.3% with -0.008 ns, and its clock
-tree and global route on that partition's final views read -0.59 ns, on
-lane 3's chroma buffer writes (`runs/napoli_dsc_route_04.rst`).
-Every miss of a run is listed in `signoff/pending`.
+Both levels are routed to a filled, merged GDS. The partition's fourth
+pass, with useful skew in its ECO, meets timing in the sign-off (setup
++0.044 ns, hold +0.020 ns), and its full recorded run, DRC with the kit's
+extra rules included, says SIGNOFF PASS (`runs/dsc_slice_eco_06.rst`).
+The fourth top, finished on that partition's views, LEF and GDS, meets
+setup (+0.129 ns) and hold (+0.0015 ns) in every mode and corner, static
+IR with the partitions' power (VDD 1.21%, VSS 0.95% against its 1.35%),
+LVS (clean, the partitions judged by their own passing run) and the
+gate-level and BIST runs on its final netlist. Its sign-off was run in
+parts, not yet as one recorded run; it still fails on four spare-tree
+root buffers left open by the tree builder (242 spare flops unclocked),
+one memory output over its capacitance limit and four scan lockup latches
+over the clock slew limit, and its DRC run had not ended at the close
+(`runs/napoli_dsc_route_04.rst`). Every miss is listed in
+`signoff/pending`.
 
-![napoli_dsc routed](runs/images/napoli_dsc_route_02.png)
+![napoli_dsc routed](runs/images/napoli_dsc_route_04.png)
 
 *The routed block: the four partitions in one column, the stream logic in
 the 300 um west strip beside its pins, the memory column with each lane's
@@ -37,24 +41,24 @@ the commits their run records give.
 | target | specification | measured | run | status |
 | --- | --- | --- | --- | --- |
 | throughput | at least 470 Mpx/s | 474.8 Mpx/s | bench `test=workload` | met on RTL |
-| core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | fourth pass: setup -0.140 ns at 2 of 10,488 endpoints (color history read), hold met; recorded run of the first pass: -2.489 ns | [fourth pass](runs/dsc_slice_route_05.rst), [recorded run](runs/dsc_slice_signoff_03.rst) | open |
-| core clock, top | same | recorded run of the second top: setup -1.036 ns, hold -0.810 ns at slow and -0.197 ns at fast; fourth top: -0.008 ns when placed | [napoli_dsc sign-off](runs/napoli_dsc_signoff_02.rst), [fourth top](runs/napoli_dsc_route_04.rst) | open |
+| core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | fourth pass with useful skew in its ECO: setup +0.044 ns, hold +0.020 ns in every mode and corner | [ECO-06 and its recorded run](runs/dsc_slice_eco_06.rst) | met |
+| core clock, top | same | fourth top: setup +0.129 ns (lane 3 chroma buffer read), hold +0.0015 ns at fast, in every mode; recorded run of the second top: -1.036 ns | [fourth top](runs/napoli_dsc_route_04.rst), [napoli_dsc sign-off](runs/napoli_dsc_signoff_02.rst) | met, to be shown by a recorded run |
 | flat timing | both levels' final netlists and SPEF | setup -2.489 ns (inside the partitions), -0.407 ns across the boundary; hold -0.257 ns at fast | `make flat-timing`, [napoli_dsc sign-off](runs/napoli_dsc_signoff_01.rst) | open |
 | utilization | 53% flat over both levels' cells and the memories, measured when placed; 1.6:1 | 53.3% placed, 1.640:1 (fourth top); 58.3% on the second routed top, reported beside it | [fourth top](runs/napoli_dsc_route_04.rst), [routing](runs/napoli_dsc_route_02.rst) | met |
 | channels, pin sides | at most 30 um; stream west, pixels east | 26.46 um; 255 pins on their sides | same | met |
 | lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel, RTL, synthesized and final netlists | `make -C tests/lane`, `make lane-netlist` | met |
 | bench | every run passes on RTL | 12 of 12 runs | `signoff run signoff/napoli_dsc.toml --only bench` | met |
-| gate-level and BIST | every run on the final netlist, BIST with a faulty memory | 24 of 24 at each level; the partition's fourth pass 24 of 24 again | sign-off `gatesim` | met |
+| gate-level and BIST | every run on the final netlist, BIST with a faulty memory | 24 of 24 at each level, on the partition's ECO-06 netlist and on the fourth top's final netlist with its partitions | sign-off `gatesim` | met |
 | coverage | 90% of lines and branches | top 98.4% and 97.1%; partition 99.5% and 98.1% | `--only coverage` at each level, in CI | met |
 | mutants | 26 of 30 and 14 of 20 caught | pass at both levels, and on the partition's fourth pass | sign-off `mutants` at each level | met |
-| scan | chains of at most 2,000, one clock each, lockup latches | 16 partition chains of 1,271 and the top's 5 x 1,632 + 546, all 22 shifted through the final netlists without a mismatch | `make top-scan` | met |
+| scan | chains of at most 2,000, one clock each, lockup latches | 16 partition chains of 1,271 and the top's 5 x 1,632 + 546, all 22 shifted through the fourth top's final netlists without a mismatch (8,197 clocks) | `make top-scan` | met |
 | crossings | every crossing listed and of a known scheme | partition 4 of 4, top 7 of 7 | sign-off `crossings` | met |
-| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition fourth pass: worst window 5.49%, every window with usable rows holds decap, spares 2.21%, every square covered; top: 18 of 394 windows and 11 of 296 squares short on the second routed top | `make slice-density`, `make top-density` | met in the partition, open at the top |
+| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 5.50%, spares 2.21%, every square covered; fourth top: 23 of 512 windows short (full rows), spares 2.80%, every square covered | `make slice-density`, `make top-density` | met in the partition, decap windows open at the top |
 | partition size | about 48,000 cells; the sign-off plans 96,000 and allows 1.5 times that | 42,210 cells in the synthesized netlist as the sign-off counts them | sign-off `size` | met |
-| top size | about 50,000 cells of its own; the sign-off plans 100,000 and allows 1.5 times that | 50,407 in the final netlist of the second top, buffers and ties aside | sign-off `size` | met by figure, to be shown by a run |
-| routing, antenna | no router violation, no antenna violation | partition fourth pass 0 and 0; second top 0 and 0 | sign-off `routing`, `antenna` | met |
-| LVS, DRC | clean on the filled, merged GDS | partition: fourth pass LVS clean, DRC not yet run; first pass LVS and every deck clean, the kit's extra rules included; second top: LVS 299 faults at the partitions' edges (top wires in a strip the top's old abstract left open), back-end deck 20,224 markers (fill at the partitions' edges and under the supply pairs, TopVia1 at the memory column, 4,096 in the kit's memories inside the partitions), TopMetal2 density 73% against 70% | [fourth pass](runs/dsc_slice_route_05.rst), [dsc_slice sign-off](runs/dsc_slice_signoff_03.rst), [napoli_dsc sign-off](runs/napoli_dsc_signoff_02.rst) | open |
-| static IR | under 1.6% a rail at the workload's power (2% at 1.25 times): top 1.35%, partition 0.25% | partition fourth pass 0.155% at 45.4 mW; second top 1.18% (VDD) and 1.11% (VSS) with the partitions' power | sign-off `ir` | met in the partition, top to be shown by a run |
+| top size | about 50,000 cells of its own; the sign-off plans 100,000 and allows 1.5 times that | within the limit in the fourth top's sign-off (the partitions' cells not counted) | sign-off `size` | met |
+| routing, antenna | no router violation, no antenna violation | partition ECO-06 0 and 0; fourth top 0 and 0 | sign-off `routing`, `antenna` | met |
+| LVS, DRC | clean on the filled, merged GDS | partition ECO-06: LVS clean, DRC 0 markers with the kit's extra rules (recorded run); fourth top: LVS clean; its DRC run had not ended at the close, so DRC is not judged on it | [ECO-06](runs/dsc_slice_eco_06.rst), [fourth top](runs/napoli_dsc_route_04.rst) | met in the partition, open at the top |
+| static IR | under 1.6% a rail at the workload's power (2% at 1.25 times): top 1.35%, partition 0.25% | partition 0.155%; fourth top VDD 1.21% (14.5 mV), VSS 0.95% (11.4 mV) at 280 mW with each partition's 45.48 mW | sign-off `ir` | met |
 
 The first synthesis gave more than twice the plan's first estimates, and the
 planned sizes were set again from it. The color history,
@@ -92,19 +96,21 @@ the markers remain with that is shown by the next sign-off run of the top.
 
 In the order it will be taken:
 
-- The partition's last setup miss (-0.140 ns, two color-history
-  endpoints): the read registers' clock delayed by what their outputs have
-  to spare, or the index registers taken off their late branch; a second
-  timing round of the ECO, tried on a copy, ended at -0.200 ns. Then its
-  full recorded sign-off run with the DRC decks.
-- The top from its clock tree on the partition's final views: global and
-  detailed routing, the ECO with the clock port buffer, the final GDS with
-  each kit cell once and fill kept inside each level, and its sign-off run
-  (DRC front-end deck run alone), with decap and spares checked after the
-  ECO and LVS at the partitions' edges.
-- Flat timing, lane latency, scan shift through all 22 chains and the
-  four-state reset check on the final netlists, then the hand-off views and
-  release 1.0.
+- The fourth top's three classes of miss, each fixed at its cause in the
+  committed flow, on the routed database by a scripted ECO or from the
+  tree on: the spare trees' root buffers back on the clock port's net
+  (242 spare flops unclocked, four open inputs), a buffer beside lane 1's
+  chroma buffer read data pin (66.73 against 64 fF), and the scan lockup
+  latches' clock pins in the ECO's far-sink split (826 ps against 150 ps at
+  typical, four pins); and 23 decap windows whose rows the logic fills.
+- The top's DRC on this layout and its full recorded sign-off run.
+- Flat timing, lane latency and the four-state reset check on the final
+  netlists of both levels, the hand-off views (`make handoff`), then
+  release 1.0 from one `make signoff`.
+- A full `make signoff` from an empty build takes more than one session
+  with this flow (the partition about 5 hours with its sign-off, the top
+  about 6 more), so it depends on the build cache surviving between
+  sessions.
 
 ## Using the repository
 
