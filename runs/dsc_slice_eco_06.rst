@@ -181,3 +181,9 @@ on this layout, with DRC and the kit's extra rules, from 18:21 to 21:03
 This is the partition's first SIGNOFF PASS. The levels, goals, faults and
 record checks have nothing to judge at this level.
 
+The layout was built with the flow of commit a902373. Later commits change
+the ECO's inputs: nets that share a cell's name are renamed before each
+step writes its database (none did in this partition), and the local step
+also splits off far scan lockup latches. ``make`` therefore runs the
+partition's ECO again from the committed flow, and that rebuild may differ
+from the layout signed off here; the next full run is taken on it.
