@@ -11,12 +11,22 @@
 # so that the timing step's extraction already holds its new and moved
 # wires: read over an older extraction, they would be timed with the old
 # wires' parasitics.
+# ECO_ROUND (optional) marks a later round's reports and extraction apart
+# from the first's; ECO_LOCAL_TCL (optional) is a level's own script for
+# the local step, which may add nets to ::eco_rewire_nets, the nets whose
+# wires are rebuilt although none of their cells moved.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_1_grt.sdc
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set ::eco_rewire_nets {}
+set round ""
+if {[env_var_exists_and_non_empty ECO_ROUND]} {
+  set round "_r$::env(ECO_ROUND)"
+}
+set ::eco_timing_report $::env(REPORTS_DIR)/eco_timing$round.rpt
 
 # Sign-off scales the extracted capacitance by corner (C_UNIT of its SPEF).
 set ::eco_cap_scale {slow 1.12 typ 1.0 fast 0.88}
@@ -49,7 +59,7 @@ proc eco_parasitics { } {
 }
 
 proc eco_report { label } {
-  set path $::env(REPORTS_DIR)/eco_timing.rpt
+  set path $::eco_timing_report
   set out [open $path a]
   puts $out [format "%-8s setup WNS %7.3f ns TNS %9.3f ns, hold WNS %7.3f ns TNS %8.3f ns, slew %d, capacitance %d" \
     $label [sta::worst_slack -max] [sta::total_negative_slack -max] \
@@ -63,10 +73,10 @@ if {$step ni {local timing}} {
   utl::error FLW 936 "ECO_STEP is '$step', not local or timing."
 }
 if {$step eq "timing"} {
-  file delete $::env(REPORTS_DIR)/eco_timing.rpt
+  file delete $::eco_timing_report
   eco_read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
   eco_report before
-  report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_before_setup.rpt
+  report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_before_setup$round.rpt
 }
 
 # Cells and places before the repair
@@ -96,6 +106,9 @@ if {$step eq "local"} {
   set clocks [eco_split_far_clock_sinks 400 200 sg13g2_buf_8 sg13g2_buf_16]
   set ports [eco_buffer_far_clock_ports 400 sg13g2_buf_16]
   utl::info FLW 937 "ECO local: $inputs inputs buffered, $ties tie cells moved, $clocks far clock-sink groups buffered, $ports clock ports buffered."
+  if {[env_var_exists_and_non_empty ECO_LOCAL_TCL]} {
+    source $::env(ECO_LOCAL_TCL)
+  }
 } else {
   # The extraction covers only the nets it was made from, so every net
   # that the repair creates would be timed with its pins alone: on the
@@ -123,6 +136,10 @@ if {$step eq "local"} {
       $::env(ECO_SKEW_LEVELS) $::env(ECO_SKEW_CELL) $::env(ECO_SKEW_STEP)]
     utl::info FLW 939 "ECO timing: $memories memory clocks shifted."
     eco_report memories
+    # The kit memories' output pins allow 64 fF: a pin over 58 fF (nine
+    # tenths) gets a buffer, which leaves room for the ECO's own routing.
+    set outputs [eco_buffer_memory_outputs $::env(ECO_MEMORY_PATTERN) 0.058 sg13g2_buf_4]
+    utl::info FLW 968 "ECO timing: $outputs memory output pins buffered."
   }
 
   # Ports that each sign-off mode holds constant by case analysis (the
@@ -189,6 +206,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $::eco_rewire_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 969 "ECO: net $name to be rewired is not in the design."
+  }
+  dict set touched_nets $name $net
+}
 set destroyed 0
 dict for {name net} $touched_nets {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -202,9 +226,9 @@ dict for {name net} $touched_nets {
 }
 utl::info FLW 933 "ECO: $changed cells new, resized or moved; wires of $destroyed nets removed."
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco$round.rpt
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc$round.rpt -verbose 1]
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
@@ -215,7 +239,7 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
   detailed_route {*}$route_args
   incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas$round.log
 if {![design_is_routed]} {
   utl::error FLW 934 "Nets are left unrouted after the ECO."
 }
@@ -235,9 +259,9 @@ if {$step eq "timing"} {
   # The figures after the ECO, from an extraction of the written database
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-  eco_read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+  write_spef $::env(RESULTS_DIR)/5_4_eco_after$round.spef
+  eco_read_spef $::env(RESULTS_DIR)/5_4_eco_after$round.spef
   eco_report after
-  report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_after_setup.rpt
-  report_checks -path_delay min -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_after_hold.rpt
+  report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_after_setup$round.rpt
+  report_checks -path_delay min -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/eco_after_hold$round.rpt
 }

@@ -86,7 +86,7 @@ proc eco_split_far_clock_sinks { max_um cluster_um far_cell near_cell } {
         lassign [$sink getAvgXY] ok x y
         incr sx $x
         incr sy $y
-        lappend pins [get_pins [[$sink getInst] getName]/CLK]
+        lappend pins [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
       }
       set n [llength $group]
       set dbu [$block getDbUnitsPerMicron]

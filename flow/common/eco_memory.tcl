@@ -186,3 +186,57 @@ proc eco_balance_memory_clocks { pattern max_um max_fanout need min_gain max_lev
   }
   return $moved
 }
+
+# Memory output pins over their load limit. Design repair leaves a kit
+# memory's read data pins as they are: on the fourth top lane 1's chroma
+# buffer drove 66.73 fF at the slow corner from A_DOUT[51] on its wire to
+# the read register, against the memory's 64 fF. Each output pin of a
+# memory whose net's capacitance, at the worst of the loaded corners, is
+# over max_pf gets a buffer beside the pin that takes every load.
+proc eco_buffer_memory_outputs { pattern max_pf cell } {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set sta_net [get_nets [$net getName]]
+      set cap 0.0
+      foreach scene [sta::scenes] {
+        set c [expr {[$sta_net capacitance $scene max] * 1e12}]
+        if {$c > $cap} {
+          set cap $c
+        }
+      }
+      if {$cap <= $max_pf} {
+        continue
+      }
+      set loads {}
+      foreach other [$net getITerms] {
+        if {$other ne $iterm} {
+          lappend loads [get_pins [[$other getInst] getName]/[[$other getMTerm] getName]]
+        }
+      }
+      if {![llength $loads] || [llength [$net getBTerms]]} {
+        utl::warn FLW 966 "[$inst getName]/[[$iterm getMTerm] getName]: [format %.4f $cap] pF, not buffered (no cell loads, or a port)."
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      set dbu [$block getDbUnitsPerMicron]
+      set name [get_full_name [insert_buffer -buffer_cell $cell -net $sta_net -load_pins $loads \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_memory_out -net_name eco_memory_out]]
+      utl::info FLW 967 "ECO: [$inst getName]/[[$iterm getMTerm] getName] at [format %.4f $cap] pF buffered by $name."
+      incr count
+    }
+  }
+  return $count
+}

@@ -41,7 +41,7 @@ top-regrid:
 	  REGRID_INPUT=3_place.odb REGRID_OUTPUT=3_place.odb
 
 # Clock tree, routing and finishing, each from the stage before
-.PHONY: top-regrid top-cts top-grt top-route top-eco top-final top-density top-mode-timing
+.PHONY: top-regrid top-cts top-grt top-route top-eco top-eco2 top-final top-density top-mode-timing
 top-cts: top-place
 	$(TOP_ORFS) do-4_1_cts do-4_cts
 
@@ -57,9 +57,10 @@ top-route: top-grt
 # ungated tree by their read and write slack, and repairs the nets of the
 # ports that every sign-off mode holds constant (flow/common/eco.tcl).
 TOP_ECO_TIMING = ECO_MEMORY_PATTERN='RM_IHPSG13_*' ECO_HELD_PORTS=test_mode
+TOP_ECO_LOCAL = ECO_LOCAL_TCL=$(TOP_ROOT)/flow/napoli_dsc/eco_local.tcl
 top-eco: top-route
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_local \
-	  ECO_STEP=local ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_local.odb
+	  ECO_STEP=local ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_local.odb $(TOP_ECO_LOCAL)
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
 	  ECO_INPUT=5_4_local.odb ECO_SPEF=5_4_eco_before.spef
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
@@ -67,11 +68,30 @@ top-eco: top-route
 	  $(ECO_SKEW) $(TOP_ECO_TIMING)
 	$(TOP_ORFS) do-5_route.sdc
 
+# A second round of the same two steps on the first round's result, ahead
+# of finishing. The first round's own edits are routed and extracted only
+# at its end, so what they leave (a net that its new wires pushed over a
+# limit, a clock pin that a moved cell left far from its buffer) is seen
+# here. On the fourth top it also made the repairs added to the ECO after
+# that top's first round: the spare trees' roots, the lockup latches' clock
+# pins and the memories' output loads. The first round's database stays as
+# 5_5_eco_round1.odb, and this round's reports carry _r2.
+top-eco2: top-eco
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_eco_round1.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_local \
+	  ECO_STEP=local ECO_ROUND=2 ECO_INPUT=5_5_eco_round1.odb ECO_OUTPUT=5_5_local.odb $(TOP_ECO_LOCAL)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract \
+	  ECO_INPUT=5_5_local.odb ECO_SPEF=5_5_eco_before.spef
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco \
+	  ECO_STEP=timing ECO_ROUND=2 ECO_INPUT=5_5_local.odb ECO_SPEF=5_5_eco_before.spef ECO_OUTPUT=5_route.odb \
+	  $(ECO_SKEW) $(TOP_ECO_TIMING)
+	$(TOP_ORFS) do-5_route.sdc
+
 # The GDS holds the partitions' own GDS, merged by KLayout, with each kit
 # cell once, and our own density fill alone: the flow's would cover the
 # partitions, whose abstract leaves TopMetal2 open. The fill stops if its
 # shapes come within spacing of a partition's outline or metal.
-top-final: top-eco
+top-final: top-eco2
 	$(TOP_ORFS) do-finish do-gds USE_FILL=0
 	klayout -b -r $(TOP_ROOT)/scripts/kit_cells.py -rd input=$(TOP_RESULTS)/6_1_merged.gds \
 	  -rd output=$(TOP_RESULTS)/6_1_kit.gds -rd kit=$(KIT_GDS) -rd cells=$(KIT_MEMORIES)
