@@ -59,8 +59,11 @@ endef
 # ------------------------------------------------------------------------------
 # Layout, netlists, parasitics and constraints
 
-$(HANDOFF)/napoli_dsc.gds: $(HANDOFF_TOP_FINAL)/6_final.gds
+# The GDS must be the one that the top's sign-off read
+$(HANDOFF)/napoli_dsc.gds: $(HANDOFF_TOP_FINAL)/6_final.gds $(HANDOFF_TOP_SIGNOFF)/report.json
 	$(handoff_copy)
+	$(PYTHON) $(HANDOFF_ROOT)/scripts/handoff_inputs.py --report $(HANDOFF_TOP_SIGNOFF)/report.json \
+	  --file build/napoli_dsc/results/6_final.gds=$@ || { rm -f $@; exit 1; }
 
 $(HANDOFF)/lib/dsc_slice_%.lib: $(HANDOFF_SLICE_FINAL)/dsc_slice_%.lib
 	$(handoff_copy)
@@ -70,6 +73,9 @@ $(HANDOFF)/lib/dsc_slice_%.lib: $(HANDOFF_SLICE_FINAL)/dsc_slice_%.lib
 # corners differ in the registers that the port budgets refer to.
 define HANDOFF_LEVEL
 $(HANDOFF)/netlist/$(1).v: $(call handoff_signoff,$(1))/layout/final.v
+	$$(handoff_copy)
+
+$(HANDOFF)/netlist/$(1).pg.v: $(call handoff_signoff,$(1))/layout/final.pg.v
 	$$(handoff_copy)
 
 $(foreach corner,$(HANDOFF_CORNERS),
@@ -167,7 +173,7 @@ $(HANDOFF)/pins.rst: $(HANDOFF)/napoli_dsc.lef $(HANDOFF_ROOT)/scripts/lef_pins.
 
 HANDOFF_FILES = $(HANDOFF)/napoli_dsc.gds $(HANDOFF)/napoli_dsc.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/lib/napoli_dsc_$(corner).lib $(HANDOFF)/lib/dsc_slice_$(corner).lib) \
-  $(foreach level,napoli_dsc dsc_slice,$(HANDOFF)/netlist/$(level).v \
+  $(foreach level,napoli_dsc dsc_slice,$(HANDOFF)/netlist/$(level).v $(HANDOFF)/netlist/$(level).pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/spef/$(level)_$(HANDOFF_KIT_$(corner)).spef \
       $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/$(level)_$(mode)_$(HANDOFF_KIT_$(corner)).sdc)))
 

@@ -35,6 +35,7 @@ abstract = TECH_LEF=$(PLATFORM)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM)/lef/sg13g
   $(OPENROAD) -no_init -no_splash -threads 1 -exit $(FLOW)/readback_abstract.tcl
 SUPPLIES = $(PYTHON) $(ROOT)/scripts/lib_supply_pins.py
 PINS = $(PYTHON) $(ROOT)/scripts/lef_pins.py
+INPUTS = $(PYTHON) $(ROOT)/scripts/handoff_inputs.py
 
 include $(ROOT)/tests/expect.mk
 
@@ -107,7 +108,20 @@ all:
 	$(call find,abstract_open,TopMetal2 is not obstructed over the whole outline)
 	$(call expect,abstract_plain_supplies,2,$(call abstract,$(BUILD)/block.lef,$(CASES)/tiny_block.lib))
 	$(call find,abstract_plain_supplies,VDD is in the Liberty only)
-	@echo "handoff test: 23 steps as expected"
+	@# Copies held to the sign-off's inputs
+	@printf 'layout' > $(BUILD)/layout.gds
+	@printf 'other layout' > $(BUILD)/other.gds
+	@printf '{"verdict": "FAIL", "inputs": {"build/results/6_final.gds": "%s"}}' \
+	  "$$(sha256sum $(BUILD)/layout.gds | cut -d' ' -f1)" > $(BUILD)/report.json
+	$(call expect,inputs,0,$(INPUTS) --report $(BUILD)/report.json --file build/results/6_final.gds=$(BUILD)/layout.gds)
+	$(call find,inputs,1 of 1 match; the run's verdict is FAIL)
+	$(call expect,inputs_other,1,$(INPUTS) --report $(BUILD)/report.json --file build/results/6_final.gds=$(BUILD)/other.gds)
+	$(call find,inputs_other,MISMATCH .*other.gds is not the build/results/6_final.gds)
+	$(call expect,inputs_unnamed,2,$(INPUTS) --report $(BUILD)/report.json --file build/results/6_final.odb=$(BUILD)/layout.gds)
+	$(call find,inputs_unnamed,names no input build/results/6_final.odb)
+	$(call expect,inputs_no_report,2,$(INPUTS) --report $(BUILD)/absent.json --file build/results/6_final.gds=$(BUILD)/layout.gds)
+	$(call find,inputs_no_report,cannot read the inputs of)
+	@echo "handoff test: 27 steps as expected"
 
 clean:
 	rm -rf $(BUILD)
