@@ -169,6 +169,21 @@ $(HANDOFF)/pins.rst: $(HANDOFF)/napoli_dsc.lef $(HANDOFF_ROOT)/scripts/lef_pins.
 	$(PYTHON) $(HANDOFF_ROOT)/scripts/lef_pins.py --lef $< --source napoli_dsc.lef --output $@
 
 # ------------------------------------------------------------------------------
+# Density of each layer after fill, over the chip and the kit's 800 um windows
+
+$(HANDOFF)/reports/density_napoli_dsc.txt: $(HANDOFF)/napoli_dsc.gds $(HANDOFF_ROOT)/scripts/density_windows.py
+	@mkdir -p $(@D)
+	@$(call handoff_run,density_napoli_dsc,klayout -b -r $(HANDOFF_ROOT)/scripts/density_windows.py \
+	  -rd input=$< -rd top=napoli_dsc -rd output=$@ -rd threads=4)
+
+$(HANDOFF)/reports/density_dsc_slice.txt: $(HANDOFF_SLICE_FINAL)/6_final.gds $(HANDOFF_ROOT)/scripts/density_windows.py
+	@mkdir -p $(@D)
+	@$(call handoff_run,density_dsc_slice,klayout -b -r $(HANDOFF_ROOT)/scripts/density_windows.py \
+	  -rd input=$< -rd top=dsc_slice -rd output=$@ -rd threads=4)
+
+HANDOFF_REPORTS = $(HANDOFF)/reports/density_napoli_dsc.txt $(HANDOFF)/reports/density_dsc_slice.txt
+
+# ------------------------------------------------------------------------------
 # The whole hand-off, with a checksum of every file in it
 
 HANDOFF_FILES = $(HANDOFF)/napoli_dsc.gds $(HANDOFF)/napoli_dsc.lef \
@@ -180,11 +195,12 @@ HANDOFF_FILES = $(HANDOFF)/napoli_dsc.gds $(HANDOFF)/napoli_dsc.lef \
 .PHONY: handoff handoff-doc
 handoff: $(HANDOFF)/handoff.ok
 
-$(HANDOFF)/handoff.ok: $(HANDOFF_FILES) $(HANDOFF)/pins.rst $(HANDOFF)/readback/timing.ok \
+$(HANDOFF)/handoff.ok: $(HANDOFF_FILES) $(HANDOFF_REPORTS) $(HANDOFF)/pins.rst $(HANDOFF)/readback/timing.ok \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/readback/abstract_$(corner).result)
 	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$(HANDOFF_FILES)) > SHA256SUMS
 	cat $(HANDOFF)/readback/abstract_*.result
 	tail -1 $(HANDOFF)/readback/timing.rpt
+	tail -n 1 $(HANDOFF_REPORTS)
 	touch $@
 
 # The pin tables of the integration notes, from the abstract just written
