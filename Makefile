@@ -391,7 +391,6 @@ signoff-top: slice-views
 	$(MAKE) top-final
 	$(MAKE) top-density
 	$(MAKE) top-scan
-	$(MAKE) top-offgrid
 	signoff run signoff/napoli_dsc.toml -j $(NUM_CORES)
 	$(MAKE) reset-check
 	$(MAKE) flat-timing

@@ -45,7 +45,6 @@ step kit_cells_tests make -C tests/kit_cells
 step abstract_tests make -C tests/abstract
 step lib_conditions_tests make -C tests/lib_conditions
 step handoff_tests make -C tests/handoff
-step offgrid_tests make -C tests/offgrid
 step density_windows_tests make -C tests/density_windows
 step lane_netlist_models make -C tests/lane_netlist models
 # Top level on a quick netlist with the partitions as black boxes

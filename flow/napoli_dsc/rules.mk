@@ -107,17 +107,6 @@ top-density:
 	python3 $(TOP_ROOT)/scripts/check_decap_spares.py --def $(TOP_RESULTS)/6_final.def \
 	  $(foreach lef,$(TOP_LEFS),--lef $(lef)) | tee $(TOP_REPORTS)/density_check.txt
 
-# Every shape of the merged GDS on the 5 nm grid, the kit's memories aside.
-# It stands in for the sign-off's off-grid rules inside the partitions, where
-# the command checks the kit's memory layout flat. Labels are listed only,
-# since the kit's own cells place some off the grid.
-.PHONY: top-offgrid
-top-offgrid:
-	klayout -b -r $(TOP_ROOT)/scripts/check_offgrid.py -rd input=$(TOP_RESULTS)/6_final.gds \
-	  -rd top=napoli_dsc -rd texts=report \
-	  -rd blackbox=RM_IHPSG13_1P_512x64_c2_bm_bist,RM_IHPSG13_2P_512x32_c2_bm_bist \
-	  | tee $(TOP_REPORTS)/offgrid.txt
-
 # Shift simulation of the finished top with its four partitions, through
 # every chain: the partitions' own on scan_in[15:0], the top's on [21:16]
 .PHONY: top-scan

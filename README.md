@@ -81,16 +81,14 @@ and renumbered the rest, and the sign-off's `rtl` check, which pairs
 registers by name, then compared different bits (80 registers). Behaviour
 is unchanged; the third and fourth tops were synthesized from it.
 
-## A fault of the sign-off command
+## Off-grid markers inside the partitions
 
-At the top the command checks the kit's memories inside the partition's GDS
-flat, although it takes them as black boxes where they are placed, and
-their own Metal1 pin shapes lie off the 5 nm grid (4,096 markers, all inside
-the partitions' line buffers). The item stays open in `signoff/pending` as a
-fault of the command. `make top-offgrid` (`scripts/check_offgrid.py`) checks
-every other shape of the merged GDS against the grid in its place. The
-merged GDS now holds each kit cell once (`scripts/kit_cells.py`); whether
-the markers remain with that is shown by the next sign-off run of the top.
+Up to version 1.6 the sign-off command checked the kit's memories inside
+the partition's GDS flat at the top, and their own Metal1 pin shapes lie off
+the 5 nm grid (4,096 markers). Version 1.6d takes the partition as a black
+box from its own passing run, and the fourth top's DRC gave no marker on any
+deck (`runs/napoli_dsc_route_04.rst`). The project's stand-in grid check of
+the merged GDS was retired with that.
 
 ## Open work
 
@@ -130,7 +128,7 @@ at both levels, the partition flow through global placement with its checks,
 `signoff run --early` on both levels, the floorplan checks and the quick tests
 of the project's own scripts (scan stitch and shift, decap and spare density,
 flat timing, density fill, kit cells in the merged GDS, abstract rewrite,
-scan-input conditions in the Liberty views, hand-off views, off-grid check,
+scan-input conditions in the Liberty views, hand-off views, density windows,
 netlist cell models), and ends with a line
 `ci: N passed, N failed`.
 
@@ -156,7 +154,7 @@ Other targets:
 | `make top-synth`, `make top-place`, `make top-regrid`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | top-level flow by stage under `build/napoli_dsc` |
 | `make handoff`, `make handoff-doc` | the hand-off views under `build/handoff` from both levels' final databases and sign-off output, each read back (see the integration notes) |
 | `make rc-fit` | per-layer wire parasitics fitted to the partition's sign-off extraction |
-| `make slice-scan`, `make top-scan`, `make reset-check`, `make flat-timing`, `make lane-netlist`, `make top-density`, `make top-check`, `make top-offgrid` | the project's own checks on built netlists and layouts |
+| `make slice-scan`, `make top-scan`, `make reset-check`, `make flat-timing`, `make lane-netlist`, `make top-density`, `make top-check` | the project's own checks on built netlists and layouts |
 | `make signoff` | both levels to GDS and every sign-off check |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
 | `make -C tests/lane` | lane-level latency and value simulation |
