@@ -141,10 +141,16 @@ slice-scan: $(SLICE)/gpl.ok
 	$(PYTHON) scripts/scan_shift.py --odb $(SLICE_RESULTS)/3_3_place_gp.odb --top dsc_slice \
 	  --chains $(SLICE_REPORTS)/scan_chains.rpt --work $(SLICE)/scan_shift
 
-# Four-state reset check on the synthesized netlists of both levels
+# Four-state reset check on the synthesized netlists of both levels, and on
+# the final netlists of the finished layouts
 reset-check: $(SLICE_RESULTS)/1_synth.odb
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 	$(MAKE) -C tests/reset check
+
+.PHONY: reset-check-final
+reset-check-final:
+	$(MAKE) -C tests/reset netlists BUILD=$(abspath build/reset_final) \
+	  TOP_NETLIST=$(TOP_RESULTS)/6_final.v SLICE_NETLIST=$(abspath $(SLICE_RESULTS))/6_final.v
 
 slice-image: $(SLICE_REPORTS)/3_place.png
 $(SLICE_REPORTS)/3_place.png: $(SLICE_RESULTS)/3_place.odb
@@ -387,11 +393,13 @@ signoff: signoff-slice signoff-top
 signoff-slice: slice-views slice-density slice-scan
 	signoff run signoff/dsc_slice.toml -j $(NUM_CORES)
 
+# Every check runs to its end, and the target fails at the end if one did
 signoff-top: slice-views
 	$(MAKE) top-final
-	$(MAKE) top-density
-	$(MAKE) top-scan
-	signoff run signoff/napoli_dsc.toml -j $(NUM_CORES)
-	$(MAKE) reset-check
-	$(MAKE) flat-timing
-	$(MAKE) lane-netlist
+	@failed=""; \
+	for check in top-density top-scan; do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	signoff run signoff/napoli_dsc.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
+	for check in reset-check reset-check-final flat-timing lane-netlist; do \
+	  $(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-top: failed:$$failed"; exit 1; fi
