@@ -280,7 +280,13 @@ latches where a chain passes from one clock-gate branch to another.
      - ``clk_link``
      - 546
 
-The lengths are those of the third partition pass and the second routed top.
+The lengths are those of the partition's ECO-06 pass and the fourth top,
+whose final netlists ``make top-scan`` shifted through all 22 chains in
+8,197 clocks without a mismatch (run ``napoli_dsc_eco_05``). In function
+mode each ``scan_out`` shows the last flip-flop of its chain. Eighteen of
+the 22 chains end on a data register without reset, so those outputs are
+unknown after reset until those registers take data, and the chip must not
+use them outside shift mode.
 No chain may exceed 2,000 flip-flops. The chains shift at 20 MHz on
 ``clk_core`` and ``clk_link``, each from its own port, with ``test_mode`` and
 ``test_scan_en`` at 1 and both functional resets held high. In test mode the

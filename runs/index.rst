@@ -373,3 +373,15 @@ produce the figure.
      - 0
      - 0 router violations, 0 antenna; LVS clean; DRC not finished
      - -
+   * - :doc:`napoli_dsc_eco_05`
+     - napoli_dsc
+     - DRC of the fourth top alone; second ECO round (spare-tree roots,
+       lockup latches' clock pins, memory output loads), filled, merged;
+       full recorded sign-off
+     - +0.101
+     - 0
+     - +0.030 (fast)
+     - 0
+     - 0 router violations, 0 antenna; LVS clean, DRC 0 on every deck
+       (the fourth top's own DRC also 0); SIGNOFF PASS
+     - -

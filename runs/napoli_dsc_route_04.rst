@@ -299,6 +299,9 @@ recorded run.
        not ended when the work stopped; its back-end deck alone held
        17.8 GB
 
+The misses were mended by a second round of the ECO on this layout, and
+its full recorded run passes (:doc:`napoli_dsc_eco_05`).
+
 .. figure:: images/napoli_dsc_route_04_ir.png
    :width: 80%
 
