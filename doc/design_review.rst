@@ -38,9 +38,10 @@ rows S1 to S6 from a second review of the plan.
        check (run ``dsc_slice_route_05``). With useful skew in the ECO the
        same pass meets setup at +0.044 ns and hold at +0.020 ns in the
        sign-off (run ``dsc_slice_eco_06``), and the fourth top, finished
-       on that partition's views, meets +0.129 ns and +0.0015 ns in every
-       mode and corner (run ``napoli_dsc_route_04``). Closed in timing at
-       both levels; the top's recorded run is still to come.
+       on that partition's views, meets +0.101 ns and +0.030 ns in every
+       mode and corner in its full recorded sign-off, which passes (run
+       ``napoli_dsc_eco_05``). Flat timing over both levels' final
+       netlists meets +0.0445 ns and +0.0107 ns (same run). Closed.
    * - R2
      - Lane i's first pixels need lane i-1's last chroma of the same line, and
        4:2:0 needs chroma line k+2 for output line 2k+1. Four slice lines plus 13
@@ -102,7 +103,9 @@ rows S1 to S6 from a second review of the plan.
        final netlists, with a stuck bit planted in the line buffer of
        ``u_slice2`` and in ``u_slice1``'s rate buffer and lane 3's delay
        buffer: 24 of 24 gate-level runs (run ``napoli_dsc_route_04``,
-       ``--only function``). Closed.
+       ``--only function``), and again in the top's full recorded run on
+       the final netlist of its second ECO round (run
+       ``napoli_dsc_eco_05``). Closed.
    * - R9
      - Scanning the reset synchronizers lets shift data reset a whole domain.
      - high
@@ -114,7 +117,12 @@ rows S1 to S6 from a second review of the plan.
        ``crossings`` passes on the final netlists in ``func`` and ``mbist``
        at both levels (4 of 4 and 7 of 7), and the reset crossings are of the
        reset scheme; ``shift`` only shifts the chains and is not searched
-       (runs ``dsc_slice_signoff_02``, ``napoli_dsc_signoff_01``). Closed.
+       (runs ``dsc_slice_signoff_02``, ``napoli_dsc_signoff_01``). The
+       fourth top failed ``crossings`` on 242 spare flops with no clock
+       (run ``napoli_dsc_route_04``); after its second ECO round the
+       recorded run passes 7 of 7 again, and the scan shift through all 22
+       chains of its final netlists has no mismatch (run
+       ``napoli_dsc_eco_05``). Closed.
    * - R10
      - Stacked memories need about 40 um halos on pin edges, and the first memory
        column left 37 um between bands.
@@ -147,8 +155,11 @@ rows S1 to S6 from a second review of the plan.
        ``napoli_dsc_signoff_01``). The partition's read paths meet in its
        sign-off. The top's flow now takes the target from the registers
        that capture each memory's read data, 0.7 ns ahead of the earliest
-       of them; a tree trial on the placed top ran it, and no routed top
-       has been built with it yet. Open.
+       of them, and the ECO shifts a memory's clock by its own read and
+       write slack. The fourth top was built with both, and in its
+       recorded sign-off every lane memory's read path meets, the worst
+       being lane 3's chroma buffer into ``rdata[10]`` at +0.101 ns (run
+       ``napoli_dsc_eco_05``). Closed.
    * - R12
      - The 53% utilization is a flat figure that no single level reports.
      - medium

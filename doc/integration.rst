@@ -177,7 +177,10 @@ The block's static drop was signed off with ideal sources at the taps. From
 the taps to any cell it may drop 1.6% of the 1.2 V supply (19.2 mV), of
 which 1.35% is the top's own grid and 0.25% each partition's. Whatever the
 chip grid drops on the way to the taps comes on top of that, so the chip may
-add its own total budget less 1.6%. The mean current of a tap is the block's
+add its own total budget less 1.6%. On the signed-off layouts the two
+levels together drop at most 1.40% (the top's 1.24% and a partition's
+0.155%), and 1.74% at 1.25 times the workload's power, because a static
+drop grows in proportion to the current. The mean current of a tap is the block's
 power over 1.2 V and the ten taps of its rail. The release's power and drop
 are among the open items.
 
@@ -364,11 +367,12 @@ failed on 16 of them, by up to 0.663 ns.
 Open items
 ----------
 
-The figures of the latest layouts of both levels: the partition's ECO-06
-pass with its full recorded sign-off run (run ``dsc_slice_eco_06``), and
-the fourth top, finished on that partition's views, LEF and GDS, with its
-sign-off run in parts (run ``napoli_dsc_route_04``). The release run is
-still to come, and these figures change with it.
+The figures of the latest layouts of both levels, each from its full
+recorded sign-off run, which says SIGNOFF PASS: the partition's ECO-06
+pass (run ``dsc_slice_eco_06``) and the fourth top after its second ECO
+round, finished on that partition's views, LEF and GDS (run
+``napoli_dsc_eco_05``). The release run is still to come, and these
+figures can change with it.
 
 .. list-table::
    :header-rows: 1
@@ -377,19 +381,20 @@ still to come, and these figures change with it.
      - figure
      - cause or state
    * - worst setup slack, ``func``, slow corner
-     - partition +0.044 ns; top +0.129 ns
-     - met; the top's is a memory read in lane 3's chroma buffer
+     - partition +0.044 ns; top +0.101 ns; flat over both levels +0.0445 ns
+     - met; the top's is a memory read in lane 3's chroma buffer, the flat
+       figure lies inside a partition
    * - worst hold slack, every mode, fast corner
-     - partition +0.020 ns; top +0.0015 ns
+     - partition +0.020 ns; top +0.030 ns; flat +0.0107 ns
      - met
    * - static drop from the taps, VDD and VSS
-     - top 14.5 mV (1.21%) and 11.4 mV (0.95%), against its 1.35%;
+     - top 14.9 mV (1.24%) and 12.5 mV (1.04%), against its 1.35%;
        partition 1.86 mV (0.155%) and 1.34 mV (0.111%), against its 0.25%
      - met, with ideal sources at the taps; the chip grid's drop comes on
        top (see Supply)
    * - power at the workload, and mean current a tap
-     - 280 mW for the block with its four partitions (45.48 mW each);
-       23.3 mA a tap on each rail's ten taps
+     - 290.75 mW for the block with its four partitions (45.48 mW each);
+       24.2 mA a tap on each rail's ten taps
      - from the sign-off's simulated workload at 8.4 ns
    * - clock insertion delay of each clock at each corner
      - ``clk_core`` at the top's registers 6.43 to 8.12 ns (slow), 4.14 to
@@ -397,21 +402,17 @@ still to come, and these figures change with it.
        1.01, 0.60 to 0.64, 0.40 to 0.43 ns; ``jtag_tck`` 0.72 to 0.78,
        0.47 to 0.51, 0.32 to 0.35 ns; inside a partition, from its clock
        pin, 3.32 to 4.29, 2.17 to 2.77 and 1.49 to 1.93 ns
-     - the top's ``clk_core`` tree is balanced against the partitions'
-       own insertion delay, which its registers wait for
-   * - spare flops of the top
-     - 242 of 284 unclocked
-     - the tree builder left four of the five spare trees' root buffers
-       with an open input; fixed in the flow from the next tree build
-   * - clock pin slew, typical corner
-     - four scan lockup latches at up to 826 ps against 150 ps
-     - far from their branch; the ECO now splits them off
-   * - memory output load
-     - lane 1 chroma buffer ``A_DOUT[51]`` at 66.73 fF against 64 fF
-     - a buffer beside the pin in the next ECO
+     - measured on the fourth top before its second ECO round, which
+       changed the tree only at nine lockup latches and the spare trees'
+       roots; the Liberty views give the final figures
    * - decap in 100 um windows
-     - 23 of 512 top windows under 5%
-     - windows whose rows the logic fills
+     - 23 of 512 top windows under 5%; 5.69% in all
+     - windows whose rows the logic fills; room must be kept before the
+       logic is placed
+   * - ``scan_out`` after reset in function mode
+     - 18 of 22 bits unknown on the final netlists
+     - each chain ends on a data register without reset; the outputs are
+       defined in shift mode only (see Scan)
    * - pin positions against the committed pin table
      - not compared on the fourth top
      - ``make handoff-doc`` writes the table from the final abstract

@@ -208,7 +208,10 @@ lies more than 100 um away moves beside it (a BIST mask pin of the line
 buffer was tied from 2.4 mm away, 0.85 ns of slew against the memory's
 0.60 ns), and an input port that reaches logic without a buffer gets one
 (``scan_in[2]``, whose only load the scan stitch added after the port
-buffers). The step's database is routed again like any ECO.
+buffers). At the top the step also runs ``flow/napoli_dsc/eco_local.tcl``,
+which puts any spare tree root buffer that is not on the clock port's net
+back on it, and has that net routed again. The step's database is routed
+again like any ECO.
 
 A session of its own then extracts that database, because extraction drops
 the router's patches from the database it runs on. The timing step reads
@@ -246,6 +249,11 @@ what they take from hold:
   within 300 um, undone if the worse side gains less than 0.025 ns. On
   the fourth top lane 3's chroma buffer was clocked 1.19 ns before the register that
   launches its write data through 8 ns of logic, -0.59 ns at global route.
+- Memory outputs (top only). Design repair leaves a kit memory's output
+  pins alone, so an output whose net carries more than 58 fF at the worse
+  corner, nine tenths of the memory's 64 fF, gets a buffer beside the pin
+  that takes every load. On the fourth top three read data pins of the
+  chroma buffers were over it, the worst at 66.7 fF.
 - Ports held constant (top only, ``ECO_HELD_PORTS``). Design repair passes
   over nets that case analysis holds constant, while sign-off checks their
   slew and capacitance in every mode, so the repair runs with the case
@@ -265,6 +273,15 @@ database, a net that shares its name with a cell is renamed
 (``unique_names.tcl``): ``insert_buffer`` numbers cell and net names from
 one counter, and on the fourth top a buffer and the next insertion's net
 were both ``eco_clock_port17965``, which no Verilog netlist allows.
+
+At the top the two steps run twice (``make top-eco`` and ``make
+top-eco2``). The first round's own edits are only routed and extracted at
+its end, so a net that its new wires push over a limit, or a clock pin
+that a moved cell leaves far from its buffer, shows only to a second
+round. On the fourth top the second round also made the repairs added
+after its first round (spare tree roots, lockup latches, memory outputs).
+Its reports carry ``_r2``, and the first round's database is kept as
+``5_5_eco_round1.odb``.
 
 Density fill
 ~~~~~~~~~~~~

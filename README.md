@@ -7,25 +7,23 @@ decoders that run in lockstep at one pixel a clock each, and leaves as four
 30-bit YCbCr 4:4:4 lanes after 4-tap vertical and polyphase horizontal
 chroma upsampling across the slice seams. The slice decoder (`dsc_slice`) is a
 hardened partition placed four times in the top level (`napoli_dsc`), with 16
-SRAMs in all. The partition is signed off; the block is not.
+SRAMs in all. Both levels pass their sign-off runs, but the block is not
+yet signed off.
 
-Both levels are routed to a filled, merged GDS. The partition's fourth
-pass, with useful skew in its ECO, meets timing in the sign-off (setup
-+0.044 ns, hold +0.020 ns), and its full recorded run, DRC with the kit's
-extra rules included, says SIGNOFF PASS (`runs/dsc_slice_eco_06.rst`).
-The fourth top, finished on that partition's views, LEF and GDS, meets
-setup (+0.129 ns) and hold (+0.0015 ns) in every mode and corner, static
-IR with the partitions' power (VDD 1.21%, VSS 0.95% against its 1.35%),
-LVS (clean, the partitions judged by their own passing run) and the
-gate-level and BIST runs on its final netlist. Its sign-off was run in
-parts, not yet as one recorded run; it still fails on four spare-tree
-root buffers left open by the tree builder (242 spare flops unclocked),
-one memory output over its capacitance limit and four scan lockup latches
-over the clock slew limit, and its DRC run had not ended at the close
-(`runs/napoli_dsc_route_04.rst`). Every miss is listed in
+Both levels are routed to a filled, merged GDS, and each has a full
+recorded sign-off run that says SIGNOFF PASS: the partition's ECO-06 pass
+(setup +0.044 ns, hold +0.020 ns, DRC with the kit's extra rules,
+`runs/dsc_slice_eco_06.rst`) and the fourth top after its second ECO
+round, built on that partition's views, LEF and GDS (setup +0.101 ns, hold
++0.030 ns, static IR 1.24%, DRC 0, LVS clean, `runs/napoli_dsc_eco_05.rst`).
+Flat timing across both levels and the lane latency on the final netlists
+are met. The block is not yet signed off, because two of the project's own checks fail on the final top (23 decap
+windows, and the four-state reset check on 18 `scan_out` bits), and
+because no `make signoff` from a clean checkout has been run: these runs
+were made on the build cache, stage by stage. Every miss is listed in
 `signoff/pending`.
 
-![napoli_dsc routed](runs/images/napoli_dsc_route_04.png)
+![napoli_dsc routed](runs/images/napoli_dsc_eco_05.png)
 
 *The routed block: the four partitions in one column, the stream logic in
 the 300 um west strip beside its pins, the memory column with each lane's
@@ -42,23 +40,24 @@ the commits their run records give.
 | --- | --- | --- | --- | --- |
 | throughput | at least 470 Mpx/s | 474.8 Mpx/s | bench `test=workload` | met on RTL |
 | core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | fourth pass with useful skew in its ECO: setup +0.044 ns, hold +0.020 ns in every mode and corner | [ECO-06 and its recorded run](runs/dsc_slice_eco_06.rst) | met |
-| core clock, top | same | fourth top: setup +0.129 ns (lane 3 chroma buffer read), hold +0.0015 ns at fast, in every mode; recorded run of the second top: -1.036 ns | [fourth top](runs/napoli_dsc_route_04.rst), [napoli_dsc sign-off](runs/napoli_dsc_signoff_02.rst) | met, to be shown by a recorded run |
-| flat timing | both levels' final netlists and SPEF | setup -2.489 ns (inside the partitions), -0.407 ns across the boundary; hold -0.257 ns at fast | `make flat-timing`, [napoli_dsc sign-off](runs/napoli_dsc_signoff_01.rst) | open |
+| core clock, top | same | fourth top after its second ECO round: setup +0.101 ns (lane 3 chroma buffer read), hold +0.030 ns at fast, in every mode | [recorded run at 8568fc2](runs/napoli_dsc_eco_05.rst) | met |
+| flat timing | both levels' final netlists and SPEF | setup +0.0445 ns (inside a partition), +0.320 ns across the boundary; hold +0.0107 ns at fast, every mode | `make flat-timing`, [second ECO round](runs/napoli_dsc_eco_05.rst) | met |
 | utilization | 53% flat over both levels' cells and the memories, measured when placed; 1.6:1 | 53.3% placed, 1.640:1 (fourth top); 58.3% on the second routed top, reported beside it | [fourth top](runs/napoli_dsc_route_04.rst), [routing](runs/napoli_dsc_route_02.rst) | met |
 | channels, pin sides | at most 30 um; stream west, pixels east | 26.46 um; 255 pins on their sides | same | met |
-| lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel, RTL, synthesized and final netlists | `make -C tests/lane`, `make lane-netlist` | met |
+| lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel, RTL, synthesized netlists, and the final netlists of the second ECO round | `make -C tests/lane`, `make lane-netlist`, [second ECO round](runs/napoli_dsc_eco_05.rst) | met |
 | bench | every run passes on RTL | 12 of 12 runs | `signoff run signoff/napoli_dsc.toml --only bench` | met |
-| gate-level and BIST | every run on the final netlist, BIST with a faulty memory | 24 of 24 at each level, on the partition's ECO-06 netlist and on the fourth top's final netlist with its partitions | sign-off `gatesim` | met |
-| coverage | 90% of lines and branches | top 98.4% and 97.1%; partition 99.5% and 98.1% | `--only coverage` at each level, in CI | met |
-| mutants | 26 of 30 and 14 of 20 caught | pass at both levels, and on the partition's fourth pass | sign-off `mutants` at each level | met |
-| scan | chains of at most 2,000, one clock each, lockup latches | 16 partition chains of 1,271 and the top's 5 x 1,632 + 546, all 22 shifted through the fourth top's final netlists without a mismatch (8,197 clocks) | `make top-scan` | met |
-| crossings | every crossing listed and of a known scheme | partition 4 of 4, top 7 of 7 | sign-off `crossings` | met |
-| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 5.50%, spares 2.21%, every square covered; fourth top: 23 of 512 windows short (full rows), spares 2.80%, every square covered | `make slice-density`, `make top-density` | met in the partition, decap windows open at the top |
+| gate-level and BIST | every run on the final netlist, BIST with a faulty memory | 24 of 24 at each level, on the partition's ECO-06 netlist and on the top's final netlist with its partitions | sign-off `gatesim` in both recorded runs | met |
+| coverage | 90% of lines and branches | top 98.4% and 96.8%; partition 99.5% and 98.1% | sign-off `coverage` in both recorded runs, and in CI | met |
+| mutants | 26 of 30 and 14 of 20 caught | top 90% of all and 85% of control mutants; partition passes in its recorded run | sign-off `mutants` in both recorded runs | met |
+| scan | chains of at most 2,000, one clock each, lockup latches | 16 partition chains of 1,271, the top's five of 1,632 to 1,633 flops and one of 546, all 22 shifted through the final netlists of the top's second ECO round without a mismatch (8,197 clocks) | `make top-scan` | met |
+| reset | no control output unknown after reset, four-state | synthesized netlists pass; final netlists: 18 of 22 `scan_out` bits unknown (chains end on data registers without reset), every other control output known | `make reset-check`, `make reset-check-final` | open on the final netlists |
+| crossings | every crossing listed and of a known scheme | partition 4 of 4, top 7 of 7 | sign-off `crossings` in both recorded runs | met |
+| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 5.50%, spares 2.21%, every square covered; top after its second ECO round: 23 of 512 windows short (rows full of logic), 5.69% in all, spares 2.80%, every square covered | `make slice-density`, `make top-density` | met in the partition, decap windows open at the top |
 | partition size | about 48,000 cells; the sign-off plans 96,000 and allows 1.5 times that | 42,210 cells in the synthesized netlist as the sign-off counts them | sign-off `size` | met |
-| top size | about 50,000 cells of its own; the sign-off plans 100,000 and allows 1.5 times that | within the limit in the fourth top's sign-off (the partitions' cells not counted) | sign-off `size` | met |
-| routing, antenna | no router violation, no antenna violation | partition ECO-06 0 and 0; fourth top 0 and 0 | sign-off `routing`, `antenna` | met |
-| LVS, DRC | clean on the filled, merged GDS | partition ECO-06: LVS clean, DRC 0 markers with the kit's extra rules (recorded run); fourth top: LVS clean; its DRC run had not ended at the close, so DRC is not judged on it | [ECO-06](runs/dsc_slice_eco_06.rst), [fourth top](runs/napoli_dsc_route_04.rst) | met in the partition, open at the top |
-| static IR | under 1.6% a rail at the workload's power (2% at 1.25 times): top 1.35%, partition 0.25% | partition 0.155%; fourth top VDD 1.21% (14.5 mV), VSS 0.95% (11.4 mV) at 280 mW with each partition's 45.48 mW | sign-off `ir` | met |
+| top size | about 50,000 cells of its own; the sign-off plans 100,000 and allows 1.5 times that | 49,879 logic cells (104,240 in the synthesized netlist with the partitions and memories) | sign-off `size`, recorded run at 8568fc2 | met |
+| routing, antenna | no router violation, no antenna violation | partition ECO-06 0 and 0; top 0 and 0 | sign-off `routing`, `antenna` in both recorded runs | met |
+| LVS, DRC | clean on the filled, merged GDS | partition ECO-06: LVS clean, DRC 0 markers with the kit's extra rules; top: LVS clean, DRC 0 markers (main decks, as at a release of over 10,000 cells) | [ECO-06](runs/dsc_slice_eco_06.rst), [second ECO round](runs/napoli_dsc_eco_05.rst) | met |
+| static IR | under 1.6% a rail at the workload's power (2% at 1.25 times): top 1.35%, partition 0.25% | partition 0.155%; top VDD 1.24% (14.9 mV), VSS 1.04% (12.5 mV) at 290.75 mW with each partition's 45.48 mW; both levels together 1.40% at the workload's power and 1.74% at 1.25 times, the drop being linear in the current | sign-off `ir` in both recorded runs | met |
 
 The first synthesis gave more than twice the plan's first estimates, and the
 planned sizes were set again from it. The color history,
@@ -94,18 +93,19 @@ the merged GDS was retired with that.
 
 In the order it will be taken:
 
-- The fourth top's three classes of miss, each fixed at its cause in the
-  committed flow, on the routed database by a scripted ECO or from the
-  tree on: the spare trees' root buffers back on the clock port's net
-  (242 spare flops unclocked, four open inputs), a buffer beside lane 1's
-  chroma buffer read data pin (66.73 against 64 fF), and the scan lockup
-  latches' clock pins in the ECO's far-sink split (826 ps against 150 ps at
-  typical, four pins); and 23 decap windows whose rows the logic fills.
-- The top's DRC on this layout and its full recorded sign-off run.
-- Flat timing, lane latency and the four-state reset check on the final
-  netlists of both levels, the hand-off views (`make handoff`), then
-  release 1.0 from one `make signoff`.
-- A full `make signoff` from an empty build takes more than one session
+- 23 decap windows of the top whose rows are full of logic. Decap there
+  needs room kept free before the logic is placed, so it waits for the
+  next placement of the top.
+- The four-state reset check on the final netlists: 18 `scan_out` bits
+  show the last register of their chain, a data register without reset.
+  The fix is to end each chain on a register with reset at the next scan
+  stitch, or to gate the outputs with the scan enable.
+- The hand-off views from the signed-off runs (`make handoff`) and the
+  pin table compared with the final abstract.
+- Release 1.0 from one `make signoff` on a clean checkout. The
+  partition's ECO scripts have changed since its signed-off layout was
+  built, so that run rebuilds the partition's ECO and then the top on it.
+  A full `make signoff` from an empty build takes more than one session
   with this flow (the partition about 5 hours with its sign-off, the top
   about 6 more), so it depends on the build cache surviving between
   sessions.
@@ -135,10 +135,10 @@ netlist cell models), and ends with a line
 `make signoff` rebuilds both levels from a clean checkout to a filled GDS,
 writes the partition's views one corner a session, and runs the sign-off
 command and the project's own checks: scan shift through every chain of the
-finished top, decap and spare density, the merged GDS's grid, four-state
-reset check, flat timing across the hierarchy and lane latency on the
-netlists. It takes
-hours and runs outside CI.
+finished top, decap and spare density, the four-state reset check on the
+synthesized and the final netlists, flat timing across the hierarchy and
+lane latency on the final netlists. Each check runs to its end, and the
+target fails at the end if one failed. It takes hours and runs outside CI.
 
 The sign-off command covers the gate-level simulation of every bench run on
 the final netlist, the BIST runs through JTAG with a faulty memory among
@@ -151,10 +151,10 @@ Other targets:
 | `make slice-synth`, `make slice-gpl`, `make slice-place`, `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-eco`, `make slice-final` | partition flow by stage under `build/dsc_slice`; the ECO (local repairs, then timing repair on the extraction) runs unless `SLICE_ECO=0`; the final GDS gets our own density fill, with each kit cell once |
 | `make slice-views` | the partition's LEF and one Liberty file per corner, each in a session of its own |
 | `make slice-early-views` | views of the partition's clock tree stage in `build/dsc_slice_early_views`, for the top's floorplan and placement while the partition is routed |
-| `make top-synth`, `make top-place`, `make top-regrid`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-final` | top-level flow by stage under `build/napoli_dsc` |
+| `make top-synth`, `make top-place`, `make top-regrid`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco2`, `make top-final` | top-level flow by stage under `build/napoli_dsc` |
 | `make handoff`, `make handoff-doc` | the hand-off views under `build/handoff` from both levels' final databases and sign-off output, each read back (see the integration notes) |
 | `make rc-fit` | per-layer wire parasitics fitted to the partition's sign-off extraction |
-| `make slice-scan`, `make top-scan`, `make reset-check`, `make flat-timing`, `make lane-netlist`, `make top-density`, `make top-check` | the project's own checks on built netlists and layouts |
+| `make slice-scan`, `make top-scan`, `make reset-check`, `make reset-check-final`, `make flat-timing`, `make lane-netlist`, `make top-density`, `make top-check` | the project's own checks on built netlists and layouts |
 | `make signoff` | both levels to GDS and every sign-off check |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
 | `make -C tests/lane` | lane-level latency and value simulation |
