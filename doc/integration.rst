@@ -23,9 +23,10 @@ north.
 
 The tables below are written from the block's abstract by
 ``scripts/lef_pins.py`` (``make handoff-doc`` writes them again after ``make
-handoff``). The committed copy was written from the abstract of the second
-routed top, whose outline is the frozen one. The pin positions must be
-checked against the release's abstract (see the open items).
+handoff``). The committed copy was written from the abstract of the fourth
+top after its second ECO round (run ``napoli_dsc_eco_05``). Against the
+copy from the second routed top, every signal pin is where it was, and the
+supply taps' centres moved by 0.01 um at most.
 
 .. include:: integration_pins.rst
 
@@ -333,8 +334,10 @@ Building the views
 databases of both levels and their sign-off output, which must be complete
 before it runs. It
 
-* copies the top's final GDS, the sign-off's netlists and SPEF of both
-  levels, and the partition's Liberty views;
+* copies the top's final GDS, after holding it by checksum to the file
+  that the top's sign-off read, the sign-off's netlists (plain and
+  power-aware) and SPEF of both levels, and the partition's Liberty views,
+  which are the ones the top was built and signed off with;
 * writes each mode's SDC again in the libraries' units, since the sign-off
   writes its own in fF;
 * writes the top's Liberty view one corner a session, and the abstract,
@@ -348,6 +351,9 @@ before it runs. It
   sign-off's reports (``timing/<mode>/<corner>/setup.rpt`` and
   ``hold.rpt``). A difference over 0.002 ns fails the target, and so does
   any file that is missing or cannot be read;
+* reports each layer's density after fill over the chip and over the
+  kit's 800 um windows, for the merged GDS and the partition's GDS
+  (``reports/density_*.txt``);
 * writes ``SHA256SUMS`` over the delivered files.
 
 The comparison is in ``build/handoff/readback/timing.rpt``. Each input can
@@ -356,13 +362,62 @@ be set on the command line (``HANDOFF``, ``HANDOFF_TOP_FINAL``,
 and ``HANDOFF_TOP_SLICE_VIEWS`` for the partition views that the top was
 built with). The scripts' own test is ``make -C tests/handoff``.
 
-The target was measured on the second routed top and the third partition
-pass with their sign-off output. With four jobs it took 4 min 14 s (14 min of
-CPU). Each of the three Liberty sessions of the top took about a minute at
-1.2 GB, and each ``sta`` read-back of the top about 35 s at 0.6 GB. All 36
-worst slacks matched the sign-off's to 0.1 ps. Pointed at a partition
-Liberty view other than the one the top was signed off with, the target
-failed on 16 of them, by up to 0.663 ns.
+On the signed-off layouts (the partition's ECO-06 pass and the top after
+its second ECO round, run ``napoli_dsc_eco_05``) the target took 6 min 22 s
+with four jobs (36 min of CPU), most of it in the top's density report
+(6 minutes on four threads). All 36 worst slacks matched the sign-off's
+exactly, the abstract read back with 255 pins and ten taps on each rail,
+and every layer's density passed at both levels:
+
+.. list-table:: Density after fill, merged GDS of ``napoli_dsc``
+   :header-rows: 1
+
+   * - layer
+     - chip
+     - lowest 800 um window
+     - highest 800 um window
+   * - Activ
+     - 36.44%
+     - 34.20%
+     - 38.68%
+   * - GatPoly
+     - 18.48%
+     - 17.47%
+     - 19.59%
+   * - Metal1
+     - 43.20%
+     - 40.81%
+     - 47.54%
+   * - Metal2
+     - 40.00%
+     - 32.16%
+     - 50.10%
+   * - Metal3
+     - 40.01%
+     - 32.57%
+     - 46.83%
+   * - Metal4
+     - 44.49%
+     - 39.41%
+     - 47.09%
+   * - Metal5
+     - 44.58%
+     - 37.49%
+     - 46.31%
+   * - TopMetal1
+     - 38.30%
+     - 35.17%
+     - 41.60%
+   * - TopMetal2
+     - 51.29%
+     - 30.17%
+     - 63.25%
+
+The partition's GDS, 643 um tall, has one row of seven windows; its
+closest figure to a limit is Metal2 at 35.79% of the chip against the
+35% minimum. Earlier, on the second routed top, a partition Liberty view
+other than the one the top was signed off with made the target fail on 16
+of the 36 slacks, by up to 0.663 ns.
 
 Open items
 ----------
@@ -413,6 +468,3 @@ figures can change with it.
      - 18 of 22 bits unknown on the final netlists
      - each chain ends on a data register without reset; the outputs are
        defined in shift mode only (see Scan)
-   * - pin positions against the committed pin table
-     - not compared on the fourth top
-     - ``make handoff-doc`` writes the table from the final abstract

@@ -246,26 +246,26 @@
      - TopMetal2
      - north
      - y = 2,776.06
-     - x = 479.47, 1,368.34, 2,257.20, 3,146.06, 4,034.93
+     - x = 479.47, 1,368.33, 2,257.20, 3,146.06, 4,034.92
      - 14.00 x 14.00
    * - ``VDD``
      - power
      - TopMetal2
      - south
      - y = 9.80
-     - x = 479.47, 1,368.34, 2,257.20, 3,146.06, 4,034.93
+     - x = 479.47, 1,368.33, 2,257.20, 3,146.06, 4,034.92
      - 14.00 x 14.00
    * - ``VSS``
      - ground
      - TopMetal2
      - north
      - y = 2,759.06
-     - x = 479.47, 1,368.34, 2,257.20, 3,146.06, 4,034.93
+     - x = 479.47, 1,368.33, 2,257.20, 3,146.06, 4,034.92
      - 14.00 x 14.00
    * - ``VSS``
      - ground
      - TopMetal2
      - south
      - y = 26.80
-     - x = 479.47, 1,368.34, 2,257.20, 3,146.06, 4,034.93
+     - x = 479.47, 1,368.33, 2,257.20, 3,146.06, 4,034.92
      - 14.00 x 14.00
