@@ -204,6 +204,19 @@ stays as it is and its miss is listed. A fix would end each chain on a
 register with reset at the next scan stitch, or gate the outputs with the
 scan enable in the RTL.
 
+Hand-off
+--------
+
+``make -j4 handoff`` on the two recorded runs took 6 min 22 s. The GDS
+copy matched the sign-off's input by checksum, the 36 worst slacks of the
+read-back (two levels, three modes, three corners, setup and hold) matched
+the sign-off's reports exactly, the abstract read back with 255 pins and
+ten taps a rail in a wrapper that places the block, and the density report
+passed on every layer at both levels (TopMetal2 at 51.29% of the chip and
+63.25% in its densest 800 um window, Metal2 at 32.16% in its sparsest).
+The pin table written from the final abstract matches the committed one
+except the tap centres, which moved by 0.01 um.
+
 .. figure:: images/napoli_dsc_eco_05_ir_vdd.png
    :width: 80%
 

@@ -100,8 +100,6 @@ In the order it will be taken:
   show the last register of their chain, a data register without reset.
   The fix is to end each chain on a register with reset at the next scan
   stitch, or to gate the outputs with the scan enable.
-- The hand-off views from the signed-off runs (`make handoff`) and the
-  pin table compared with the final abstract.
 - Release 1.0 from one `make signoff` on a clean checkout. The
   partition's ECO scripts have changed since its signed-off layout was
   built, so that run rebuilds the partition's ECO and then the top on it.
@@ -152,7 +150,7 @@ Other targets:
 | `make slice-views` | the partition's LEF and one Liberty file per corner, each in a session of its own |
 | `make slice-early-views` | views of the partition's clock tree stage in `build/dsc_slice_early_views`, for the top's floorplan and placement while the partition is routed |
 | `make top-synth`, `make top-place`, `make top-regrid`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco2`, `make top-final` | top-level flow by stage under `build/napoli_dsc` |
-| `make handoff`, `make handoff-doc` | the hand-off views under `build/handoff` from both levels' final databases and sign-off output, each read back (see the integration notes) |
+| `make -j4 handoff`, `make handoff-doc` | the hand-off views under `build/handoff` from both levels' final databases and sign-off output, each read back, with density reports; about 6.5 minutes once both sign-off runs exist (see the integration notes) |
 | `make rc-fit` | per-layer wire parasitics fitted to the partition's sign-off extraction |
 | `make slice-scan`, `make top-scan`, `make reset-check`, `make reset-check-final`, `make flat-timing`, `make lane-netlist`, `make top-density`, `make top-check` | the project's own checks on built netlists and layouts |
 | `make signoff` | both levels to GDS and every sign-off check |
