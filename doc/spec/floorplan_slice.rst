@@ -213,14 +213,16 @@ signal over TopMetal1 here.
 The static drop budget of the slice is 0.25% (3 mV). The block's 1.6% at the
 workload's power was shared out again from the measured drops of both
 levels, 1.35% to the top's own grid and 0.25% to each partition. A vectorless estimate
-on the placed slice gives about 95 mW at the typical corner, so about 100 mA
+on the placed slice, made when the floorplan was set and not kept as a run
+record, gave about 95 mW at the typical corner, so about 100 mA
 at 1.2 V with the 1.25 margin. Spread over 1.47 mm2 of rows that is about
 0.27 uA per micron of rail. A rail of 0.135 ohm a square and 0.44 um width
 (0.31 ohm/um) fed every 75.6 um drops i R L^2 / 8 = 0.06 mV at its middle,
 and the via stack at each feed (about 20 ohm for 20 uA) another 0.4 mV. The
 grid therefore stays an order of magnitude inside its share, with room for a
-real workload's higher activity. These figures are estimates until the sign-
-off drop is run on the routed slice.
+real workload's higher activity. These figures were estimates. The
+sign-off of the routed slice, at 45.48 mW from the simulated workload,
+gives 1.86 mV (0.155%) on VDD (run ``dsc_slice_eco_06``).
 
 Group loop region
 ~~~~~~~~~~~~~~~~~

@@ -26,8 +26,8 @@ with no share from decap and no inductive drop ("What kind of analysis is
 supported?" in *Voltage drop analysis and verification - static
 (constant-current) sources*), which errs on the safe side. The result is
 only as good as the currents, while the grid's extracted resistance is
-close between tools (*Voltage drop analysis - a note on accuracy and
-quality of results*). Dynamic drop, ground bounce under switching and
+close between tools (Summary of *Voltage drop analysis - a note on
+accuracy and quality of results*). Dynamic drop, ground bounce under switching and
 current density are not analysed.
 
 Budget
