@@ -53,7 +53,7 @@ the commits their run records give.
 | reset | no control output unknown after reset, four-state | synthesized netlists pass; final netlists: 18 of 22 `scan_out` bits unknown (chains end on data registers without reset), every other control output known | `make reset-check`, `make reset-check-final` | open on the final netlists |
 | crossings | every crossing listed and of a known scheme | partition 4 of 4, top 7 of 7 | sign-off `crossings` in both recorded runs | met |
 | decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 5.50%, spares 2.21%, every square covered; top after its second ECO round: 23 of 512 windows short (rows full of logic), 5.69% in all, spares 2.80%, every square covered | `make slice-density`, `make top-density` | met in the partition, decap windows open at the top |
-| partition size | about 48,000 cells; the sign-off plans 96,000 and allows 1.5 times that | 42,210 cells in the synthesized netlist as the sign-off counts them | sign-off `size` | met |
+| partition size | about 48,000 cells; the sign-off plans 96,000 and allows 1.5 times that | 42,210 cells in the synthesized netlist as the sign-off counts them | sign-off `size`, recorded run at 6430fab | met |
 | top size | about 50,000 cells of its own; the sign-off plans 100,000 and allows 1.5 times that | 49,879 logic cells (104,240 in the synthesized netlist with the partitions and memories) | sign-off `size`, recorded run at 8568fc2 | met |
 | routing, antenna | no router violation, no antenna violation | partition ECO-06 0 and 0; top 0 and 0 | sign-off `routing`, `antenna` in both recorded runs | met |
 | LVS, DRC | clean on the filled, merged GDS | partition ECO-06: LVS clean, DRC 0 markers with the kit's extra rules; top: LVS clean, DRC 0 markers (main decks, as at a release of over 10,000 cells) | [ECO-06](runs/dsc_slice_eco_06.rst), [second ECO round](runs/napoli_dsc_eco_05.rst) | met |
