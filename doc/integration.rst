@@ -462,8 +462,9 @@ figures can change with it.
        roots; the Liberty views give the final figures
    * - decap in 100 um windows
      - 23 of 512 top windows under 5%; 5.69% in all
-     - windows whose rows the logic fills; room must be kept before the
-       logic is placed
+     - one window row under the first partition, which the decap
+       insertion counts differently from the check; the ECO can add the
+       decap once it counts alike
    * - ``scan_out`` after reset in function mode
      - 18 of 22 bits unknown on the final netlists
      - each chain ends on a data register without reset; the outputs are

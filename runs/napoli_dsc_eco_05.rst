@@ -98,9 +98,18 @@ The project's checks on the finished top:
    PASS  spare coverage: 0 of 284 squares with usable rows hold no cluster
    PASS  spare ties: 4828 of 4828 spare inputs driven by tie cells alone, clocks by the tree
 
-The decap windows are unchanged. Their rows are filled with logic, and the
-ECO found no free site in 21 of them. Decap there needs room reserved
-before the logic is placed, so it waits for the next placement of the top.
+The decap windows are unchanged, and the cause was found after the run.
+All 23 lie in one window row, from y = 2070.5 to 2167.3 um. The first
+partition starts at 2075.22 um and the rows under it are cut away, so the
+only cell row that reaches into these windows is the channel's top row at
+2067.66 um, with its top 0.94 um. The check spreads each cell's area over
+the windows it overlaps, so a quarter of that row's logic counts in the
+window row above. The decap insertion gives a row to the window that holds
+its centre line, so for these windows it finds no row at all ("no free
+sites left in 21 windows"), and the decap it adds for the window row below
+goes anywhere in that row's four channel rows. The insertion must count
+windows the way the check does. The ECO can then add the decap, a few
+square microns a window, on this layout.
 
 Sign-off
 --------

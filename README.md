@@ -52,7 +52,7 @@ the commits their run records give.
 | scan | chains of at most 2,000, one clock each, lockup latches | 16 partition chains of 1,271, the top's five of 1,632 to 1,633 flops and one of 546, all 22 shifted through the final netlists of the top's second ECO round without a mismatch (8,197 clocks) | `make top-scan` | met |
 | reset | no control output unknown after reset, four-state | synthesized netlists pass; final netlists: 18 of 22 `scan_out` bits unknown (chains end on data registers without reset), every other control output known | `make reset-check`, `make reset-check-final` | open on the final netlists |
 | crossings | every crossing listed and of a known scheme | partition 4 of 4, top 7 of 7 | sign-off `crossings` in both recorded runs | met |
-| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 5.50%, spares 2.21%, every square covered; top after its second ECO round: 23 of 512 windows short (rows full of logic), 5.69% in all, spares 2.80%, every square covered | `make slice-density`, `make top-density` | met in the partition, decap windows open at the top |
+| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 5.50%, spares 2.21%, every square covered; top after its second ECO round: 23 of 512 windows short (one window row that the decap insertion counts differently from the check), 5.69% in all, spares 2.80%, every square covered | `make slice-density`, `make top-density` | met in the partition, decap windows open at the top |
 | partition size | about 48,000 cells; the sign-off plans 96,000 and allows 1.5 times that | 42,210 cells in the synthesized netlist as the sign-off counts them | sign-off `size`, recorded run at 6430fab | met |
 | top size | about 50,000 cells of its own; the sign-off plans 100,000 and allows 1.5 times that | 49,879 logic cells (104,240 in the synthesized netlist with the partitions and memories) | sign-off `size`, recorded run at 8568fc2 | met |
 | routing, antenna | no router violation, no antenna violation | partition ECO-06 0 and 0; top 0 and 0 | sign-off `routing`, `antenna` in both recorded runs | met |
@@ -93,9 +93,13 @@ the merged GDS was retired with that.
 
 In the order it will be taken:
 
-- 23 decap windows of the top whose rows are full of logic. Decap there
-  needs room kept free before the logic is placed, so it waits for the
-  next placement of the top.
+- 23 decap windows of the top, all in the window row from y = 2070.5 to
+  2167.3 um, which holds only the top 0.94 um of the channel row under the
+  first partition. The check spreads a cell's area over the windows it
+  overlaps, while the decap insertion gives each row to the window that
+  holds its centre line, so it never adds decap for that window row. The
+  insertion must count windows the way the check does, and the next ECO
+  round can then add the decap.
 - The four-state reset check on the final netlists: 18 `scan_out` bits
   show the last register of their chain, a data register without reset.
   The fix is to end each chain on a register with reset at the next scan
