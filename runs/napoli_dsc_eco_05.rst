@@ -111,6 +111,20 @@ goes anywhere in that row's four channel rows. The insertion must count
 windows the way the check does. The ECO can then add the decap, a few
 square microns a window, on this layout.
 
+The decap insertion now has a last pass for windows still short, in the
+rows that cross their lower or upper edge, counting each cell by its
+overlap as the check does (``flow/common/insert_decap_spares.tcl``). A
+placement-only trial on a copy of the final database, with the fillers
+taken out, every placed cell locked and the insertion sourced as the ECO
+sources it, added 23 cells in 20 windows and left three short: their only
+logic was the clock buffer of a spare flop, which the check counts as
+logic and the insertion counted as a spare. The insertion now counts it
+as the check does. A second trial added 26 cells across the edge of all
+23 windows, and ``check_decap_spares.py`` on its DEF passes every window
+(worst 5.11%, 5.71% of the logic in all). The trial changed no wire, and
+the signed-off layout does not hold these cells. They come with the next
+ECO round, whose detailed route then sees them.
+
 Sign-off
 --------
 

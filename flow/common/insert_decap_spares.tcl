@@ -58,7 +58,9 @@ proc decap_spares::is_logic {inst} {
   if {[$master isBlock] || ![$master isCore] || [$master getType] eq "CORE_SPACER"} {
     return 0
   }
-  return [expr {![string match spare_* [$inst getName]]}]
+  # A spare flop's own clock buffer belongs to the tree, as the check counts it
+  set name [$inst getName]
+  return [expr {![string match spare_* $name] || [regexp {_clock_buffer\d*$} $name]}]
 }
 
 # Free sites
@@ -500,6 +502,51 @@ proc decap_spares::insert_decap {} {
   if {[llength $short] > 0} {
     utl::warn FLW 904 "Decap: no free sites left in [llength $short] windows (first at tile [lindex $short 0])."
   }
+  return $added
+}
+
+# Windows still short after insert_decap, tried again in the rows that
+# straddle their lower or upper edge. The windows count a cell's area where
+# it overlaps them, while insert_decap gives a row to the window that holds
+# its centre line. On the fourth top a window row under a partition held
+# only the top 0.94 um of a channel row, so 23 windows there got no decap.
+proc decap_spares::insert_straddling {} {
+  variable serial
+  variable lines
+  set fraction [setting DECAP_FRACTION 0.05]
+  set target [expr {$fraction * (1.0 + [setting DECAP_MARGIN 0.1])}]
+  set small [master [lindex [setting DECAP_CELLS "sg13g2_decap_8 sg13g2_decap_4"] end]]
+  set height [lindex $lines 0 1 0 4]
+  lassign [window_areas] grid logic decap
+  set added 0
+  set windows {}
+  dict for {tile logic_area} $logic {
+    set have [expr {[dict exists $decap $tile] ? [dict get $decap $tile] : 0.0}]
+    if {$have >= $fraction * $logic_area} {
+      continue
+    }
+    lassign $tile column row
+    lassign [tile_box $grid $column $row] x0 y0 x1 y1
+    set region [list $x0 [expr {$y0 - $height / 2}] $x1 [expr {$y1 + $height / 2}]]
+    set x [expr {($x0 + $x1) / 2}]
+    for {set count 0} {$have < $target * $logic_area && $count < 50} {incr count} {
+      set inst [new_inst "decap_${column}_${row}_[incr serial]" $small]
+      if {![place_near $inst $x $y0 $region] && ![place_near $inst $x $y1 $region]} {
+        forget $inst
+        break
+      }
+      set share {}
+      add_by_tile share $grid [bbox_list $inst]
+      if {![dict exists $share $tile]} {
+        forget $inst
+        break
+      }
+      set have [expr {$have + [dict get $share $tile]}]
+      incr added
+      dict set windows $tile 1
+    }
+  }
+  utl::info FLW 971 "Decap: $added cells in rows across the edge of [dict size $windows] short windows."
   return $added
 }
 
@@ -1001,6 +1048,13 @@ if {$ratio < [decap_spares::setting DECAP_FRACTION 0.05] || [llength [decap_spar
   decap_spares::map_free_sites
   decap_spares::insert_decap
   decap_spares::legalize
+}
+lassign [decap_spares::worst_window] ratio tile
+if {$ratio < [decap_spares::setting DECAP_FRACTION 0.05]} {
+  decap_spares::map_free_sites
+  if {[decap_spares::insert_straddling] > 0} {
+    decap_spares::legalize
+  }
 }
 
 global_connect

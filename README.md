@@ -98,8 +98,9 @@ In the order it will be taken:
   first partition. The check spreads a cell's area over the windows it
   overlaps, while the decap insertion gives each row to the window that
   holds its centre line, so it never adds decap for that window row. The
-  insertion must count windows the way the check does, and the next ECO
-  round can then add the decap.
+  insertion now has a last pass in the rows across a short window's edge;
+  a placement-only trial of it on the final database passes every window
+  (worst 5.11%), and the next ECO round will add the cells.
 - The four-state reset check on the final netlists: 18 `scan_out` bits
   show the last register of their chain, a data register without reset.
   The fix is to end each chain on a register with reset at the next scan
