@@ -368,7 +368,39 @@ def check_scan(checker, design, masters):
                         pending.append(net_of[(instance, output)])
         return found
 
-    # Chains: from scan_in[i] through SCD and Q to scan_out[i]
+    # Nets of the scan enable, past the port's buffers
+    enable_nets, pending = set(), [net_of.get(("PIN", SCAN_ENABLE))]
+    while pending:
+        current = pending.pop()
+        if current is None or current in enable_nets:
+            continue
+        enable_nets.add(current)
+        for instance, pin in loads.get(current, []):
+            if instance != "PIN" and is_buffer(instance) and pin == "A":
+                output = "X" if "X" in masters[components[instance]["master"]]["pins"] else "Y"
+                pending.append(net_of.get((instance, output)))
+
+    def output_gate(net):
+        """Net after the AND with the scan enable that the chain's last flop drives, through buffers."""
+        pending, walked = [net], set()
+        while pending:
+            current = pending.pop()
+            if current is None or current in walked:
+                continue
+            walked.add(current)
+            for instance, pin in loads.get(current, []):
+                if instance == "PIN" or pin != "A":
+                    continue
+                if (components[instance]["master"].startswith("sg13g2_and2")
+                        and net_of.get((instance, "B")) in enable_nets):
+                    return net_of.get((instance, "X"))
+                if is_buffer(instance):
+                    output = "X" if "X" in masters[components[instance]["master"]]["pins"] else "Y"
+                    pending.append(net_of.get((instance, output)))
+        return None
+
+    # Chains: from scan_in[i] through SCD and Q, then the AND with the scan
+    # enable, to scan_out[i]
     chains, seen, broken = [], set(), []
     for index in range(SCAN_CHAINS):
         start = f"scan_in[{index}]"
@@ -387,10 +419,14 @@ def check_scan(checker, design, masters):
                 length += 1
                 net = net_of.get((flop, "Q"))
             else:
-                outs = [port for port in ports if port.startswith("scan_out")]
-                end = outs[0] if len(outs) == 1 and not flops else None
+                gated = output_gate(net) if length and not flops else None
+                outs = [t[1] for t in sinks(gated, "SCD") if t[0] == "PIN"] if gated else []
+                outs = [port for port in outs if port.startswith("scan_out")]
+                end = outs[0] if len(outs) == 1 else None
                 if end is None:
-                    broken.append(f"{start} forks or ends after {length} flops")
+                    ungated = [port for port in ports if port.startswith("scan_out")]
+                    broken.append(f"{start} reaches {ungated[0]} without the AND on {SCAN_ENABLE}" if ungated
+                                  else f"{start} forks or ends after {length} flops")
                 break
         chains.append((start, end, length))
         if end is not None and end != f"scan_out[{index}]":

@@ -60,8 +60,10 @@ def read_ports(netlists, top):
     raise InputError(f"module {top} is in none of the netlists")
 
 
-def write_wrapper(path, top, ports, chains):
-    """scan_dut: the level in shift mode, scanned clocks on clk, chains on chain_in and chain_out."""
+def write_wrapper(path, top, ports, chains, function=False):
+    """scan_dut: the level in shift mode (or with test_scan_en low in function mode), scanned
+    clocks on clk, chains on chain_in and chain_out."""
+    held_high = HELD_HIGH - {"test_scan_en"} if function else HELD_HIGH
     clocks = {clock for _, clock, _ in chains}
     for name in sorted(clocks) + ["scan_in", "scan_out", "test_scan_en"]:
         if name not in ports:
@@ -90,8 +92,8 @@ def write_wrapper(path, top, ports, chains):
         elif name in clocks:
             value = "clk"
         else:
-            value = f"{width}'b{'1' if name in HELD_HIGH else '0'}" if width == 1 else \
-                    ("'1" if name in HELD_HIGH else "'0")
+            value = f"{width}'b{'1' if name in held_high else '0'}" if width == 1 else \
+                    ("'1" if name in held_high else "'0")
         connections.append(f"    .{name} ({value})")
     lines += [",\n".join(connections), "  );", "", "endmodule", ""]
     Path(path).write_text("\n".join(lines))
@@ -142,6 +144,9 @@ def main():
                         help="stitch report; REPORT@0,4 adds its chains at port offsets 0 and 4")
     parser.add_argument("--work", required=True, help="folder for the models, the build and the log")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--function", action="store_true",
+                        help="hold test_scan_en low instead: every scan_out must stay 0 while the chains' "
+                             "inputs carry the same streams")
     args = parser.parse_args()
 
     work = Path(args.work).resolve()
@@ -157,7 +162,7 @@ def main():
                 raise InputError(f"no netlist {netlist}")
         chains = [chain for report in args.chains for chain in read_chains(report)]
         chains.sort()
-        write_wrapper(work / "scan_dut.sv", args.top, read_ports(netlists, args.top), chains)
+        write_wrapper(work / "scan_dut.sv", args.top, read_ports(netlists, args.top), chains, args.function)
         (work / "lengths.hex").write_text("".join(f"{flops:x}\n" for _, _, flops in chains))
         (work / "ports.hex").write_text("".join(f"{port:x}\n" for port, _, _ in chains))
 
@@ -179,8 +184,8 @@ def main():
                    str(CLOCK_GATE_MODEL), str(work / "memories.sv"), *map(str, netlists)]
         if run(command, work / "build.log", work) != 0:
             raise InputError(f"verilator cannot build the bench, see {work / 'build.log'}")
-        status = run([str(build / "Vtb_scan_shift"), "+verilator+seed+7", "+verilator+rand+reset+2"],
-                     work / "shift.log", work)
+        status = run([str(build / "Vtb_scan_shift"), "+verilator+seed+7", "+verilator+rand+reset+2",
+                      *(["+function"] if args.function else [])], work / "shift.log", work)
     except InputError as error:
         print(f"SCAN FAIL: {error}")
         return 2

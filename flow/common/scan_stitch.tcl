@@ -240,6 +240,7 @@ set latch_master [$db findMaster sg13g2_dllrq_1]
 set tiehi_master [$db findMaster sg13g2_tiehi]
 set tielo_master [$db findMaster sg13g2_tielo]
 set buffer_master [$db findMaster sg13g2_buf_1]
+set gate_master [$db findMaster sg13g2_and2_1]
 set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 
 dict for {port entry} $chains {
@@ -310,7 +311,17 @@ dict for {port entry} $chains {
   } else {
     utl::error FLW 744 "The tie cell on scan_out\[$port\] drives other loads too."
   }
-  [$buffer getFirstInput] connect $previous
+  # The chain's last flop reaches scan_out through an AND with
+  # test_scan_en, so that the port is low in function mode and known after
+  # reset, also where the chain ends on a register without reset.
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$port"]
+  set gated [odb::dbNet_create $block "scan_out_gated_$port"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $enable
+  [$gate findITerm X] connect $gated
+  scan_place $gate {*}[lrange [lindex $chain end] 2 3]
+  [$buffer getFirstInput] connect $gated
+  lappend lines "  gate scan_out_gate_$port"
 
   puts $report "chain $port clock $root flops [llength $chain] latches $latches"
   puts $report [join $lines \n]
@@ -355,6 +366,7 @@ dict for {port entry} $chains {
   set walked {}
   set latches 0
   set latched 0
+  set gates 0
   while {[scan_input_port $net] eq {}} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -368,6 +380,13 @@ dict for {port entry} $chains {
       set net [[$inst findITerm D] getNet]
     } elseif {[string match sg13g2_buf* $master]} {
       set net [[$inst getFirstInput] getNet]
+    } elseif {$master eq [$gate_master getName]} {
+      # The output gate, only between the last flop and the port
+      if {[llength $walked] > 0 || [[[$inst findITerm B] getNet] getName] ne [$enable getName]} {
+        utl::error FLW 753 "Chain $port has [$inst getName] ($master) inside it, or not on test_scan_en."
+      }
+      incr gates
+      set net [[$inst findITerm A] getNet]
     } elseif {[dict exists $seen [$inst getName]] || [$inst findITerm SCE] eq "NULL"
               || [[[$inst findITerm SCE] getNet] getName] ne [$enable getName]} {
       utl::error FLW 748 "Chain $port reaches [$inst getName] ($master) twice, or it is no scan flop on test_scan_en."
@@ -383,6 +402,9 @@ dict for {port entry} $chains {
       set latched 0
       set net [[$inst findITerm SCD] getNet]
     }
+  }
+  if {$gates != 1} {
+    utl::error FLW 754 "scan_out\[$port\] passes $gates gates on test_scan_en, not one."
   }
   if {[scan_input_port $net] ne "scan_in\[$port\]" || [llength $walked] != [llength $chain]
       || [llength $walked] > $max_length || [regexp $first_stage [[lindex $walked 0] getName]]} {

@@ -18,10 +18,10 @@ stitch = NETLIST=$(CASES)/scan_small.v PROJECT_ROOT=$(ROOT) SCAN_CHAINS=3 \
   STITCHED=$(3)/stitched.v REPORTS_DIR=$(3) \
   openroad -no_init -no_splash -exit $(CURDIR)/stitch_small.tcl > $(3)/stitch.log 2>&1
 
-.PHONY: check stitch shift bad-length bad-plan broken-open broken-skip wrong-length clean
+.PHONY: check stitch shift function ungated bad-length bad-plan broken-open broken-skip wrong-length clean
 
-check: stitch shift bad-length bad-plan broken-open broken-skip wrong-length
-	@echo "scan tests: 7 passed"
+check: stitch shift function ungated bad-length bad-plan broken-open broken-skip wrong-length
+	@echo "scan tests: 9 passed"
 
 stitch: $(BUILD)/stitched.v
 	@grep -q "FLW-0752" $(BUILD)/stitch.log || { echo "FAIL stitch: no chain end was moved off a first stage"; false; }
@@ -36,7 +36,25 @@ shift: $(BUILD)/stitched.v
 	  || { cat $(BUILD)/shift.log; false; }
 	@echo "PASS shift: $$(tail -1 $(BUILD)/shift.log)"
 
+# Function mode: test_scan_en low, every scan_out stays 0
+function: $(BUILD)/stitched.v
+	@$(SHIFT) --function --netlist $< --chains $(BUILD)/scan_chains.rpt --work $(BUILD)/function \
+	  > $(BUILD)/function.log || { cat $(BUILD)/function.log; false; }
+	@echo "PASS function: $$(tail -1 $(BUILD)/function.log)"
+
 # Bad inputs: each must fail, and for the reason given
+
+# Chain 0's output gate with its enable input tied high: its scan_out shows
+# the last flop in function mode
+ungated: $(BUILD)/stitched.v
+	@mkdir -p $(BUILD)/ungated
+	@sed '/scan_out_gate_0 (/,/;/s/\.B(test_scan_en)/.B(1'"'"'b1)/' $< > $(BUILD)/ungated/stitched.v
+	@! cmp -s $< $(BUILD)/ungated/stitched.v
+	@! $(SHIFT) --function --netlist $(BUILD)/ungated/stitched.v --chains $(BUILD)/scan_chains.rpt \
+	  --work $(BUILD)/ungated > $(BUILD)/ungated/function.log
+	@grep -q "SCAN chain 0: .* [1-9][0-9]* mismatches" $(BUILD)/ungated/function.log
+	@echo "PASS ungated: $$(grep '^SCAN chain 0' $(BUILD)/ungated/function.log)"
+
 bad-length:
 	@mkdir -p $(BUILD)/bad_length
 	@! $(call stitch,$(PLAN),12,$(BUILD)/bad_length)

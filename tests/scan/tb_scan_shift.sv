@@ -3,7 +3,8 @@
 // scan_dut is written by scripts/scan_shift.py around the level's netlist, in
 // shift mode, with one clock for every scanned root. lengths.hex and
 // ports.hex give each chain's flop count and scan port, in the bench's chain
-// order.
+// order. With +function the wrapper holds test_scan_en low, and every
+// scan_out must read 0 at every check instead of the chain's stream.
 module tb_scan_shift;
 
   parameter int CHAINS = 1;
@@ -45,8 +46,10 @@ module tb_scan_shift;
   int longest;
   int clocks;
   int failed;
+  bit function_mode;
 
   initial begin
+    function_mode = $test$plusargs("function");
     $readmemh("lengths.hex", length);
     $readmemh("ports.hex", port);
     longest = 0;
@@ -73,7 +76,7 @@ module tb_scan_shift;
       for (int c = 0; c < CHAINS; c++) begin
         if (k + 1 >= length[c]) begin
           checks[c]++;
-          if (chain_out[c] !== stream_bit(c, k + 1 - length[c])) begin
+          if (chain_out[c] !== (function_mode ? 1'b0 : stream_bit(c, k + 1 - length[c]))) begin
             misses[c]++;
             if (first_miss[c] < 0) begin
               first_miss[c] = k + 1;
@@ -92,7 +95,8 @@ module tb_scan_shift;
       end
     end
     if (failed == 0) begin
-      $display("SCAN PASS: %0d chains, %0d clocks", CHAINS, clocks);
+      $display("SCAN PASS: %0d chains, %0d clocks%s", CHAINS, clocks,
+               function_mode ? ", scan_out low in function mode" : "");
     end else begin
       $fatal(1, "SCAN FAIL: %0d of %0d chains", failed, CHAINS);
     end
