@@ -387,19 +387,48 @@ lane-netlist:
 # It takes hours; a failing step stops it, and each miss is listed in
 # signoff/pending.
 
-.PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-top top-layout-checks top-signoff-checks
+# The partition's sign-off run and the top's flow go side by side once the
+# partition's views are written, since the top's flow reads only those
+# views: about 2.7 hours of the partition's run, most of it DRC with the
+# extra rules, go beside the top's placement and routing. The top's own
+# sign-off waits for the partition's, whose passing run it reads, and the
+# flat timing reads both. Every check runs to its end, and the target fails
+# at the end if one did. The partition's run writes its output to
+# build/signoff_dsc_slice.log.
+SIGNOFF_JOBS ?= 6
+signoff:
+	$(MAKE) slice-views slice-density slice-scan
+	@failed=""; \
+	signoff run signoff/dsc_slice.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_dsc_slice.log 2>&1 & slice=$$!; \
+	$(MAKE) top-layout-checks || failed="$$failed napoli_dsc-layout"; \
+	wait $$slice || failed="$$failed dsc_slice"; \
+	tail -n 40 $(BUILD)/signoff_dsc_slice.log; \
+	$(MAKE) top-signoff-checks || failed="$$failed napoli_dsc"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 signoff-slice: slice-views slice-density slice-scan
-	signoff run signoff/dsc_slice.toml -j $(NUM_CORES)
+	signoff run signoff/dsc_slice.toml -j $(SIGNOFF_JOBS)
 
-# Every check runs to its end, and the target fails at the end if one did
 signoff-top: slice-views
+	@failed=""; \
+	$(MAKE) top-layout-checks || failed="$$failed layout"; \
+	$(MAKE) top-signoff-checks || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff-top: failed:$$failed"; exit 1; fi
+
+# The top's flow on the partition's views as they stand, then its own
+# layout checks, each to its end
+top-layout-checks:
 	$(MAKE) top-final
 	@failed=""; \
 	for check in top-density top-scan; do $(MAKE) $$check || failed="$$failed $$check"; done; \
-	signoff run signoff/napoli_dsc.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "top-layout-checks: failed:$$failed"; exit 1; fi
+
+# The top's sign-off run and the checks on both levels' final netlists
+top-signoff-checks:
+	@failed=""; \
+	signoff run signoff/napoli_dsc.toml -j $(SIGNOFF_JOBS) || failed="$$failed signoff"; \
 	for check in reset-check reset-check-final flat-timing lane-netlist; do \
 	  $(MAKE) $$check || failed="$$failed $$check"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff-top: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "top-signoff-checks: failed:$$failed"; exit 1; fi
