@@ -287,10 +287,13 @@ latches where a chain passes from one clock-gate branch to another.
 The lengths are those of the partition's ECO-06 pass and the fourth top,
 whose final netlists ``make top-scan`` shifted through all 22 chains in
 8,197 clocks without a mismatch (run ``napoli_dsc_eco_05``). In function
-mode each ``scan_out`` shows the last flip-flop of its chain. Eighteen of
-the 22 chains end on a data register without reset, so those outputs are
-unknown after reset until those registers take data, and the chip must not
-use them outside shift mode.
+mode each ``scan_out`` of those netlists shows the last flip-flop of its
+chain. Eighteen of the 22 chains end on a data register without reset, so
+those outputs are unknown after reset until those registers take data, and
+the chip must not use them outside shift mode. The scan stitch now gates
+each chain's end with ``test_scan_en``, so that from the next build on every
+``scan_out`` is low while ``test_scan_en`` is low; the tester strobes a
+chain's first bit with ``test_scan_en`` already high.
 No chain may exceed 2,000 flip-flops. The chains shift at 20 MHz on
 ``clk_core`` and ``clk_link``, each from its own port, with ``test_mode`` and
 ``test_scan_en`` at 1 and both functional resets held high. In test mode the
@@ -463,9 +466,10 @@ figures can change with it.
    * - decap in 100 um windows
      - 23 of 512 top windows under 5%; 5.69% in all
      - one window row under the first partition, which the decap
-       insertion counts differently from the check; the ECO can add the
-       decap once it counts alike
+       insertion counted differently from the check; the insertion now
+       counts alike, from the next build on
    * - ``scan_out`` after reset in function mode
      - 18 of 22 bits unknown on the final netlists
      - each chain ends on a data register without reset; the outputs are
-       defined in shift mode only (see Scan)
+       defined in shift mode only (see Scan); the next build gates them
+       low in function mode

@@ -963,7 +963,10 @@ four chains. The top brings them out on ``scan_in[15:0]`` and ``scan_out[15:0]``
 (``clk_core``) and 21 (``clk_link``). The top's own logic has about 8,200
 core flip-flops and 550 link flip-flops after synthesis, so five core chains
 keep each under 2,000 with room for repair and spares. Scan outputs are tied low in the RTL
-until the flow stitches the chains.
+until the flow stitches the chains. The stitch joins each chain's last
+flip-flop to its ``scan_out`` through an AND with ``test_scan_en``, so that
+the outputs stay low in function mode and are known after reset, as in the
+RTL.
 
 Clock gates are ``sg13g2_slgcp_1`` behind a wrapper, with the test enable on
 ``SCE``. There is a gate on each slice's decode pipeline, each upsampler lane,

@@ -262,7 +262,9 @@ Scan
 Every flip-flop is replaced by its scan twin at the floorplan, before the
 power grid is built. After global placement the flops are stitched by
 location into four chains of equal length, from ``scan_in[i]`` to
-``scan_out[i]``, with ``test_scan_en`` as the scan enable. The clock gates
+``scan_out[i]``, with ``test_scan_en`` as the scan enable, which also gates
+each chain's end to its ``scan_out``, so that the output is low in function
+mode. The clock gates
 take the same ``test_scan_en`` on SCE. With about 4,600 flops the chains are
 about 1,150 long, well inside the 2,000 limit. The slice has one clock and
 no synchronizer, so no chain mixes domains or ends on a synchronizer's first

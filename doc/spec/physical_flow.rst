@@ -12,7 +12,8 @@ corner.
    * - scan
      - flops swapped for scan flops at the floorplan, chains stitched by
        location after global placement, lockup latches between clock-gate
-       branches
+       branches, each chain's end gated to its ``scan_out`` by
+       ``test_scan_en``
      - ``scan_replace.tcl``, ``scan_stitch.tcl``
    * - before the tree
      - decap to 5.5% of the logic in every 100 um window, spare clusters to
@@ -54,6 +55,21 @@ corner.
        constraints without ``set_driving_cell``; the abstract closed over
        the whole outline on Metal1 to TopMetal1
      - ORFS ``generate_abstract``, ``scripts/abstract_lef.py``
+
+Each stage of either level reruns only when the content of its inputs
+changes: its stamp under ``build/<level>/stamps`` holds the checksums of the
+stage's scripts, settings and the partition views it reads, and of the
+stamp before it, and is rewritten only when that text changes. At the top a
+marker under ``build/napoli_dsc/stages`` is written once all of a stage's
+steps have ended, so that a stage cut short runs again in full, and a later
+``make`` goes on from the last stage that ended. A change of the
+partition's views reruns the top from synthesis, since synthesis reads the
+partition's Liberty view as a black box.
+
+``make signoff`` writes the partition's views, then runs the partition's
+sign-off beside the top's flow, which reads only the views. The top's own
+sign-off waits for the partition's, since it takes the partition as a black
+box from its passing run, and flat timing reads both.
 
 From the tree on, the flow times the functional mode with
 ``test_scan_en`` left free, so that repair also sees the chains' shift

@@ -17,10 +17,13 @@ recorded sign-off run that says SIGNOFF PASS: the partition's ECO-06 pass
 round, built on that partition's views, LEF and GDS (setup +0.101 ns, hold
 +0.030 ns, static IR 1.24%, DRC 0, LVS clean, `runs/napoli_dsc_eco_05.rst`).
 Flat timing across both levels and the lane latency on the final netlists
-are met. The block is not yet signed off, because two of the project's own checks fail on the final top (23 decap
-windows, and the four-state reset check on 18 `scan_out` bits), and
-because no `make signoff` from a clean checkout has been run: these runs
-were made on the build cache, stage by stage. Every miss is listed in
+are met. The block is not yet signed off, because two of the project's own
+checks fail on that top (23 decap windows, and the four-state reset check on
+18 `scan_out` bits), and because no `make signoff` from a clean checkout has
+been run: these runs were made on the build cache, stage by stage. Both
+misses are fixed in the flow (the decap insertion counts windows as the
+check does, and the scan stitch gates each `scan_out` with the scan enable),
+and take effect in the next build. Every miss is listed in
 `signoff/pending`.
 
 ![napoli_dsc routed](runs/images/napoli_dsc_eco_05.png)
@@ -50,9 +53,9 @@ the commits their run records give.
 | coverage | 90% of lines and branches | top 98.4% and 96.8%; partition 99.5% and 98.1% | sign-off `coverage` in both recorded runs, and in CI | met |
 | mutants | 26 of 30 and 14 of 20 caught | top 90% of all and 85% of control mutants; partition passes in its recorded run | sign-off `mutants` in both recorded runs | met |
 | scan | chains of at most 2,000, one clock each, lockup latches | 16 partition chains of 1,271, the top's five of 1,632 to 1,633 flops and one of 546, all 22 shifted through the final netlists of the top's second ECO round without a mismatch (8,197 clocks) | `make top-scan` | met |
-| reset | no control output unknown after reset, four-state | synthesized netlists pass; final netlists: 18 of 22 `scan_out` bits unknown (chains end on data registers without reset), every other control output known | `make reset-check`, `make reset-check-final` | open on the final netlists |
+| reset | no control output unknown after reset, four-state | synthesized netlists pass; final netlists of the fourth top: 18 of 22 `scan_out` bits unknown (chains end on data registers without reset), every other control output known; with the gated `scan_out` of the new stitch, both levels' stitched netlists of a scratch global placement pass (1,477 checks, 0 unknown) | `make reset-check`, `make reset-check-final`, `make -C tests/reset netlists` | open on the final netlists until the next build |
 | crossings | every crossing listed and of a known scheme | partition 4 of 4, top 7 of 7 | sign-off `crossings` in both recorded runs | met |
-| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 5.50%, spares 2.21%, every square covered; top after its second ECO round: 23 of 512 windows short (one window row that the decap insertion counts differently from the check), 5.69% in all, spares 2.80%, every square covered | `make slice-density`, `make top-density` | met in the partition, decap windows open at the top |
+| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 5.50%, spares 2.21%, every square covered; top after its second ECO round: 23 of 512 windows short (one window row that the decap insertion counted differently from the check), 5.69% in all, spares 2.80%, every square covered; the insertion as it now counts passes every window in a placement-only trial on that database (worst 5.11%) | `make slice-density`, `make top-density` | met in the partition, decap windows open at the top until the next build |
 | partition size | about 48,000 cells; the sign-off plans 96,000 and allows 1.5 times that | 42,210 cells in the synthesized netlist as the sign-off counts them | sign-off `size`, recorded run at 6430fab | met |
 | top size | about 50,000 cells of its own; the sign-off plans 100,000 and allows 1.5 times that | 49,879 logic cells (104,240 in the synthesized netlist with the partitions and memories) | sign-off `size`, recorded run at 8568fc2 | met |
 | routing, antenna | no router violation, no antenna violation | partition ECO-06 0 and 0; top 0 and 0 | sign-off `routing`, `antenna` in both recorded runs | met |
@@ -93,25 +96,26 @@ the merged GDS was retired with that.
 
 In the order it will be taken:
 
+- Release 1.0 from one `make signoff` on a clean checkout, which also
+  brings both fixes below into a layout. It was started at commit 7bc7274
+  in an empty build folder. From the stage logs of the earlier builds it
+  takes about 10 hours: the partition's flow and views about 3.5, then the
+  top's flow about 5 beside the partition's sign-off (about 2.7, most of it
+  DRC with the extra rules), then the top's sign-off about 1.8. That is more
+  than one session, and each level's stages go on from the last one that
+  ended.
 - 23 decap windows of the top, all in the window row from y = 2070.5 to
   2167.3 um, which holds only the top 0.94 um of the channel row under the
   first partition. The check spreads a cell's area over the windows it
-  overlaps, while the decap insertion gives each row to the window that
-  holds its centre line, so it never adds decap for that window row. The
+  overlaps, while the decap insertion gave each row to the window that
+  holds its centre line, so it never added decap for that window row. The
   insertion now has a last pass in the rows across a short window's edge;
   a placement-only trial of it on the final database passes every window
-  (worst 5.11%), and the next ECO round will add the cells.
+  (worst 5.11%).
 - The four-state reset check on the final netlists: 18 `scan_out` bits
-  show the last register of their chain, a data register without reset.
-  The fix is to end each chain on a register with reset at the next scan
-  stitch, or to gate the outputs with the scan enable.
-- Release 1.0 from one `make signoff` on a clean checkout. The
-  partition's ECO scripts have changed since its signed-off layout was
-  built, so that run rebuilds the partition's ECO and then the top on it.
-  A full `make signoff` from an empty build takes more than one session
-  with this flow (the partition about 5 hours with its sign-off, the top
-  about 6 more), so it depends on the build cache surviving between
-  sessions.
+  showed the last register of their chain, a data register without reset.
+  The scan stitch now gates each `scan_out` with `test_scan_en`, and both
+  levels' netlists stitched that way pass the check.
 
 ## Using the repository
 
@@ -136,8 +140,9 @@ netlist cell models), and ends with a line
 `ci: N passed, N failed`.
 
 `make signoff` rebuilds both levels from a clean checkout to a filled GDS,
-writes the partition's views one corner a session, and runs the sign-off
-command and the project's own checks: scan shift through every chain of the
+writes the partition's views one corner a session, runs the partition's
+sign-off beside the top's flow, and then the top's sign-off command and the
+project's own checks: scan shift through every chain of the
 finished top, decap and spare density, the four-state reset check on the
 synthesized and the final netlists, flat timing across the hierarchy and
 lane latency on the final netlists. Each check runs to its end, and the
@@ -154,7 +159,7 @@ Other targets:
 | `make slice-synth`, `make slice-gpl`, `make slice-place`, `make slice-cts`, `make slice-grt`, `make slice-route`, `make slice-eco`, `make slice-final` | partition flow by stage under `build/dsc_slice`; the ECO (local repairs, then timing repair on the extraction) runs unless `SLICE_ECO=0`; the final GDS gets our own density fill, with each kit cell once |
 | `make slice-views` | the partition's LEF and one Liberty file per corner, each in a session of its own |
 | `make slice-early-views` | views of the partition's clock tree stage in `build/dsc_slice_early_views`, for the top's floorplan and placement while the partition is routed |
-| `make top-synth`, `make top-place`, `make top-regrid`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco2`, `make top-final` | top-level flow by stage under `build/napoli_dsc` |
+| `make top-synth`, `make top-floorplan`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco2`, `make top-final` | top-level flow by stage under `build/napoli_dsc`; a stage reruns only when its inputs' content changes (`make top-regrid` rebuilds the grid of the placed top outside the stages) |
 | `make -j4 handoff`, `make handoff-doc` | the hand-off views under `build/handoff` from both levels' final databases and sign-off output, each read back, with density reports; about 6.5 minutes once both sign-off runs exist (see the integration notes) |
 | `make rc-fit` | per-layer wire parasitics fitted to the partition's sign-off extraction |
 | `make slice-scan`, `make top-scan`, `make reset-check`, `make reset-check-final`, `make flat-timing`, `make lane-netlist`, `make top-density`, `make top-check` | the project's own checks on built netlists and layouts |
