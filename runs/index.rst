@@ -385,3 +385,14 @@ produce the figure.
      - 0 router violations, 0 antenna; LVS clean, DRC 0 on every deck
        (the fourth top's own DRC also 0); SIGNOFF PASS
      - -
+   * - :doc:`scan_gate_trial_01`
+     - both
+     - global placement on copies, scan stitch with gated ``scan_out``;
+       shift and function-mode scan runs, four-state reset check (1,477
+       checks, 0 unknown)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
