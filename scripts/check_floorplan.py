@@ -368,35 +368,30 @@ def check_scan(checker, design, masters):
                         pending.append(net_of[(instance, output)])
         return found
 
+    def buffered(net):
+        """The net and every net behind it through buffers, and the loads on them."""
+        nets, found, pending = set(), [], [net]
+        while pending:
+            current = pending.pop()
+            if current is None or current in nets:
+                continue
+            nets.add(current)
+            for instance, pin in loads.get(current, []):
+                found.append((instance, pin))
+                if instance != "PIN" and is_buffer(instance) and pin == "A":
+                    output = "X" if "X" in masters[components[instance]["master"]]["pins"] else "Y"
+                    pending.append(net_of.get((instance, output)))
+        return nets, found
+
     # Nets of the scan enable, past the port's buffers
-    enable_nets, pending = set(), [net_of.get(("PIN", SCAN_ENABLE))]
-    while pending:
-        current = pending.pop()
-        if current is None or current in enable_nets:
-            continue
-        enable_nets.add(current)
-        for instance, pin in loads.get(current, []):
-            if instance != "PIN" and is_buffer(instance) and pin == "A":
-                output = "X" if "X" in masters[components[instance]["master"]]["pins"] else "Y"
-                pending.append(net_of.get((instance, output)))
+    enable_nets = buffered(net_of.get(("PIN", SCAN_ENABLE)))[0]
 
     def output_gate(net):
         """Net after the AND with the scan enable that the chain's last flop drives, through buffers."""
-        pending, walked = [net], set()
-        while pending:
-            current = pending.pop()
-            if current is None or current in walked:
-                continue
-            walked.add(current)
-            for instance, pin in loads.get(current, []):
-                if instance == "PIN" or pin != "A":
-                    continue
-                if (components[instance]["master"].startswith("sg13g2_and2")
-                        and net_of.get((instance, "B")) in enable_nets):
-                    return net_of.get((instance, "X"))
-                if is_buffer(instance):
-                    output = "X" if "X" in masters[components[instance]["master"]]["pins"] else "Y"
-                    pending.append(net_of.get((instance, output)))
+        for instance, pin in buffered(net)[1]:
+            if (instance != "PIN" and pin == "A" and components[instance]["master"].startswith("sg13g2_and2")
+                    and net_of.get((instance, "B")) in enable_nets):
+                return net_of.get((instance, "X"))
         return None
 
     # Chains: from scan_in[i] through SCD and Q, then the AND with the scan
