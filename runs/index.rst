@@ -396,3 +396,13 @@ produce the figure.
      - -
      - -
      - -
+   * - :doc:`release_1_0`
+     - both
+     - make signoff from a clean checkout of 7bc7274, in progress:
+       partition to views and most of its sign-off, top to global route
+     - +0.0552 (partition)
+     - 0
+     - +0.0466 (partition, fast)
+     - 0 (top)
+     - partition 0 router violations, 0 antenna, LVS clean; DRC not ended
+     - -

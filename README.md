@@ -103,7 +103,9 @@ In the order it will be taken:
   top's flow about 5 beside the partition's sign-off (about 2.7, most of it
   DRC with the extra rules), then the top's sign-off about 1.8. That is more
   than one session, and each level's stages go on from the last one that
-  ended.
+  ended. What has ended is in `runs/release_1_0.rst`: the partition through
+  its views (3 hours) and 27 of its sign-off checks passed (setup
+  +0.0552 ns, hold +0.0466 ns), the top through global routing.
 - 23 decap windows of the top, all in the window row from y = 2070.5 to
   2167.3 um, which holds only the top 0.94 um of the channel row under the
   first partition. The check spreads a cell's area over the windows it
