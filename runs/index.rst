@@ -398,8 +398,10 @@ produce the figure.
      - -
    * - :doc:`release_1_0`
      - both
-     - make signoff from a clean checkout of 7bc7274, in progress:
-       partition to views and most of its sign-off, top to global route
+     - make signoff from a clean checkout of 82cf359 (second attempt; the
+       first, at 7bc7274, was lost with its machine), in progress:
+       partition SIGNOFF PASS in make signoff and with --release, top
+       through detailed route (0 violations)
      - +0.0552 (partition)
      - 0
      - +0.0466 (partition, fast)

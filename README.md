@@ -97,15 +97,16 @@ the merged GDS was retired with that.
 In the order it will be taken:
 
 - Release 1.0 from one `make signoff` on a clean checkout, which also
-  brings both fixes below into a layout. It was started at commit 7bc7274
-  in an empty build folder. From the stage logs of the earlier builds it
-  takes about 10 hours: the partition's flow and views about 3.5, then the
-  top's flow about 5 beside the partition's sign-off (about 2.7, most of it
-  DRC with the extra rules), then the top's sign-off about 1.8. That is more
-  than one session, and each level's stages go on from the last one that
-  ended. What has ended is in `runs/release_1_0.rst`: the partition through
-  its views (3 hours) and 27 of its sign-off checks passed (setup
-  +0.0552 ns, hold +0.0466 ns), the top through global routing.
+  brings both fixes below into a layout. The first attempt, at commit
+  7bc7274, was lost with its machine; the second runs at commit 82cf359 in
+  an empty build folder. On this machine the partition's flow and views
+  took 2.25 hours and its sign-off 2.4 beside the top's flow; the top
+  reached detailed routing (0 violations) 5.1 hours in, and its ECO rounds,
+  finishing and sign-off go on in the next session from the top's stage
+  markers. The partition passes: SIGNOFF PASS in `make signoff` (29 checks,
+  DRC with the extra rules) and in `signoff run --release` (setup
+  +0.0552 ns, hold +0.0466 ns), and runs/signoff.csv holds its figures.
+  What has ended is in `runs/release_1_0.rst`.
 - 23 decap windows of the top, all in the window row from y = 2070.5 to
   2167.3 um, which holds only the top 0.94 um of the channel row under the
   first partition. The check spreads a cell's area over the windows it
