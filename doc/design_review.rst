@@ -41,7 +41,13 @@ rows S1 to S6 from a second review of the plan.
        on that partition's views, meets +0.101 ns and +0.030 ns in every
        mode and corner in its full recorded sign-off, which passes (run
        ``napoli_dsc_eco_05``). Flat timing over both levels' final
-       netlists meets +0.0445 ns and +0.0107 ns (same run). Closed.
+       netlists meets +0.0445 ns and +0.0107 ns (same run). At release
+       1.0, from a clean checkout, the partition meets +0.0552 ns and
+       +0.0466 ns in its sign-off and the top +0.142 ns on register paths
+       and +0.0437 ns; flat timing meets setup but misses hold by 0.025 ns
+       at one partition scan input, an item of its own in the README's
+       open work (run ``release_1_0``). The throughput case of this row is
+       closed.
    * - R2
      - Lane i's first pixels need lane i-1's last chroma of the same line, and
        4:2:0 needs chroma line k+2 for output line 2k+1. Four slice lines plus 13
@@ -105,7 +111,9 @@ rows S1 to S6 from a second review of the plan.
        buffer: 24 of 24 gate-level runs (run ``napoli_dsc_route_04``,
        ``--only function``), and again in the top's full recorded run on
        the final netlist of its second ECO round (run
-       ``napoli_dsc_eco_05``). Closed.
+       ``napoli_dsc_eco_05``). At release 1.0 the same 24 of 24 pass at
+       each level on the final netlists of the clean-checkout build (run
+       ``release_1_0``). Closed.
    * - R9
      - Scanning the reset synchronizers lets shift data reset a whole domain.
      - high
@@ -122,7 +130,10 @@ rows S1 to S6 from a second review of the plan.
        (run ``napoli_dsc_route_04``); after its second ECO round the
        recorded run passes 7 of 7 again, and the scan shift through all 22
        chains of its final netlists has no mismatch (run
-       ``napoli_dsc_eco_05``). Closed.
+       ``napoli_dsc_eco_05``). At release 1.0 ``crossings`` passes 4 of 4
+       and 7 of 7, and the shift through all 22 chains of the final
+       netlists has no mismatch in 8,197 clocks (run ``release_1_0``).
+       Closed.
    * - R10
      - Stacked memories need about 40 um halos on pin edges, and the first memory
        column left 37 um between bands.
@@ -132,7 +143,10 @@ rows S1 to S6 from a second review of the plan.
      - Top-level global route with no overflow on any layer, the memory
        column included, and detailed routing to no violation in seven
        iterations; the sign-off's routing check passes on the routed top
-       (runs ``napoli_dsc_route_02``, ``napoli_dsc_signoff_01``). Closed.
+       (runs ``napoli_dsc_route_02``, ``napoli_dsc_signoff_01``). At
+       release 1.0 the top's global route has no overflow (Metal3 at 29.5%
+       of its resources), and the detailed route ends with 0 violations
+       (run ``release_1_0``). Closed.
    * - R11
      - SRAM read data come about 6.5 ns after the clock at the slow corner,
        leaving about 1 ns at 8.4 ns.
@@ -159,7 +173,9 @@ rows S1 to S6 from a second review of the plan.
        write slack. The fourth top was built with both, and in its
        recorded sign-off every lane memory's read path meets, the worst
        being lane 3's chroma buffer into ``rdata[10]`` at +0.101 ns (run
-       ``napoli_dsc_eco_05``). Closed.
+       ``napoli_dsc_eco_05``). At release 1.0 the worst register path of
+       the top is again a lane 3 chroma buffer read, into ``rdata[0]`` at
+       +0.142 ns (run ``release_1_0``). Closed.
    * - R12
      - The 53% utilization is a flat figure that no single level reports.
      - medium
@@ -174,7 +190,8 @@ rows S1 to S6 from a second review of the plan.
        third and fourth tops read 53.3% there and pass all eight floorplan
        checks (runs ``napoli_dsc_route_03`` and ``napoli_dsc_route_04``). The routed figure is reported beside
        it, 58.3% on the second routed top (run ``napoli_dsc_signoff_01``).
-       Closed.
+       The release 1.0 build reads 53.3% and 1.640:1 and passes all eight
+       floorplan checks (run ``release_1_0``). Closed.
    * - S1
      - The scheduler advanced the lanes only with the decoders, so the last four
        lines of a frame stayed in the lanes until the next frame arrived.

@@ -284,16 +284,14 @@ latches where a chain passes from one clock-gate branch to another.
      - ``clk_link``
      - 546
 
-The lengths are those of the partition's ECO-06 pass and the fourth top,
-whose final netlists ``make top-scan`` shifted through all 22 chains in
-8,197 clocks without a mismatch (run ``napoli_dsc_eco_05``). In function
-mode each ``scan_out`` of those netlists shows the last flip-flop of its
-chain. Eighteen of the 22 chains end on a data register without reset, so
-those outputs are unknown after reset until those registers take data, and
-the chip must not use them outside shift mode. The scan stitch now gates
-each chain's end with ``test_scan_en``, so that from the next build on every
-``scan_out`` is low while ``test_scan_en`` is low; the tester strobes a
-chain's first bit with ``test_scan_en`` already high.
+The lengths are those of release 1.0, whose final netlists ``make
+top-scan`` shifted through all 22 chains in 8,197 clocks without a mismatch
+(run ``release_1_0``); they equal those of the partition's ECO-06 pass and
+the fourth top. The scan stitch gates each chain's end with
+``test_scan_en``, so every ``scan_out`` is low while ``test_scan_en`` is
+low, and the four-state reset check finds no unknown ``scan_out`` bit on
+the release's final netlists. The tester strobes a chain's first bit with
+``test_scan_en`` already high.
 No chain may exceed 2,000 flip-flops. The chains shift at 20 MHz on
 ``clk_core`` and ``clk_link``, each from its own port, with ``test_mode`` and
 ``test_scan_en`` at 1 and both functional resets held high. In test mode the
@@ -425,12 +423,10 @@ of the 36 slacks, by up to 0.663 ns.
 Open items
 ----------
 
-The figures of the latest layouts of both levels, each from its full
-recorded sign-off run, which says SIGNOFF PASS: the partition's ECO-06
-pass (run ``dsc_slice_eco_06``) and the fourth top after its second ECO
-round, finished on that partition's views, LEF and GDS (run
-``napoli_dsc_eco_05``). The release run is still to come, and these
-figures can change with it.
+The figures of release 1.0, one ``make signoff`` from a clean checkout of
+commit 82cf359 (run ``release_1_0``). The partition is signed off there.
+The top's sign-off fails on one item alone, the port skew below, so the
+block is not yet signed off.
 
 .. list-table::
    :header-rows: 1
@@ -438,38 +434,47 @@ figures can change with it.
    * - item
      - figure
      - cause or state
+   * - port skew of ``clk_core`` at the top, slow corner
+     - 0.545 ns on one of 138 registers on port paths, against at most
+       0.5 ns
+     - open: the first flop of scan chain 18, which takes ``scan_in[18]``,
+       hangs behind a clock gate and comes late on the mean arrival; the
+       fix is in the ECO (see the README's open work). For a chip team it
+       means that ``scan_in[18]``'s budget is counted 0.545 ns from that
+       flop's own clock, which the sign-off's slack does time
    * - worst setup slack, ``func``, slow corner
-     - partition +0.044 ns; top +0.101 ns; flat over both levels +0.0445 ns
-     - met; the top's is a memory read in lane 3's chroma buffer, the flat
-       figure lies inside a partition
+     - partition +0.0552 ns; top +0.142 ns on register paths (two scan
+       lockup latches borrow time and read 0.000 ns); flat over both
+       levels 0.000 ns at the same latches, +0.681 ns across the boundary
+     - met; the top's is a memory read in lane 3's chroma buffer
    * - worst hold slack, every mode, fast corner
-     - partition +0.020 ns; top +0.030 ns; flat +0.0107 ns
-     - met
+     - partition +0.0466 ns; top +0.0437 ns; flat -0.025 ns at one
+       endpoint, ``scan_in[2]`` into the first partition's first flop of
+       chain 2
+     - met in each level's sign-off; open in flat timing, whose input
+       delay counts from a mean arrival over every register, the
+       partitions' included (see the README's open work)
    * - static drop from the taps, VDD and VSS
-     - top 14.9 mV (1.24%) and 12.5 mV (1.04%), against its 1.35%;
-       partition 1.86 mV (0.155%) and 1.34 mV (0.111%), against its 0.25%
+     - top 14.48 mV (1.21%) and 13.84 mV (1.15%), against its 1.35%;
+       partition 1.37 mV (0.115%), against its 0.25%
      - met, with ideal sources at the taps; the chip grid's drop comes on
        top (see Supply)
    * - power at the workload, and mean current a tap
-     - 290.75 mW for the block with its four partitions (45.48 mW each);
+     - 290.74 mW for the block with its four partitions (45.46 mW each);
        24.2 mA a tap on each rail's ten taps
      - from the sign-off's simulated workload at 8.4 ns
    * - clock insertion delay of each clock at each corner
-     - ``clk_core`` at the top's registers 6.43 to 8.12 ns (slow), 4.14 to
-       5.40 ns (typical), 2.89 to 3.78 ns (fast); ``clk_link`` 0.95 to
-       1.01, 0.60 to 0.64, 0.40 to 0.43 ns; ``jtag_tck`` 0.72 to 0.78,
-       0.47 to 0.51, 0.32 to 0.35 ns; inside a partition, from its clock
-       pin, 3.32 to 4.29, 2.17 to 2.77 and 1.49 to 1.93 ns
-     - measured on the fourth top before its second ECO round, which
-       changed the tree only at nine lockup latches and the spare trees'
-       roots; the Liberty views give the final figures
+     - mean arrival at the top's registers: ``clk_core`` 7.08 ns (slow),
+       4.58 ns (typical), 3.20 ns (fast); ``clk_link`` 0.98, 0.62, 0.42 ns;
+       ``jtag_tck`` 0.76, 0.50, 0.34 ns. The spread of ``clk_core`` was
+       measured on the fourth top: 6.43 to 8.12 ns at slow; inside a
+       partition, from its clock pin, 3.32 to 4.29 ns at slow
+     - the means are the release's sign-off figures; the Liberty views
+       give the final arcs
    * - decap in 100 um windows
-     - 23 of 512 top windows under 5%; 5.69% in all
-     - one window row under the first partition, which the decap
-       insertion counted differently from the check; the insertion now
-       counts alike, from the next build on
+     - every window at 5% or more at both levels: top worst 5.28%, 5.72%
+       in all; partition worst 5.50%
+     - met
    * - ``scan_out`` after reset in function mode
-     - 18 of 22 bits unknown on the final netlists
-     - each chain ends on a data register without reset; the outputs are
-       defined in shift mode only (see Scan); the next build gates them
-       low in function mode
+     - 0 of 22 bits unknown on the final netlists (1,477 checks)
+     - each ``scan_out`` is gated low while ``test_scan_en`` is low

@@ -398,13 +398,14 @@ produce the figure.
      - -
    * - :doc:`release_1_0`
      - both
-     - make signoff from a clean checkout of 82cf359 (second attempt; the
-       first, at 7bc7274, was lost with its machine), in progress:
-       partition SIGNOFF PASS in make signoff and with --release, top
-       through detailed route (0 violations)
-     - +0.0552 (partition)
+     - make signoff from a clean checkout of 82cf359 (third attempt; the
+       first two were lost with their machines), 4.9 hours: partition
+       SIGNOFF PASS in make signoff and with --release; top SIGNOFF FAIL on
+       port skew alone (0.545 ns against 0.5 on one register); flat hold
+       -0.025 ns at one endpoint; every other project check passes
+     - +0.0552 (partition), +0.1416 (top, register paths)
      - 0
-     - +0.0466 (partition, fast)
-     - 0 (top)
-     - partition 0 router violations, 0 antenna, LVS clean; DRC not ended
-     - -
+     - +0.0466 (partition), +0.0437 (top), fast
+     - 0
+     - 0 markers at both levels, LVS clean at both
+     - top 53.3% placed

@@ -7,60 +7,69 @@ decoders that run in lockstep at one pixel a clock each, and leaves as four
 30-bit YCbCr 4:4:4 lanes after 4-tap vertical and polyphase horizontal
 chroma upsampling across the slice seams. The slice decoder (`dsc_slice`) is a
 hardened partition placed four times in the top level (`napoli_dsc`), with 16
-SRAMs in all. Both levels pass their sign-off runs, but the block is not
-yet signed off.
+SRAMs in all.
 
-Both levels are routed to a filled, merged GDS, and each has a full
-recorded sign-off run that says SIGNOFF PASS: the partition's ECO-06 pass
-(setup +0.044 ns, hold +0.020 ns, DRC with the kit's extra rules,
-`runs/dsc_slice_eco_06.rst`) and the fourth top after its second ECO
-round, built on that partition's views, LEF and GDS (setup +0.101 ns, hold
-+0.030 ns, static IR 1.24%, DRC 0, LVS clean, `runs/napoli_dsc_eco_05.rst`).
-Flat timing across both levels and the lane latency on the final netlists
-are met. The block is not yet signed off, because two of the project's own
-checks fail on that top (23 decap windows, and the four-state reset check on
-18 `scan_out` bits), and because no `make signoff` from a clean checkout has
-been run: these runs were made on the build cache, stage by stage. Both
-misses are fixed in the flow (the decap insertion counts windows as the
-check does, and the scan stitch gates each `scan_out` with the scan enable),
-and take effect in the next build. Every miss is listed in
-`signoff/pending`.
+Release 1.0 is one `make signoff` from a clean checkout of commit 82cf359,
+which built both levels from the RTL to a filled, merged GDS and ran every
+sign-off check and every project check in 4.9 hours
+(`runs/release_1_0.rst`). **The partition is signed off**: SIGNOFF PASS in
+that run (29 checks, DRC with the kit's extra rules) and in `signoff run
+--release`. **The block is not signed off**, for two misses:
 
-![napoli_dsc routed](runs/images/napoli_dsc_eco_05.png)
+- the top's sign-off passes 30 checks and fails one, `clocks`: one
+  register's clock comes 0.545 ns after the mean arrival, against at most
+  0.5 ns (port skew, slow corner). It is the first flop of the top's scan
+  chain 18, and it hangs behind a clock gate;
+- the project's flat timing over both levels' final netlists misses hold
+  by 0.025 ns at one endpoint (fast corner, every mode): `scan_in[2]` into
+  the first flop of a chain in the first partition. The top's sign-off
+  reads that path at +0.076 ns through the partition's view. Most of the
+  gap comes from the reference of the port budgets: the flat session
+  takes the mean clock arrival over every register, the partitions'
+  included, 0.068 ns earlier than the top's own mean.
 
-*The routed block: the four partitions in one column, the stream logic in
-the 300 um west strip beside its pins, the memory column with each lane's
-chroma line buffer and delay buffer facing across its channel, and the
-lanes' logic towards the east edge.*
+Every other figure meets its limit: timing in every mode and corner of
+each level's sign-off, static IR, DRC, LVS, the gate-level and BIST runs,
+decap and spares, scan shift through all 22 chains, the four-state reset
+check on the final netlists and lane latency on the final netlists. Both
+misses are listed in `signoff/pending`, with the fixes under Open work.
+
+![napoli_dsc routed](runs/images/napoli_dsc_release_1_0.png)
+
+*The routed block of release 1.0: the four partitions in one column, the
+stream logic in the 300 um west strip beside its pins, the memory column
+with each lane's chroma line buffer and delay buffer facing across its
+channel, and the lanes' logic towards the east edge.*
 
 ## Targets and results
 
-Figures come from the runs named. The RTL was frozen at commit d92a525 and
-changed once since, with a reason (see below); the layouts were built from
-the commits their run records give.
+Figures come from the release 1.0 run, one `make signoff` from a clean
+checkout of commit 82cf359 ([release 1.0](runs/release_1_0.rst)), unless another run is named. The RTL was
+frozen at commit d92a525 and changed once since, with a reason (see below).
 
 | target | specification | measured | run | status |
 | --- | --- | --- | --- | --- |
-| throughput | at least 470 Mpx/s | 474.8 Mpx/s | bench `test=workload` | met on RTL |
-| core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | fourth pass with useful skew in its ECO: setup +0.044 ns, hold +0.020 ns in every mode and corner | [ECO-06 and its recorded run](runs/dsc_slice_eco_06.rst) | met |
-| core clock, top | same | fourth top after its second ECO round: setup +0.101 ns (lane 3 chroma buffer read), hold +0.030 ns at fast, in every mode | [recorded run at 8568fc2](runs/napoli_dsc_eco_05.rst) | met |
-| flat timing | both levels' final netlists and SPEF | setup +0.0445 ns (inside a partition), +0.320 ns across the boundary; hold +0.0107 ns at fast, every mode | `make flat-timing`, [second ECO round](runs/napoli_dsc_eco_05.rst) | met |
-| utilization | 53% flat over both levels' cells and the memories, measured when placed; 1.6:1 | 53.3% placed, 1.640:1 (fourth top); 58.3% on the second routed top, reported beside it | [fourth top](runs/napoli_dsc_route_04.rst), [routing](runs/napoli_dsc_route_02.rst) | met |
-| channels, pin sides | at most 30 um; stream west, pixels east | 26.46 um; 255 pins on their sides | same | met |
-| lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel, RTL, synthesized netlists, and the final netlists of the second ECO round | `make -C tests/lane`, `make lane-netlist`, [second ECO round](runs/napoli_dsc_eco_05.rst) | met |
-| bench | every run passes on RTL | 12 of 12 runs | `signoff run signoff/napoli_dsc.toml --only bench` | met |
-| gate-level and BIST | every run on the final netlist, BIST with a faulty memory | 24 of 24 at each level, on the partition's ECO-06 netlist and on the top's final netlist with its partitions | sign-off `gatesim` in both recorded runs | met |
-| coverage | 90% of lines and branches | top 98.4% and 96.8%; partition 99.5% and 98.1% | sign-off `coverage` in both recorded runs, and in CI | met |
-| mutants | 26 of 30 and 14 of 20 caught | top 90% of all and 85% of control mutants; partition passes in its recorded run | sign-off `mutants` in both recorded runs | met |
-| scan | chains of at most 2,000, one clock each, lockup latches | 16 partition chains of 1,271, the top's five of 1,632 to 1,633 flops and one of 546, all 22 shifted through the final netlists of the top's second ECO round without a mismatch (8,197 clocks) | `make top-scan` | met |
-| reset | no control output unknown after reset, four-state | synthesized netlists pass; final netlists of the fourth top: 18 of 22 `scan_out` bits unknown (chains end on data registers without reset), every other control output known; with the gated `scan_out` of the new stitch, both levels' stitched netlists of a scratch global placement pass (1,477 checks, 0 unknown) | `make reset-check`, `make reset-check-final`, `make -C tests/reset netlists` | open on the final netlists until the next build |
-| crossings | every crossing listed and of a known scheme | partition 4 of 4, top 7 of 7 | sign-off `crossings` in both recorded runs | met |
-| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 5.50%, spares 2.21%, every square covered; top after its second ECO round: 23 of 512 windows short (one window row that the decap insertion counted differently from the check), 5.69% in all, spares 2.80%, every square covered; the insertion as it now counts passes every window in a placement-only trial on that database (worst 5.11%) | `make slice-density`, `make top-density` | met in the partition, decap windows open at the top until the next build |
-| partition size | about 48,000 cells; the sign-off plans 96,000 and allows 1.5 times that | 42,210 cells in the synthesized netlist as the sign-off counts them | sign-off `size`, recorded run at 6430fab | met |
-| top size | about 50,000 cells of its own; the sign-off plans 100,000 and allows 1.5 times that | 49,879 logic cells (104,240 in the synthesized netlist with the partitions and memories) | sign-off `size`, recorded run at 8568fc2 | met |
-| routing, antenna | no router violation, no antenna violation | partition ECO-06 0 and 0; top 0 and 0 | sign-off `routing`, `antenna` in both recorded runs | met |
-| LVS, DRC | clean on the filled, merged GDS | partition ECO-06: LVS clean, DRC 0 markers with the kit's extra rules; top: LVS clean, DRC 0 markers (main decks, as at a release of over 10,000 cells) | [ECO-06](runs/dsc_slice_eco_06.rst), [second ECO round](runs/napoli_dsc_eco_05.rst) | met |
-| static IR | under 1.6% a rail at the workload's power (2% at 1.25 times): top 1.35%, partition 0.25% | partition 0.155%; top VDD 1.24% (14.9 mV), VSS 1.04% (12.5 mV) at 290.75 mW with each partition's 45.48 mW; both levels together 1.40% at the workload's power and 1.74% at 1.25 times, the drop being linear in the current | sign-off `ir` in both recorded runs | met |
+| throughput | at least 470 Mpx/s | 474.8 Mpx/s | bench `test=workload`, sign-off `bench` at both levels | met on RTL |
+| core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | setup +0.0552 ns (func and mbist, slow), hold +0.0466 ns (shift, fast), every mode and corner | [release 1.0](runs/release_1_0.rst), sign-off at 82cf359 and `--release` | met |
+| core clock, top | same | setup +0.142 ns on register paths (lane 3 chroma buffer read into `rdata[0]`); two scan lockup latches borrow time and read 0.000 ns, within their window; hold +0.0437 ns (shift, fast), every mode and corner | [release 1.0](runs/release_1_0.rst), sign-off at 82cf359 | met |
+| port skew | registers on port paths within 500 ps of the mean clock arrival, every corner | partition passes; top 0.545 ns on 1 of 138 port registers at the slow corner (the first flop of scan chain 18, behind a clock gate), all others within | [release 1.0](runs/release_1_0.rst), sign-off `clocks` | **not met** (top) |
+| flat timing | both levels' final netlists and SPEF | setup met (0.000 ns at the lockup latches, which borrow; +0.681 ns across the boundary); hold -0.025 ns at one endpoint, `scan_in[2]` into the first partition's first chain flop, every mode at fast | `make flat-timing` in [release 1.0](runs/release_1_0.rst) | **not met** (hold, one endpoint) |
+| utilization | 53% flat over both levels' cells and the memories, measured when placed; 1.6:1 | 53.3% placed, 1.640:1; 58.3% on the second routed top, reported beside it | [release 1.0](runs/release_1_0.rst) (floorplan check), [routing](runs/napoli_dsc_route_02.rst) | met |
+| channels, pin sides | at most 30 um; stream west, pixels east | 26.46 um; 255 pins on their sides | [release 1.0](runs/release_1_0.rst) (floorplan check, 8 of 8) | met |
+| lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel of the four cases (workload, 4:2:2, 4:2:0, throttled) on the final netlists; RTL as before | `make -C tests/lane`, `make lane-netlist` in [release 1.0](runs/release_1_0.rst) | met |
+| bench | every run passes on RTL | every run passes (sign-off `bench`: 15 of 15 items at the partition, 17 of 17 at the top) | [release 1.0](runs/release_1_0.rst) | met |
+| gate-level and BIST | every run on the final netlist, BIST with a faulty memory | 24 of 24 at each level, on the partition's final netlist and on the top's final netlist with its four partitions | sign-off `gatesim` in [release 1.0](runs/release_1_0.rst) | met |
+| coverage | 90% of lines and branches | top 98.4% and 96.8%; partition 99.5% and 98.1% | sign-off `coverage` in [release 1.0](runs/release_1_0.rst), and in CI | met |
+| mutants | 26 of 30 and 14 of 20 caught | top 90% of all and 85% of control mutants; partition 90% and 90% | sign-off `mutants` in [release 1.0](runs/release_1_0.rst) | met |
+| scan | chains of at most 2,000, one clock each, lockup latches | 16 partition chains of 1,271 flops, the top's five of 1,632 to 1,633 and one of 546; all 22 shifted through the final netlists without a mismatch (8,197 clocks) | `make top-scan` in [release 1.0](runs/release_1_0.rst) | met |
+| reset | no control output unknown after reset, four-state | synthesized and final netlists: 1,477 checks, 0 unknown control bits each; the same check with a reset cut open finds 2,003 | `make reset-check`, `make reset-check-final` in [release 1.0](runs/release_1_0.rst) | met |
+| crossings | every crossing listed and of a known scheme | partition 4 of 4, top 7 of 7 | sign-off `crossings` in [release 1.0](runs/release_1_0.rst) | met |
+| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 5.50%, 5.57% in all, spares 2.22%, every square covered; top: worst window 5.28% (0 of 504 short), 5.72% in all, spares 2.79%, every square covered | `make slice-density`, `make top-density` in [release 1.0](runs/release_1_0.rst) | met |
+| partition size | about 48,000 cells; the sign-off plans 96,000 and allows 1.5 times that | 42,210 cells in the synthesized netlist as the sign-off counts them | sign-off `size` in [release 1.0](runs/release_1_0.rst) | met |
+| top size | about 50,000 cells of its own; the sign-off plans 100,000 and allows 1.5 times that | 49,879 logic cells (104,240 in the synthesized netlist with the partitions and memories) | sign-off `size` in [release 1.0](runs/release_1_0.rst) | met |
+| routing, antenna | no router violation, no antenna violation | partition 0 and 0; top 0 and 0 | sign-off `routing`, `antenna` in [release 1.0](runs/release_1_0.rst) | met |
+| LVS, DRC | clean on the filled, merged GDS | partition: LVS clean, DRC 0 markers with the kit's extra rules (and on the main decks in `--release`); top: LVS clean, DRC 0 markers on the front-end, back-end, well and density decks, each partition a black box from its own passing run | [release 1.0](runs/release_1_0.rst) | met |
+| static IR | under 1.6% a rail at the workload's power (2% at 1.25 times): top 1.35%, partition 0.25% | partition 0.115% (1.37 mV); top VDD 1.21% (14.48 mV), VSS 1.15% (13.84 mV) at 290.74 mW with each partition's 45.46 mW; both levels together 1.32% at the workload's power and 1.65% at 1.25 times, the drop being linear in the current | sign-off `ir` in [release 1.0](runs/release_1_0.rst) | met |
 
 The first synthesis gave more than twice the plan's first estimates, and the
 planned sizes were set again from it. The color history,
@@ -94,31 +103,46 @@ the merged GDS was retired with that.
 
 ## Open work
 
-In the order it will be taken:
-
-- Release 1.0 from one `make signoff` on a clean checkout, which also
-  brings both fixes below into a layout. The first attempt, at commit
-  7bc7274, was lost with its machine; the second runs at commit 82cf359 in
-  an empty build folder. On this machine the partition's flow and views
-  took 2.25 hours and its sign-off 2.4 beside the top's flow; the top
-  reached detailed routing (0 violations) 5.1 hours in, and its ECO rounds,
-  finishing and sign-off go on in the next session from the top's stage
-  markers. The partition passes: SIGNOFF PASS in `make signoff` (29 checks,
-  DRC with the extra rules) and in `signoff run --release` (setup
-  +0.0552 ns, hold +0.0466 ns), and runs/signoff.csv holds its figures.
-  What has ended is in `runs/release_1_0.rst`.
-- 23 decap windows of the top, all in the window row from y = 2070.5 to
-  2167.3 um, which holds only the top 0.94 um of the channel row under the
-  first partition. The check spreads a cell's area over the windows it
-  overlaps, while the decap insertion gave each row to the window that
-  holds its centre line, so it never added decap for that window row. The
-  insertion now has a last pass in the rows across a short window's edge;
-  a placement-only trial of it on the final database passes every window
-  (worst 5.11%).
-- The four-state reset check on the final netlists: 18 `scan_out` bits
-  showed the last register of their chain, a data register without reset.
-  The scan stitch now gates each `scan_out` with `test_scan_en`, and both
-  levels' netlists stitched that way pass the check.
+- Port skew at the top, the one sign-off miss of release 1.0: 0.545 ns
+  against at most 0.5 ns at the slow corner in func and mbist. The
+  register, `u_lane1.u_chroma_ctrl.g_collect[0].g_slot[2].sample[8]`, is
+  the first flop of the top's scan chain 18 and takes `scan_in[18]` at its
+  SCD pin, so the sign-off counts it among the 138 registers on port
+  paths in every mode. Its clock comes through its slot's clock gate
+  (`sg13g2_slgcp_1`) and two `sg13g2_buf_16` levels, at 7.628 ns against
+  the mean of all `clk_core` registers, 7.082 ns. The tree builder
+  balances gated branches against the ungated tree only coarsely, and the
+  fourth top, whose chains began elsewhere, passed. The fix is for the
+  ECO's local step: move the clock pin of a port register that comes later
+  than the mean plus the limit, less a margin, up its own branch (the
+  gating stays). The register set and the mean must be the sign-off's:
+  the mean over the top's registers of the clock, the partitions left out,
+  as the constraints' `at_mean_arrival` takes it, and only that clock's
+  port registers. A first draft was tried on the release's final database
+  without writing it. It found 29 port registers of every clock where the
+  sign-off counts 138 of `clk_core`, read a mean of 5.77 ns and would have
+  moved 17 registers, so it was not committed. The top's ECO
+  rounds, finishing and sign-off then run again: about 2.5 hours on this
+  machine from the routed database.
+- Flat hold across the boundary: -0.025 ns at `scan_in[2]` into
+  `u_slice0/u_core/u_history/entry[27][26]`, the first flop of the first
+  partition's chain 2, at the fast corner in every mode. The input delay
+  counts from the mean clock arrival, which the flat session measures over
+  every register of the flat netlist (3.136 ns at fast). The sign-off
+  measures it over the top's own registers, with each partition a black
+  box (3.204 ns). That accounts for 0.068 ns of the 0.101 ns between the
+  two readings (+0.076 ns in the top's sign-off). The next step is to
+  decide which reference the budget means for the chip. If it is the
+  sign-off's, the flat check takes the same mean (skipping the partitions'
+  registers), is shown to fail on a bad input, and runs again. Either
+  way, the top's hold margin at the partitions' scan inputs can be raised
+  in its ECO. The fourth top read +0.0107 ns on the same check.
+- The top's `--release` run waits for both.
+- The spare trees' root buffers leave the clock port's net after the tree
+  stage puts them back (the tree stage's log counts 5 put back, and the
+  ECO's first local step puts the same 5 back again). The ECO keeps them on
+  the net, and the sign-off's crossings and clocks checks pass with them.
+  Which step takes them off was not traced.
 
 ## Using the repository
 
@@ -149,7 +173,9 @@ project's own checks: scan shift through every chain of the
 finished top, decap and spare density, the four-state reset check on the
 synthesized and the final netlists, flat timing across the hierarchy and
 lane latency on the final netlists. Each check runs to its end, and the
-target fails at the end if one failed. It takes hours and runs outside CI.
+target fails at the end if one failed. It runs outside CI: release 1.0 took
+4.9 hours with `NUM_CORES=8` on a 15-core machine, and an earlier machine
+of the same kind routed at half that speed.
 
 The sign-off command covers the gate-level simulation of every bench run on
 the final netlist, the BIST runs through JTAG with a faulty memory among
