@@ -44,8 +44,18 @@ def parse_args():
                         help="path, {corner} is replaced by the kit corner name")
     parser.add_argument("--partition-spef", default=str(signoff / "dsc_slice/parasitics/{corner}.spef"),
                         help="path, {corner} is replaced by the kit corner name")
-    parser.add_argument("--sdc", default=str(ROOT / "constraints/napoli_dsc/{mode}.sdc"),
-                        help="path, {mode} is replaced by the mode name")
+    # The top's constraints as its sign-off resolved them: the port budgets
+    # name the register nearest the mean clock arrival over the top's own
+    # registers, the partitions left out. Read from the mode's SDC in a flat
+    # session, at_mean_arrival would take the mean over the partitions'
+    # registers too (3.136 ns against 3.204 at the fast corner in release
+    # 1.0), and so time the ports against a budget that the block never
+    # had.
+    parser.add_argument("--sdc", default=str(signoff / "napoli_dsc/timing/{mode}/{corner}/effective.sdc"),
+                        help="path, {mode} is replaced by the mode name and {corner} by the kit corner name")
+    parser.add_argument("--sdc-units", choices=("signoff", "library"), default="signoff",
+                        help="signoff: ns, fF and kohm, as the sign-off writes its effective SDC; "
+                             "library: the Liberty files' units, as the project's own SDCs are written")
     parser.add_argument("--modes", default="func,shift,mbist")
     parser.add_argument("--corners", default="slow,fast")
     parser.add_argument("--liberty", action="append", default=[], metavar="CORNER=FILE[,FILE...]",
@@ -86,7 +96,8 @@ def run_session(args, mode, corner, liberty):
         "FLAT_NETLISTS": f"{args.partition_netlist} {args.top_netlist}",
         "FLAT_TOP_SPEF": args.top_spef.format(corner=kit_corner),
         "FLAT_PARTITION_SPEF": args.partition_spef.format(corner=kit_corner),
-        "FLAT_SDC": args.sdc.format(mode=mode),
+        "FLAT_SDC": args.sdc.format(mode=mode, corner=kit_corner),
+        "FLAT_SDC_UNITS": args.sdc_units,
         "FLAT_REPORT": str(stem.with_suffix(".rpt")),
         "FLAT_RESULT": str(result_path),
         "FLAT_MIN_ANNOTATED": str(args.min_annotated),
@@ -145,7 +156,7 @@ def main():
         kit_corner = CORNERS[corner][0]
         needed += liberty[corner]
         needed += [Path(args.top_spef.format(corner=kit_corner)), Path(args.partition_spef.format(corner=kit_corner))]
-    needed += [Path(args.sdc.format(mode=mode)) for mode in modes]
+    needed += [Path(args.sdc.format(mode=mode, corner=CORNERS[corner][0])) for mode in modes for corner in corners]
     missing = [path for path in dict.fromkeys(needed) if not path.is_file() or path.stat().st_size == 0]
     if missing:
         for path in missing:

@@ -130,9 +130,24 @@ if {$annotated < $::env(FLAT_MIN_ANNOTATED)} {
 }
 
 # Constraints
-# With clock_tree_built set, at_mean_arrival in the mode's SDC measures the
+# With clock_tree_built set, at_mean_arrival in an SDC measures the
 # propagated tree, as sign-off does on the routed layout.
 set clock_tree_built 1
+# The top's sign-off writes the constraints of each mode and corner as it
+# resolved them, in ns, fF and kohm and without a set_units line: read in
+# the libraries' units, every set_load would be 1000 times too large.
+# FLAT_SDC_UNITS says which units the SDC is in.
+with_output_to_variable units { report_units }
+foreach quantity {time capacitance resistance} {
+  if {![regexp -line "^\\s*$quantity 1(\\S+)\\s*$" $units -> library($quantity)]} {
+    give_up "no $quantity unit in report_units: $units"
+  }
+}
+switch -- $::env(FLAT_SDC_UNITS) {
+  signoff { set_cmd_units -time ns -capacitance fF -resistance kohm }
+  library {}
+  default { give_up "FLAT_SDC_UNITS is '$::env(FLAT_SDC_UNITS)', not signoff or library" }
+}
 require_file $::env(FLAT_SDC)
 # with_output_to_variable would swallow a Tcl error in the SDC, so the
 # messages are caught by hand.
@@ -143,6 +158,7 @@ puts -nonewline $sdc_messages
 if {$failed} {
   give_up "reading $::env(FLAT_SDC): $message"
 }
+set_cmd_units -time $library(time) -capacitance $library(capacitance) -resistance $library(resistance)
 
 # sta only warns about an object the SDC names and the netlist lacks, and
 # drops the constraint.
@@ -151,6 +167,12 @@ if {[llength $dropped]} {
   give_up "[llength $dropped] SDC objects not found, first: [lindex $dropped 0]"
 }
 set_propagated_clock [all_clocks]
+# Timed as sign-off times each level: on-chip variation, so that the
+# clock paths' common part is not derated against itself, with recovery,
+# removal and clock-gating checks
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 
 # Slack
 read_step "timing" {

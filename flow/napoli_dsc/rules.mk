@@ -59,7 +59,7 @@ TOP_CTS_INPUTS = $(addprefix $(TOP_ROOT)/flow/napoli_dsc/,backend.mk pre_cts.tcl
 TOP_ROUTE_INPUTS = $(TOP_ROOT)/flow/napoli_dsc/fastroute.tcl $(TOP_ROOT)/flow/common/pre_global_route.tcl
 TOP_ECO_INPUTS = $(addprefix $(TOP_ROOT)/flow/common/,eco.tcl eco_local.tcl eco_extract.tcl eco_skew.tcl \
   eco_memory.tcl clock_tree.tcl unique_names.tcl) \
-  $(addprefix $(TOP_ROOT)/flow/napoli_dsc/,eco_local.tcl memory_clocks.tcl)
+  $(addprefix $(TOP_ROOT)/flow/napoli_dsc/,eco_local.tcl memory_clocks.tcl port_clocks.tcl boundary_hold.tcl)
 TOP_FINAL_INPUTS = $(TOP_ROOT)/scripts/kit_cells.py $(TOP_ROOT)/scripts/fill_tiles.py $(TOP_SLICE_GDS)
 
 $(TOP_STAMPS)/synth: FORCE

@@ -10,7 +10,7 @@ KIT_LIB   := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 FLAT = $(PYTHON) $(ROOT)/scripts/flat_timing.py --top tiny_top --instances u_part0,u_part1 \
   --liberty slow=$(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
   --liberty fast=$(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  --sdc '$(HERE)/{mode}.sdc' --paths 3 --jobs 2
+  --sdc '$(HERE)/{mode}.sdc' --sdc-units library --paths 3 --jobs 2
 GOOD = --top-netlist $(HERE)/tiny_top.v --partition-netlist $(HERE)/tiny_part.v \
   --top-spef $(HERE)/tiny_top.spef --partition-spef $(HERE)/tiny_part.spef
 
@@ -44,7 +44,14 @@ all:
 	$(call expect,broken_sdc,2,$(GOOD) --modes broken)
 	$(call expect,typo_sdc,2,$(GOOD) --modes typo)
 	$(call expect,no_verdict,2,$(GOOD) --modes func --sta false)
-	@echo "flat timing test: 8 cases as expected"
+	$(call expect,signoff_units,0,$(GOOD) --modes func_fF --sdc-units signoff)
+	@for corner in slow fast; do \
+	  a=$$(grep '^worst_slack' $(BUILD)/clean_pass/func_$$corner.result); \
+	  b=$$(grep '^worst_slack' $(BUILD)/signoff_units/func_fF_$$corner.result); \
+	  [ -n "$$a" ] && [ "$$a" = "$$b" ] \
+	    || { echo "signoff_units: $$corner gives '$$b', clean_pass '$$a'"; exit 1; }; done
+	$(call expect,units_ignored,1,$(GOOD) --modes func_fF --sdc-units library)
+	@echo "flat timing test: 10 cases as expected"
 
 clean:
 	rm -rf $(BUILD)
