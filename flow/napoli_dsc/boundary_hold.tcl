@@ -1,4 +1,4 @@
-# Hold margin at the partitions' scan inputs, for the top's ECO local step
+# Hold margin at the partitions' inputs, for the top's ECO local step
 # (flow/napoli_dsc/eco_local.tcl)
 #
 # The top times a partition through its Liberty view, whose hold check at
@@ -11,15 +11,15 @@
 # (scan_in[2] into u_slice0/u_core/u_history/entry[27][26], whose capture
 # clock comes 1.815 ns after the partition's clock pin), where the top's
 # sign-off read +0.044 to +0.077 ns through the view: the view read between
-# 0.075 and 0.193 ns more hold slack than the netlists. The other twelve
-# scan inputs read 0.27 ns or more through the view and passed flat.
+# 0.075 and 0.193 ns more hold slack than the netlists. The stream dealer's
+# paths into the partitions' chunk inputs passed flat by only 0.003 to
+# 0.030 ns, where the view read +0.096 ns and more.
 #
-# Each top-level net into a partition's scan input therefore gets delay
-# cells beside its driver until the hold slack at the partition's pin, as
-# the view gives it at the worst corner, reaches min_slack_ns. Sign-off
-# times the partitions' scan inputs only in the shift mode (the views'
-# checks there hold only with the scan enable high), where they have more
-# than 6 ns to spare, so the delay costs no setup that sign-off sees.
+# Each top-level net into a partition's input therefore gets delay cells
+# beside its driver until the hold slack at the partition's pin, as the
+# view gives it at the worst corner, reaches the margin of its rule,
+# while its setup slack stays above a floor: a cell that would take it
+# lower comes out again.
 #
 # The slack must come from an extraction: on the placement estimates the
 # local step read +0.411 ns at u_slice0/scan_in[2] where sign-off read
@@ -29,10 +29,6 @@
 # wire of a net split by a delay cell is then no longer annotated; the
 # cell's own delay, which dominates, is timed with its pin loads.
 
-# partition_master  the partition's cell name
-# pin_pattern       the partition's input pins to serve
-# min_slack_ns      hold slack wanted at each pin through the view (ns)
-# cell              the delay cell
 # The flow's session holds the slow and the fast corner at once, so the
 # register that at_mean_arrival names as the port budgets' reference is
 # the one nearest the mean at both corners together. Sign-off, one corner a
@@ -80,11 +76,53 @@ proc boundary_hold_reference_shift { clock corner } {
   return $shift
 }
 
-# max_cells         delay cells at most on one pin
+# Hold (min) or setup (max) slack at a partition pin as sign-off reads it:
+# over the worst few paths into the pin, with the reference shift of the
+# check's corner counted on paths that start at a port (a later reference
+# makes the flow read hold better and setup worse than sign-off).
+proc boundary_hold_pin_slack { pin side shift } {
+  set worst ""
+  foreach end [find_timing_paths -to $pin -path_delay $side -group_path_count 1 \
+                 -endpoint_path_count 8 -unique_paths_to_endpoint] {
+    set slack [get_property $end slack]
+    if {[[get_property $end startpoint] is_top_level_port]} {
+      set slack [expr {$side eq "min" ? $slack - $shift : $slack + $shift}]
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Takes a delay cell out again and puts its loads back on its input net
+proc boundary_hold_undo { inst_name } {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Each rule is {pin_pattern min_slack_ns cell max_cells setup_floor_ns},
+# the first rule that matches a pin serving it; clock pins are left out. A
+# delay cell that would take the pin's setup slack under setup_floor_ns is
+# taken out again. The flow's session times the scan inputs' setup at the
+# functional budget, with the scan enable free, as the flat timing of the
+# functional mode does with the kit's scan flops, whose scan-data checks
+# hold in every mode.
 # spef              the extraction of the step's input database
-# clock, corner     the clock of the budgets and the corner of hold
+# clock             the clock of the budgets
+# hold_corner, setup_corner   the corners of each check
 # Returns the number of delay cells inserted.
-proc eco_partition_input_hold { partition_master pin_pattern min_slack_ns cell max_cells spef clock corner } {
+proc eco_partition_input_hold { partition_master rules spef clock hold_corner setup_corner } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   if {![file isfile $spef]} {
@@ -94,7 +132,8 @@ proc eco_partition_input_hold { partition_master pin_pattern min_slack_ns cell m
   # all others (eco_read_spef scales it to each corner)
   estimate_parasitics -placement
   eco_read_spef $spef
-  set shift [boundary_hold_reference_shift $clock $corner]
+  set hold_shift [boundary_hold_reference_shift $clock $hold_corner]
+  set setup_shift [boundary_hold_reference_shift $clock $setup_corner]
   set inserted 0
   set pins 0
   foreach inst [$block getInsts] {
@@ -103,17 +142,30 @@ proc eco_partition_input_hold { partition_master pin_pattern min_slack_ns cell m
     }
     foreach iterm [$inst getITerms] {
       set name [[$iterm getMTerm] getName]
-      if {[$iterm getIoType] ne "INPUT" || ![string match $pin_pattern $name] || [$iterm getNet] eq "NULL"} {
+      if {[$iterm getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"
+          || [[$iterm getNet] getSigType] in {CLOCK POWER GROUND}} {
+        continue
+      }
+      set rule ""
+      foreach candidate $rules {
+        if {[string match [lindex $candidate 0] $name]} {
+          set rule $candidate
+          break
+        }
+      }
+      if {$rule eq ""} {
+        continue
+      }
+      lassign $rule pattern min_slack_ns cell max_cells setup_floor_ns
+      set pin [get_pins "[get_full_name [get_cells [$inst getName]]]/$name"]
+      if {[sta::is_clock $pin]} {
+        continue
+      }
+      set before [boundary_hold_pin_slack $pin min $hold_shift]
+      if {$before eq ""} {
         continue
       }
       incr pins
-      set pin [get_pins "[get_full_name [get_cells [$inst getName]]]/$name"]
-      set before [get_property $pin slack_min]
-      if {$before eq "" || $before eq "INF"} {
-        utl::error FLW 984 "Partition hold: [$inst getName]/$name has no hold check."
-      }
-      # As sign-off reads it, from its own reference register
-      set before [expr {$before - $shift}]
       set slack $before
       set added 0
       while {$slack < $min_slack_ns && $added < $max_cells} {
@@ -128,25 +180,28 @@ proc eco_partition_input_hold { partition_master pin_pattern min_slack_ns cell m
           utl::error FLW 985 "Partition hold: the net [$net getName] into [$inst getName]/$name has no driving cell."
         }
         lassign [$driver getAvgXY] ok x y
-        insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pin \
+        set cell_name [get_full_name [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $pin \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-          -buffer_name eco_hold_input -net_name eco_hold_input
-        set slack [expr {[get_property $pin slack_min] - $shift}]
+          -buffer_name eco_hold_input -net_name eco_hold_input]]
+        set setup [boundary_hold_pin_slack $pin max $setup_shift]
+        if {$setup ne "" && $setup < $setup_floor_ns} {
+          boundary_hold_undo $cell_name
+          utl::warn FLW 987 [format "Partition hold: %s/%s keeps %+.3f ns of hold: one more %s leaves %+.3f ns of setup." \
+            [$inst getName] $name $slack $cell $setup]
+          break
+        }
+        set slack [boundary_hold_pin_slack $pin min $hold_shift]
         incr added
       }
       if {$added > 0} {
         utl::info FLW 986 [format "Partition hold: %s/%s from %+.3f to %+.3f ns behind %d %s." \
           [$inst getName] $name $before $slack $added $cell]
       }
-      if {$slack < $min_slack_ns} {
-        utl::warn FLW 987 [format "Partition hold: %s/%s stays at %+.3f ns, under %.3f ns, after %d cells." \
-          [$inst getName] $name $slack $min_slack_ns $added]
-      }
       incr inserted $added
     }
   }
   if {$pins == 0} {
-    utl::error FLW 988 "Partition hold: no input of $partition_master matches $pin_pattern."
+    utl::error FLW 988 "Partition hold: no input of $partition_master has a hold check."
   }
   return $inserted
 }

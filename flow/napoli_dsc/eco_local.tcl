@@ -25,14 +25,16 @@ source $::env(TOP_FLOW_DIR)/port_clocks.tcl
 set port_clocks [eco_port_register_clocks 0.5 0.2 8 $round_spef]
 utl::info FLW 971 "ECO local: $port_clocks port register clock pins moved up their branches."
 
-# The partitions' scan inputs get hold margin through the view for what the
+# The partitions' inputs get hold margin through the view for what the
 # view leaves out (boundary_hold.tcl), in the second round, on the first
-# round's extraction of its own result.
+# round's extraction of its own result: 0.30 ns at the scan inputs and
+# 0.25 ns at the others, each as long as 0.3 ns of setup slack stays.
 if {[env_var_exists_and_non_empty ECO_ROUND]} {
   source $::env(TOP_FLOW_DIR)/boundary_hold.tcl
-  set hold_cells [eco_partition_input_hold dsc_slice scan_in* 0.35 sg13g2_dlygate4sd3_1 3 $round_spef \
-    clk_core fast]
-  utl::info FLW 989 "ECO local: $hold_cells delay cells at the partitions' scan inputs."
+  set hold_cells [eco_partition_input_hold dsc_slice \
+    {{scan_in* 0.30 sg13g2_dlygate4sd1_1 3 0.3} {* 0.25 sg13g2_dlygate4sd1_1 2 0.3}} \
+    $round_spef clk_core fast slow]
+  utl::info FLW 989 "ECO local: $hold_cells delay cells at the partitions' inputs."
 } else {
-  utl::info FLW 989 "ECO local: the partitions' scan inputs wait for the second round's extraction."
+  utl::info FLW 989 "ECO local: the partitions' inputs wait for the second round's extraction."
 }
