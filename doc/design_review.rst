@@ -44,10 +44,13 @@ rows S1 to S6 from a second review of the plan.
        netlists meets +0.0445 ns and +0.0107 ns (same run). At release
        1.0, from a clean checkout, the partition meets +0.0552 ns and
        +0.0466 ns in its sign-off and the top +0.142 ns on register paths
-       and +0.0437 ns; flat timing meets setup but misses hold by 0.025 ns
-       at one partition scan input, an item of its own in the README's
-       open work (run ``release_1_0``). The throughput case of this row is
-       closed.
+       and +0.0437 ns; flat timing meets setup but missed hold by 0.025 ns
+       at one partition scan input (run ``release_1_0``). Rerun from its
+       routed database, with hold margin at the partitions' inputs, the
+       top meets +0.133 ns and +0.0426 ns, and flat timing, now read with
+       the sign-off's constraints and on-chip variation, meets setup and
+       hold +0.0426 ns in every mode (run ``napoli_dsc_eco_07``). The
+       throughput case of this row is closed.
    * - R2
      - Lane i's first pixels need lane i-1's last chroma of the same line, and
        4:2:0 needs chroma line k+2 for output line 2k+1. Four slice lines plus 13

@@ -423,10 +423,11 @@ of the 36 slacks, by up to 0.663 ns.
 Open items
 ----------
 
-The figures of release 1.0, one ``make signoff`` from a clean checkout of
-commit 82cf359 (run ``release_1_0``). The partition is signed off there.
-The top's sign-off fails on one item alone, the port skew below, so the
-block is not yet signed off.
+The figures of release 1.0 (commit b26af82): the partition's from the
+clean-checkout ``make signoff`` of 82cf359 (run ``release_1_0``), the top's
+from its rerun from the routed database at f40acf1 and its ``--release``
+run (run ``napoli_dsc_eco_07``). Both levels are signed off, and no item
+is open against a limit.
 
 .. list-table::
    :header-rows: 1
@@ -435,37 +436,36 @@ block is not yet signed off.
      - figure
      - cause or state
    * - port skew of ``clk_core`` at the top, slow corner
-     - 0.545 ns on one of 138 registers on port paths, against at most
-       0.5 ns
-     - open: the first flop of scan chain 18, which takes ``scan_in[18]``,
-       hangs behind a clock gate and comes late on the mean arrival; the
-       fix is in the ECO (see the README's open work). For a chip team it
-       means that ``scan_in[18]``'s budget is counted 0.545 ns from that
-       flop's own clock, which the sign-off's slack does time
+     - 0.318 ns over 138 registers on port paths, against at most 0.5 ns
+     - met; at 82cf359 the first flop of scan chain 18, which takes
+       ``scan_in[18]`` and hangs behind a clock gate, came 0.545 ns late,
+       and the ECO now moves such a register's clock pin up its own branch
    * - worst setup slack, ``func``, slow corner
-     - partition +0.0552 ns; top +0.142 ns on register paths (two scan
+     - partition +0.0552 ns; top +0.133 ns on register paths (two scan
        lockup latches borrow time and read 0.000 ns); flat over both
-       levels 0.000 ns at the same latches, +0.681 ns across the boundary
+       levels 0.000 ns at the same latches, +0.564 ns across the boundary
      - met; the top's is a memory read in lane 3's chroma buffer
    * - worst hold slack, every mode, fast corner
-     - partition +0.0466 ns; top +0.0437 ns; flat -0.025 ns at one
-       endpoint, ``scan_in[2]`` into the first partition's first flop of
-       chain 2
-     - met in each level's sign-off; open in flat timing, whose input
-       delay counts from a mean arrival over every register, the
-       partitions' included (see the README's open work)
+     - partition +0.0466 ns; top +0.0426 ns; flat +0.0426 ns, and
+       +0.052 ns on a path into a partition
+     - met. The partition's views hold its internal clock latency as a
+       number that the 5% derate never reaches, and read up to 0.19 ns
+       more hold slack at its inputs than the netlists; the top's ECO
+       leaves 0.25 ns (0.30 ns at the scan inputs) through the views.
+       A chip that times the block through its views should keep such a
+       margin at paths into the partitions as well
    * - static drop from the taps, VDD and VSS
-     - top 14.48 mV (1.21%) and 13.84 mV (1.15%), against its 1.35%;
+     - top 14.5 mV (1.207%) and 13.8 mV (1.154%), against its 1.35%;
        partition 1.37 mV (0.115%), against its 0.25%
      - met, with ideal sources at the taps; the chip grid's drop comes on
        top (see Supply)
    * - power at the workload, and mean current a tap
-     - 290.74 mW for the block with its four partitions (45.46 mW each);
+     - 290.72 mW for the block with its four partitions (45.46 mW each);
        24.2 mA a tap on each rail's ten taps
      - from the sign-off's simulated workload at 8.4 ns
    * - clock insertion delay of each clock at each corner
      - mean arrival at the top's registers: ``clk_core`` 7.08 ns (slow),
-       4.58 ns (typical), 3.20 ns (fast); ``clk_link`` 0.98, 0.62, 0.42 ns;
+       4.57 ns (typical), 3.20 ns (fast); ``clk_link`` 0.98, 0.62, 0.42 ns;
        ``jtag_tck`` 0.76, 0.50, 0.34 ns. The spread of ``clk_core`` was
        measured on the fourth top: 6.43 to 8.12 ns at slow; inside a
        partition, from its clock pin, 3.32 to 4.29 ns at slow

@@ -409,3 +409,17 @@ produce the figure.
      - 0
      - 0 markers at both levels, LVS clean at both
      - top 53.3% placed
+   * - :doc:`napoli_dsc_eco_07`
+     - both
+     - the top rerun from its routed database at f40acf1 (ECO moves late
+       port registers' clocks up their branches and adds hold margin at the
+       partitions' inputs), with the partition's sign-off beside it; flat
+       timing read with the sign-off's constraints and on-chip variation:
+       port skew 0.318 ns, flat hold +0.0426 ns, every project check
+       passes; the top's ``--release`` run at b26af82
+     - +0.0552 (partition), +0.1328 (top, register paths)
+     - 0
+     - +0.0466 (partition), +0.0426 (top), fast
+     - 0
+     - 0 markers at both levels, LVS clean at both
+     - top 53.3% placed

@@ -1,6 +1,13 @@
 Release 1.0: make signoff from a clean checkout at 82cf359
 ==========================================================
 
+The release is commit b26af82, on the build that this run made and that
+a second ``make signoff`` at f40acf1 took on from the top's routed
+database (run ``napoli_dsc_eco_07``). That rerun fixed the two misses
+below: the top's port skew is 0.318 ns and flat timing meets hold at
++0.0426 ns, and the top's ``--release`` run passes. This record is the
+clean-checkout run as it ended; its verdicts stand for 82cf359.
+
 ``make signoff NUM_CORES=8`` was started at 17:59 UTC on a clean clone of
 commit 82cf359, with ``build/`` a link to an empty folder, on a machine of
 the usual kind (Debian 13, 15 cores, 47 GiB, AMD EPYC). It is the third

@@ -9,51 +9,57 @@ chroma upsampling across the slice seams. The slice decoder (`dsc_slice`) is a
 hardened partition placed four times in the top level (`napoli_dsc`), with 16
 SRAMs in all.
 
-Release 1.0 is one `make signoff` from a clean checkout of commit 82cf359,
-which built both levels from the RTL to a filled, merged GDS and ran every
-sign-off check and every project check in 4.9 hours
-(`runs/release_1_0.rst`). **The partition is signed off**: SIGNOFF PASS in
-that run (29 checks, DRC with the kit's extra rules) and in `signoff run
---release`. **The block is not signed off**, for two misses:
+Release 1.0 is commit b26af82. Its build is one `make signoff` from a
+clean checkout of commit 82cf359, which built both levels from the RTL to a
+filled, merged GDS in 4.9 hours (`runs/release_1_0.rst`), and a second
+`make signoff` at f40acf1 in the same build folder, which reran the top
+from its routed database (its ECO rounds and everything after) and the
+partition's sign-off in 2.4 hours (`runs/napoli_dsc_eco_07.rst`). The
+commits after 82cf359 change no input of the stages that were kept: the
+flow's stage stamps, checksums of each stage's inputs, are equal.
 
-- the top's sign-off passes 30 checks and fails one, `clocks`: one
-  register's clock comes 0.545 ns after the mean arrival, against at most
-  0.5 ns (port skew, slow corner). It is the first flop of the top's scan
-  chain 18, and it hangs behind a clock gate;
-- the project's flat timing over both levels' final netlists misses hold
-  by 0.025 ns at one endpoint (fast corner, every mode): `scan_in[2]` into
-  the first flop of a chain in the first partition. The top's sign-off
-  reads that path at +0.076 ns through the partition's view. Most of the
-  gap comes from the reference of the port budgets: the flat session
-  takes the mean clock arrival over every register, the partitions'
-  included, 0.068 ns earlier than the top's own mean.
+**Both levels are signed off**:
 
-Every other figure meets its limit: timing in every mode and corner of
-each level's sign-off, static IR, DRC, LVS, the gate-level and BIST runs,
-decap and spares, scan shift through all 22 chains, the four-state reset
-check on the final netlists and lane latency on the final netlists. Both
-misses are listed in `signoff/pending`, with the fixes under Open work.
+- the partition: SIGNOFF PASS in both `make signoff` runs (29 checks, DRC
+  with the kit's extra rules) and in `signoff run --release` at 82cf359
+  and again at b26af82;
+- the top: SIGNOFF PASS in `signoff run --release` at b26af82 (31 checks),
+  on the layout of the second run. Port skew, the one miss at 82cf359
+  (0.545 ns against at most 0.5), is 0.318 ns: the ECO now moves a late
+  port register's clock pin up its own branch. In the `make signoff` run
+  itself the top's verdict was FAIL on one item alone, the pending row of
+  that miss, under which nothing failed any more; the row left the list.
 
-![napoli_dsc routed](runs/images/napoli_dsc_release_1_0.png)
+The project's own checks all pass on that build: flat timing over both
+levels' final netlists (hold +0.0426 ns, +0.052 ns into a partition, now
+read with the sign-off's constraints and on-chip variation, and with hold
+margin at the partitions' inputs in the ECO), scan shift through all 22
+chains, the four-state reset check, lane latency, decap and spares, and the
+hand-off read-back. signoff/pending is empty.
 
-*The routed block of release 1.0: the four partitions in one column, the
+![napoli_dsc routed](runs/images/napoli_dsc_eco_07.png)
+
+*The routed block of release 1.0 (after the top's ECO rerun): the four partitions in one column, the
 stream logic in the 300 um west strip beside its pins, the memory column
 with each lane's chroma line buffer and delay buffer facing across its
 channel, and the lanes' logic towards the east edge.*
 
 ## Targets and results
 
-Figures come from the release 1.0 run, one `make signoff` from a clean
-checkout of commit 82cf359 ([release 1.0](runs/release_1_0.rst)), unless another run is named. The RTL was
+Figures come from the release 1.0 build: the top's from its rerun at
+f40acf1 and its `--release` run at b26af82 ([top ECO 07](runs/napoli_dsc_eco_07.rst)),
+the partition's from the clean-checkout run at 82cf359
+([release 1.0](runs/release_1_0.rst)), whose figures the rerun repeated,
+unless another run is named. The RTL was
 frozen at commit d92a525 and changed once since, with a reason (see below).
 
 | target | specification | measured | run | status |
 | --- | --- | --- | --- | --- |
 | throughput | at least 470 Mpx/s | 474.8 Mpx/s | bench `test=workload`, sign-off `bench` at both levels | met on RTL |
 | core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | setup +0.0552 ns (func and mbist, slow), hold +0.0466 ns (shift, fast), every mode and corner | [release 1.0](runs/release_1_0.rst), sign-off at 82cf359 and `--release` | met |
-| core clock, top | same | setup +0.142 ns on register paths (lane 3 chroma buffer read into `rdata[0]`); two scan lockup latches borrow time and read 0.000 ns, within their window; hold +0.0437 ns (shift, fast), every mode and corner | [release 1.0](runs/release_1_0.rst), sign-off at 82cf359 | met |
-| port skew | registers on port paths within 500 ps of the mean clock arrival, every corner | partition passes; top 0.545 ns on 1 of 138 port registers at the slow corner (the first flop of scan chain 18, behind a clock gate), all others within | [release 1.0](runs/release_1_0.rst), sign-off `clocks` | **not met** (top) |
-| flat timing | both levels' final netlists and SPEF | setup met (0.000 ns at the lockup latches, which borrow; +0.681 ns across the boundary); hold -0.025 ns at one endpoint, `scan_in[2]` into the first partition's first chain flop, every mode at fast | `make flat-timing` in [release 1.0](runs/release_1_0.rst) | **not met** (hold, one endpoint) |
+| core clock, top | same | setup +0.133 ns on register paths (lane 3 chroma buffer read into `rdata[0]`); two scan lockup latches borrow time and read 0.000 ns, within their window; hold +0.0426 ns (shift and func, fast), every mode and corner | [top ECO 07](runs/napoli_dsc_eco_07.rst), sign-off and `--release` | met |
+| port skew | registers on port paths within 500 ps of the mean clock arrival, every corner | partition passes; top 0.318 ns (0.545 ns at 82cf359, before the ECO moved late port registers up their branches) | [top ECO 07](runs/napoli_dsc_eco_07.rst), sign-off `clocks` | met |
+| flat timing | both levels' final netlists and SPEF, the top's signed-off constraints, on-chip variation | setup met (0.000 ns at the lockup latches, which borrow; +0.564 ns across the boundary); hold +0.0426 ns, +0.052 ns across the boundary, every mode | `make flat-timing` in [top ECO 07](runs/napoli_dsc_eco_07.rst) | met |
 | utilization | 53% flat over both levels' cells and the memories, measured when placed; 1.6:1 | 53.3% placed, 1.640:1; 58.3% on the second routed top, reported beside it | [release 1.0](runs/release_1_0.rst) (floorplan check), [routing](runs/napoli_dsc_route_02.rst) | met |
 | channels, pin sides | at most 30 um; stream west, pixels east | 26.46 um; 255 pins on their sides | [release 1.0](runs/release_1_0.rst) (floorplan check, 8 of 8) | met |
 | lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel of the four cases (workload, 4:2:2, 4:2:0, throttled) on the final netlists; RTL as before | `make -C tests/lane`, `make lane-netlist` in [release 1.0](runs/release_1_0.rst) | met |
@@ -69,7 +75,7 @@ frozen at commit d92a525 and changed once since, with a reason (see below).
 | top size | about 50,000 cells of its own; the sign-off plans 100,000 and allows 1.5 times that | 49,879 logic cells (104,240 in the synthesized netlist with the partitions and memories) | sign-off `size` in [release 1.0](runs/release_1_0.rst) | met |
 | routing, antenna | no router violation, no antenna violation | partition 0 and 0; top 0 and 0 | sign-off `routing`, `antenna` in [release 1.0](runs/release_1_0.rst) | met |
 | LVS, DRC | clean on the filled, merged GDS | partition: LVS clean, DRC 0 markers with the kit's extra rules (and on the main decks in `--release`); top: LVS clean, DRC 0 markers on the front-end, back-end, well and density decks, each partition a black box from its own passing run | [release 1.0](runs/release_1_0.rst) | met |
-| static IR | under 1.6% a rail at the workload's power (2% at 1.25 times): top 1.35%, partition 0.25% | partition 0.115% (1.37 mV); top VDD 1.21% (14.48 mV), VSS 1.15% (13.84 mV) at 290.74 mW with each partition's 45.46 mW; both levels together 1.32% at the workload's power and 1.65% at 1.25 times, the drop being linear in the current | sign-off `ir` in [release 1.0](runs/release_1_0.rst) | met |
+| static IR | under 1.6% a rail at the workload's power (2% at 1.25 times): top 1.35%, partition 0.25% | partition 0.115% (1.37 mV); top VDD 1.207% (14.5 mV), VSS 1.154% (13.8 mV) at 290.72 mW with each partition's 45.46 mW; both levels together 1.32% at the workload's power and 1.65% at 1.25 times, the drop being linear in the current | sign-off `ir` in [top ECO 07](runs/napoli_dsc_eco_07.rst) and [release 1.0](runs/release_1_0.rst) | met |
 
 The first synthesis gave more than twice the plan's first estimates, and the
 planned sizes were set again from it. The color history,
@@ -103,41 +109,23 @@ the merged GDS was retired with that.
 
 ## Open work
 
-- Port skew at the top, the one sign-off miss of release 1.0: 0.545 ns
-  against at most 0.5 ns at the slow corner in func and mbist. The
-  register, `u_lane1.u_chroma_ctrl.g_collect[0].g_slot[2].sample[8]`, is
-  the first flop of the top's scan chain 18 and takes `scan_in[18]` at its
-  SCD pin, so the sign-off counts it among the 138 registers on port
-  paths in every mode. Its clock comes through its slot's clock gate
-  (`sg13g2_slgcp_1`) and two `sg13g2_buf_16` levels, at 7.628 ns against
-  the mean of all `clk_core` registers, 7.082 ns. The tree builder
-  balances gated branches against the ungated tree only coarsely, and the
-  fourth top, whose chains began elsewhere, passed. The fix is for the
-  ECO's local step: move the clock pin of a port register that comes later
-  than the mean plus the limit, less a margin, up its own branch (the
-  gating stays). The register set and the mean must be the sign-off's:
-  the mean over the top's registers of the clock, the partitions left out,
-  as the constraints' `at_mean_arrival` takes it, and only that clock's
-  port registers. A first draft was tried on the release's final database
-  without writing it. It found 29 port registers of every clock where the
-  sign-off counts 138 of `clk_core`, read a mean of 5.77 ns and would have
-  moved 17 registers, so it was not committed. The top's ECO
-  rounds, finishing and sign-off then run again: about 2.5 hours on this
-  machine from the routed database.
-- Flat hold across the boundary: -0.025 ns at `scan_in[2]` into
-  `u_slice0/u_core/u_history/entry[27][26]`, the first flop of the first
-  partition's chain 2, at the fast corner in every mode. The input delay
-  counts from the mean clock arrival, which the flat session measures over
-  every register of the flat netlist (3.136 ns at fast). The sign-off
-  measures it over the top's own registers, with each partition a black
-  box (3.204 ns). That accounts for 0.068 ns of the 0.101 ns between the
-  two readings (+0.076 ns in the top's sign-off). The next step is to
-  decide which reference the budget means for the chip. If it is the
-  sign-off's, the flat check takes the same mean (skipping the partitions'
-  registers), is shown to fail on a bad input, and runs again. Either
-  way, the top's hold margin at the partitions' scan inputs can be raised
-  in its ECO. The fourth top read +0.0107 ns on the same check.
-- The top's `--release` run waits for both.
+- `make signoff` from a clean checkout at b26af82 has not been run as
+  one target: the release build joins the clean-checkout run of 82cf359
+  to the top's rerun at f40acf1 (above). A clean run takes about 4.9 hours
+  on this machine.
+- The flow's sessions hold the slow and the fast corner at once, so the
+  register that `at_mean_arrival` names as the port budgets' reference
+  is the one nearest the mean at both together. On the release layout it
+  is clocked 0.354 ns (fast) and 0.759 ns (slow) later than the
+  sign-off's. The ECO's timing repair therefore reads hold on paths from
+  the inputs 0.354 ns better and setup on them 0.759 ns worse than
+  sign-off (its round 2 began at -0.255 ns on a scan input that sign-off
+  reads at +0.504). The partitions' input margins correct for it
+  (`flow/napoli_dsc/boundary_hold.tcl`); the flow's own repair does not.
+- The hold-margin step times each new delay cell with its pin loads only,
+  as the split net has no extraction yet; the cell then drove up to
+  0.111 pF of wire, so the margins reached are larger than the step
+  logged.
 - The spare trees' root buffers leave the clock port's net after the tree
   stage puts them back (the tree stage's log counts 5 put back, and the
   ECO's first local step puts the same 5 back again). The ECO keeps them on
@@ -174,8 +162,9 @@ finished top, decap and spare density, the four-state reset check on the
 synthesized and the final netlists, flat timing across the hierarchy and
 lane latency on the final netlists. Each check runs to its end, and the
 target fails at the end if one failed. It runs outside CI: release 1.0 took
-4.9 hours with `NUM_CORES=8` on a 15-core machine, and an earlier machine
-of the same kind routed at half that speed.
+4.9 hours with `NUM_CORES=8` on a 15-core machine from a clean checkout
+(an earlier machine of the same kind routed at half that speed), and 2.4
+hours again when only the top's ECO inputs had changed.
 
 The sign-off command covers the gate-level simulation of every bench run on
 the final netlist, the BIST runs through JTAG with a faulty memory among
