@@ -141,6 +141,17 @@ chain-2 scan input (to +0.308 to +0.382 ns), one at each chain-1 input,
 and 1 or 2 at the chunk inputs of the four partitions (``u_slice1``'s
 ``chunk_valid`` from +0.096 to +0.285 ns). No pin reached its setup floor.
 
+How close the step's own figures came was read after the release run, in
+an OpenROAD session on the release layout with the sign-off's fast
+extraction and its effective constraints of func and shift, at each of the
+64 pins that got cells (the worse mode taken). Sign-off's hold there lies
+between 0.119 ns below and 0.089 ns above what the step logged (median
+0.019 ns above): the step times a new cell with its pin loads only, and the
+cell then drives up to 0.111 pF of wire. The lowest pin reads +0.278 ns.
+Two chain-2 scan inputs end under the step's target of 0.30 ns,
+``u_slice0/scan_in[2]`` at +0.285 and ``u_slice2/scan_in[2]`` at +0.278 ns
+(shift); func does not time the scan inputs.
+
 Rerun of the top from its routed database
 -----------------------------------------
 

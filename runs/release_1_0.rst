@@ -221,11 +221,16 @@ The ECO's own timing, on the extraction of the routed top at each step
    after    setup WNS   0.000 ns TNS     0.000 ns, hold WNS   0.045 ns TNS    0.000 ns, slew 0, capacitance 0
 
 Round 1's local step put the five spare trees' root buffers back on the
-clock port's net. The tree stage had put them back too (``FLW-0962 ...
-5`` in its log), so a later step of the flow, between the tree and the
-routed database, took them off again. The ECO's local step is the one
-that holds them; round 2 found none to put back. Which step takes them off
-was not traced. Round 1 also split 19 far clock pins behind their own
+clock port's net (``FLW-0962 ... 5``); round 2 found none to put back.
+Traced after the run, on the stage databases of this build: every saved
+database from ``4_cts`` to ``6_final`` has all five roots on ``clk_core``.
+They leave it inside round 1's local step itself, a few lines earlier:
+``eco_buffer_far_clock_ports`` buffers the port (``FLW-0948``,
+``eco_clock_port18012``), and ``insert_buffer`` moves every load of the
+port's net behind the new buffer, the roots too. The step then puts them
+back ahead of it. The roots stand 46 to 58 um from the port, so the
+port's net stays short: 0.12 pF, and 0.374 ns of slew at the roots'
+inputs at the slow corner in the sign-off's extraction. Round 1 also split 19 far clock pins behind their own
 buffers, buffered ``test_mode`` ahead of 18 pins, inserted 4 useful-skew
 buffers and moved lane 3's chroma buffer clock 0.089 ns later. Each round
 ended with 0 router violations. Decap after the ECO: 5.72% in all, worst

@@ -124,13 +124,12 @@ the merged GDS was retired with that.
   (`flow/napoli_dsc/boundary_hold.tcl`); the flow's own repair does not.
 - The hold-margin step times each new delay cell with its pin loads only,
   as the split net has no extraction yet; the cell then drove up to
-  0.111 pF of wire, so the margins reached are larger than the step
-  logged.
-- The spare trees' root buffers leave the clock port's net after the tree
-  stage puts them back (the tree stage's log counts 5 put back, and the
-  ECO's first local step puts the same 5 back again). The ECO keeps them on
-  the net, and the sign-off's crossings and clocks checks pass with them.
-  Which step takes them off was not traced.
+  0.111 pF of wire. Read in the sign-off's fast extraction of the release
+  layout, the 64 pins it treated end between 0.119 ns below and 0.089 ns
+  above the slack it logged (median 0.019 ns above), all at +0.278 ns or
+  more. Two chain-2 scan inputs end under the step's own 0.30 ns target
+  (`u_slice0` +0.285, `u_slice2` +0.278 ns, shift mode); the target is a
+  flow margin, and sign-off's hold is met with +0.0426 ns.
 
 ## Using the repository
 
