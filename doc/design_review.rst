@@ -6,7 +6,10 @@ through it: budgets recomputed, limits, errors, resets and mode changes. Each
 row gives the failing case, its severity, the change that answers it and the
 test or run that covers it. A row stays open until that test or run exists and
 passes. Rows R1 to R12 come from the review of the plan before design work,
-rows S1 to S6 from a second review of the plan.
+rows S1 to S6 from a second review of the plan. At release 1.0 every run
+that a row names as ``release_1_0`` or ``napoli_dsc_eco_07`` was repeated in
+one ``make signoff`` from a clean checkout of bada444, with the same figures
+(run ``release_1_0_clean``).
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +52,9 @@ rows S1 to S6 from a second review of the plan.
        routed database, with hold margin at the partitions' inputs, the
        top meets +0.133 ns and +0.0426 ns, and flat timing, now read with
        the sign-off's constraints and on-chip variation, meets setup and
-       hold +0.0426 ns in every mode (run ``napoli_dsc_eco_07``). The
+       hold +0.0426 ns in every mode (run ``napoli_dsc_eco_07``). The one
+       ``make signoff`` of release 1.0 from a clean checkout of bada444
+       repeats every one of these figures (run ``release_1_0_clean``). The
        throughput case of this row is closed.
    * - R2
      - Lane i's first pixels need lane i-1's last chroma of the same line, and

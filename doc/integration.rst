@@ -423,10 +423,10 @@ of the 36 slacks, by up to 0.663 ns.
 Open items
 ----------
 
-The figures of release 1.0 (commit b26af82): the partition's from the
-clean-checkout ``make signoff`` of 82cf359 (run ``release_1_0``), the top's
-from its rerun from the routed database at f40acf1 and its ``--release``
-run (run ``napoli_dsc_eco_07``). Both levels are signed off, and no item
+The figures of release 1.0 (commit bada444), from its one ``make signoff``
+from a clean checkout and the ``--release`` runs after it (run
+``release_1_0_clean``); they equal those of the earlier release build (runs
+``release_1_0`` and ``napoli_dsc_eco_07``). Both levels are signed off, and no item
 is open against a limit.
 
 .. list-table::

@@ -423,3 +423,15 @@ produce the figure.
      - 0
      - 0 markers at both levels, LVS clean at both
      - top 53.3% placed
+   * - :doc:`release_1_0_clean`
+     - both
+     - release 1.0: make signoff from a clean checkout of bada444 with an
+       empty build folder, 5.2 hours, exit status 0: SIGNOFF PASS at both
+       levels, and again with ``--release``; every project check passes;
+       every figure equal to the earlier release build's
+     - +0.0552 (partition), +0.1328 (top, register paths)
+     - 0
+     - +0.0466 (partition), +0.0426 (top), fast
+     - 0
+     - 0 markers at both levels, LVS clean at both
+     - top 53.3% placed

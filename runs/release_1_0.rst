@@ -1,7 +1,10 @@
 Release 1.0: make signoff from a clean checkout at 82cf359
 ==========================================================
 
-The release is commit b26af82, on the build that this run made and that
+The release was first built as below; one ``make signoff`` from a clean
+checkout of bada444 (the same flow) later repeated it in a single run with
+equal figures, and release 1.0 rests on that run (``release_1_0_clean``).
+The build recorded here is commit b26af82, on the build that this run made and that
 a second ``make signoff`` at f40acf1 took on from the top's routed
 database (run ``napoli_dsc_eco_07``). That rerun fixed the two misses
 below: the top's port skew is 0.318 ns and flat timing meets hold at

@@ -9,48 +9,42 @@ chroma upsampling across the slice seams. The slice decoder (`dsc_slice`) is a
 hardened partition placed four times in the top level (`napoli_dsc`), with 16
 SRAMs in all.
 
-Release 1.0 is commit b26af82. Its build is one `make signoff` from a
-clean checkout of commit 82cf359, which built both levels from the RTL to a
-filled, merged GDS in 4.9 hours (`runs/release_1_0.rst`), and a second
-`make signoff` at f40acf1 in the same build folder, which reran the top
-from its routed database (its ECO rounds and everything after) and the
-partition's sign-off in 2.4 hours (`runs/napoli_dsc_eco_07.rst`). The
-commits after 82cf359 change no input of the stages that were kept: the
-flow's stage stamps, checksums of each stage's inputs, are equal.
+Release 1.0 is commit bada444. One `make signoff NUM_CORES=8` from a clean
+checkout of it, with an empty build folder, built both levels from the RTL
+to the filled, merged GDS and ran every sign-off and project check in 5.2
+hours, with exit status 0 ([release 1.0, clean run](runs/release_1_0_clean.rst)).
+bada444 has the flow, constraints and RTL of b26af82, and every figure of
+this run equals that of the earlier release build at b26af82
+(`runs/release_1_0.rst`, `runs/napoli_dsc_eco_07.rst`); the final netlists
+are the same files.
 
 **Both levels are signed off**:
 
-- the partition: SIGNOFF PASS in both `make signoff` runs (29 checks, DRC
-  with the kit's extra rules) and in `signoff run --release` at 82cf359
-  and again at b26af82;
-- the top: SIGNOFF PASS in `signoff run --release` at b26af82 (31 checks),
-  on the layout of the second run. Port skew, the one miss at 82cf359
-  (0.545 ns against at most 0.5), is 0.318 ns: the ECO now moves a late
-  port register's clock pin up its own branch. In the `make signoff` run
-  itself the top's verdict was FAIL on one item alone, the pending row of
-  that miss, under which nothing failed any more; the row left the list.
+- the partition: SIGNOFF PASS in `make signoff` (29 checks, DRC with the
+  kit's extra rules) and in `signoff run --release`;
+- the top: SIGNOFF PASS in `make signoff` and in `signoff run --release`
+  (31 checks). Port skew is 0.318 ns (at most 0.5).
 
-The project's own checks all pass on that build: flat timing over both
-levels' final netlists (hold +0.0426 ns, +0.052 ns into a partition, now
-read with the sign-off's constraints and on-chip variation, and with hold
-margin at the partitions' inputs in the ECO), scan shift through all 22
-chains, the four-state reset check, lane latency, decap and spares, and the
-hand-off read-back. signoff/pending is empty.
+The project's own checks all pass in the same run: flat timing over both
+levels' final netlists (hold +0.0426 ns, +0.0516 ns into a partition, read
+with the sign-off's constraints and on-chip variation), scan shift through
+all 22 chains, the four-state reset check on the synthesized and final
+netlists, lane latency, decap and spares, and afterwards `make handoff`
+with its read-back. signoff/pending is empty.
 
-![napoli_dsc routed](runs/images/napoli_dsc_eco_07.png)
+![napoli_dsc routed](runs/images/napoli_dsc_release_1_0_clean.png)
 
-*The routed block of release 1.0 (after the top's ECO rerun): the four partitions in one column, the
+*The routed block of release 1.0: the four partitions in one column, the
 stream logic in the 300 um west strip beside its pins, the memory column
 with each lane's chroma line buffer and delay buffer facing across its
 channel, and the lanes' logic towards the east edge.*
 
 ## Targets and results
 
-Figures come from the release 1.0 build: the top's from its rerun at
-f40acf1 and its `--release` run at b26af82 ([top ECO 07](runs/napoli_dsc_eco_07.rst)),
-the partition's from the clean-checkout run at 82cf359
-([release 1.0](runs/release_1_0.rst)), whose figures the rerun repeated,
-unless another run is named. The RTL was
+Figures come from the clean-checkout `make signoff` of release 1.0 at
+bada444 ([release 1.0, clean run](runs/release_1_0_clean.rst)); the runs named
+in the table made the same figures on the earlier release build and give
+their detail. The RTL was
 frozen at commit d92a525 and changed once since, with a reason (see below).
 
 | target | specification | measured | run | status |
@@ -109,10 +103,6 @@ the merged GDS was retired with that.
 
 ## Open work
 
-- `make signoff` from a clean checkout at b26af82 has not been run as
-  one target: the release build joins the clean-checkout run of 82cf359
-  to the top's rerun at f40acf1 (above). A clean run takes about 4.9 hours
-  on this machine.
 - The flow's sessions hold the slow and the fast corner at once, so the
   register that `at_mean_arrival` names as the port budgets' reference
   is the one nearest the mean at both together. On the release layout it
@@ -161,9 +151,10 @@ finished top, decap and spare density, the four-state reset check on the
 synthesized and the final netlists, flat timing across the hierarchy and
 lane latency on the final netlists. Each check runs to its end, and the
 target fails at the end if one failed. It runs outside CI: release 1.0 took
-4.9 hours with `NUM_CORES=8` on a 15-core machine from a clean checkout
+5.2 hours with `NUM_CORES=8` on a 15-core machine from a clean checkout
 (an earlier machine of the same kind routed at half that speed), and 2.4
-hours again when only the top's ECO inputs had changed.
+hours again when only the top's ECO inputs had changed. `make -j4 handoff`
+after it takes about 2.5 minutes.
 
 The sign-off command covers the gate-level simulation of every bench run on
 the final netlist, the BIST runs through JTAG with a faulty memory among
