@@ -158,6 +158,20 @@ $(SLICE_REPORTS)/3_place.png: $(SLICE_RESULTS)/3_place.odb
 	  $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/save_layout_image.tcl) RUN_LOG_NAME_STEM=image
 	test -s $@
 
+# Signal-pin density of the partition at its placement and global route
+# stages, 20 by 20 um bins (flow/common/report_pin_density.tcl); a stage
+# not yet built fails the target
+SLICE_PIN_DENSITY_STAGES ?= 3_place 5_1_grt
+.PHONY: slice-pin-density
+slice-pin-density:
+	for stage in $(SLICE_PIN_DENSITY_STAGES); do \
+	  test -s $(SLICE_RESULTS)/$$stage.odb || exit 1; \
+	  ODB=$(abspath $(SLICE_RESULTS))/$$stage.odb REPORT=$(abspath $(SLICE_REPORTS))/pin_density_$$stage.rpt \
+	    $(SLICE_ORFS) run RUN_SCRIPT=$(abspath flow/common/report_pin_density.tcl) \
+	    RUN_LOG_NAME_STEM=pin_density_$$stage || exit 1; \
+	  head -3 $(SLICE_REPORTS)/pin_density_$$stage.rpt; \
+	done
+
 # Wire parasitics for the estimates from the tree on, fitted per corner to
 # the extraction of the routed partition, as signoff writes it
 LAYER_RC_CORNERS := slow typ fast

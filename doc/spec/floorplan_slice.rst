@@ -230,20 +230,27 @@ The three-clock loop runs through the residual decoder
 (``u_core/u_parser``), rate control, prediction, reconstruction and the
 color history. Left free, the placer pulls rate control west towards the
 parameter registers, about 1.2 mm from prediction. These five modules are
-therefore held in one region. It straddles the line buffer's west edge: a
-third of the line buffer's width lies under it, and west of it the region
-takes as many full-height rows as the loop's cells need at half fill. Half
-fill, against a placement density of 0.65, leaves room for design repair's
-buffers and for the neighbours that share it. With about 365,000 um2 of loop
-cells (the RTL of the latest placement) the region spans 1,095 to 2,332 um
-in x over the full core height. The eastern two thirds under the line buffer
-stay for the line buffer's controller, its capture registers and the pixel
-output.
+therefore held in one region. It straddles the line buffer's west edge: half
+of the line buffer's width lies under it, in the rows below the memory's pin
+keep-out, and west of it the region takes as many full-height rows as the
+loop's cells need at a fill of 0.45. That fill, against a placement density
+of 0.65, leaves room for design repair's buffers and for the neighbours that
+share the region. With about 367,000 um2 of loop cells the region spans
+1,046 to 2,463 um in x. The eastern half under the line buffer stays for the
+line buffer's controller, its capture registers and the pixel output.
+
+The region's box runs over the full core height, so it covers the west half
+of the line buffer, and the global placer counts as fixed inside a region
+only the region's own members. The line buffer is therefore a member too.
+Without it the placer took the memory's area for free rows and spread
+prediction's chroma neighbour logic over it, and legalization then packed
+those cells into the rows below the memory's pins: the partition's most
+crowded spot, where detailed routing stalled.
 
 The region is inclusive, so other cells may share it, and it guides global
 placement only. It is removed before legalization, because the detailed
 placer's handling of regions fails on it, and legalization moves a cell only
-about 3 um on average, so the loop stays where global placement put it.
+about 2.4 um on average, so the loop stays where global placement put it.
 
 Routing layers
 ~~~~~~~~~~~~~~

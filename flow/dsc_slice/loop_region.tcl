@@ -67,6 +67,16 @@ proc create_loop_region {} {
   foreach inst $members {
     $group addInst $inst
   }
+  # The global placer counts as fixed inside a region only the region's own
+  # members, so it took the part of the box over the line buffer for free
+  # rows: it spread 865 of prediction's chroma cells over the memory, and
+  # legalization packed them into the rows below its pin edge. That was the
+  # Metal2 hotspot at x 2,300 to 2,450 um and y 350 to 400 um, with up to
+  # 250 pins in 20 by 20 um against about 100 elsewhere, and the first
+  # routed pass of the repaired RTL cleared it only in the router's
+  # stubborn-tile iterations. As a member, the memory is a fixed instance
+  # of the region, and no cell lands on it.
+  $group addInst $line_buffer
   utl::info FLW 772 [format "Group loop: %d cells, %.0f um2, region x %.1f to %.1f um." \
     [llength $members] $area $x1 $x2]
 }
@@ -76,6 +86,8 @@ proc remove_loop_region {} {
   set group [$block findGroup group_loop]
   set region [$group getRegion]
   set members [llength [$group getInsts]]
+  # the line buffer is no cell of the loop
+  incr members -1
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
   utl::info FLW 773 "Group loop region removed from its $members cells before legalization."
