@@ -1,17 +1,17 @@
 name,figure,value
 dsc_slice,bench_mpix_per_s,474.8
-dsc_slice,cell_area_um2,857433
+dsc_slice,cell_area_um2,859289
 dsc_slice,core_area_um2,1.81002e+06
 dsc_slice,die_area_um2,1.83773e+06
 dsc_slice,excepted_endpoints,0
 dsc_slice,exceptions,3
-dsc_slice,hold_slack_ns,0.046579
+dsc_slice,hold_slack_ns,0.059136
 dsc_slice,period_ns,8.4
-dsc_slice,power_mw,45.4583
-dsc_slice,setup_slack_ns,0.055181
-dsc_slice,synth_cells,47487
-dsc_slice,timed_endpoints,34476
-dsc_slice,wire_length_um,3.48495e+06
+dsc_slice,power_mw,62.8269
+dsc_slice,setup_slack_ns,0.048493
+dsc_slice,synth_cells,48037
+dsc_slice,timed_endpoints,34474
+dsc_slice,wire_length_um,3.37687e+06
 napoli_dsc,bench_mpix_per_s,474.8
 napoli_dsc,cell_area_um2,1.3355e+06
 napoli_dsc,core_area_um2,1.20453e+07
