@@ -137,8 +137,8 @@ drops and the power ratio above, the top should read 1.0 to 1.1% on VDD and
 1.2 to 1.3% on VSS. These are estimates; sign-off has not yet measured
 either level at the new power.
 
-Layout
-------
+First layout pass
+-----------------
 
 The partition was built from synthesis with ``make slice-views
 NUM_CORES=8``. Placement and global route were clean (Metal2 56% used, no
@@ -196,8 +196,8 @@ clock buffers (the line buffer controller's data clock, at x 2,578 um, about
 its rewired nets are near that spot, and the router, which re-routes each
 region in its first iteration, meets the hotspot again without the
 stubborn-tile iterations that cleared it the first time. The cause is the
-hotspot itself, so the next pass gives that logic more room at placement.
-The partition therefore has no final views, and
+hotspot itself (see the next section).
+The partition therefore had no final views, and
 the top has only been placed, on the views of the partition's clock tree
 stage (``make slice-early-views``):
 
@@ -221,3 +221,157 @@ stage (``make slice-early-views``):
 Not run: the top's clock tree, routing and ECO; the partition's and the
 top's sign-off runs; the project's layout checks (flat timing, scan shift,
 reset on the final netlists, lane latency, density).
+
+What made the hotspot
+---------------------
+
+The first pass's databases were read in scratch sessions. At global
+placement the spot held no more pins than the rest of the partition; at
+legalization it filled up. Counting every pin, supply pins included, the
+20 by 20 um bins below the line buffer's pin edge at x 2,260 to 2,440 um
+held 28 to 95 pins after global placement and up to 259 after detailed
+placement. ``flow/common/report_pin_density.tcl``, written for this and
+since run by ``make slice-pin-density``, counts signal pins only: on the
+first pass's global route database 89 bins held more than 100, the worst
+151 (55 on average), most of them in
+``u_core/u_predictor/u_neighbours/u_cb_second`` and
+``u_core/u_predictor/u_terms/u_cb_second``.
+
+The cells came from the line buffer itself. After global placement 865
+cells of prediction's chroma logic (``u_cb_second`` of the predictor, of its
+neighbours and of its terms) lay over the memory, and legalization moved
+them to the nearest free rows, those just below its pin keep-out. The group
+loop's region is a box over the full core height that covers the west half
+of the line buffer, and the global placer's log for the region reads
+``Fixed instances: 0`` with a region area of 899,380 um2, the whole box: it
+counts as fixed inside a region only the region's own members, so the
+memory's area counted as free rows.
+
+Trials in a scratch session from the first pass's ``3_2_place_iop.odb``,
+each a global placement with the flow's arguments:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - cells over the line buffer
+     - after legalization and improvement straight from global placement,
+       without the flow's design repair (signal pins, worst 20 um bin)
+   * - as the flow ran
+     - 865
+     - 163, 32 bins over 100
+   * - placement padding of two sites on the neighbour and term cells
+     - 865 (the same placement: the global placer ignores instance padding)
+     - not run
+   * - the line buffer a member of the region's group
+     - 0 (the region's log reads ``Fixed instances: 1``, 151,294 um2)
+     - 128, 11 bins over 100
+
+The line buffer is now a member of the region (``flow/dsc_slice/loop_region.tcl``),
+and the region is removed before legalization as before.
+
+Second layout pass
+------------------
+
+``make slice-views NUM_CORES=8`` at 000ac9f rebuilt the partition from its
+floorplan (synthesis unchanged), then ``make signoff NUM_CORES=8`` ran its
+density and scan checks and its sign-off beside the top's flow.
+
+.. list-table:: Partition stages (UTC, 24 December)
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - result
+   * - floorplan, global placement
+     - 05:11
+     - region of 27,189 cells, x 1,046.5 to 2,462.8 um; no cell over the
+       line buffer
+   * - detailed placement
+     - 05:15
+     - 53,235 cells, 57.5% of the core with the memories; setup +0.042 ns
+       (slow, ideal clock); worst bin 117 signal pins, 38 bins over 100
+   * - tree, global route
+     - 05:25
+     - no overflow, Metal2 57.3%, Metal3 58.5%; setup estimate -0.243 ns
+       (-0.527 on the first pass); worst bin 125 signal pins, 50 over 100
+       (151 and 89 on the first pass)
+   * - detailed route
+     - 05:57
+     - 32.5 minutes (98 on the first pass); 0 violations after the fifth
+       iteration, then one antenna round, 0 violations and 0 antenna nets
+   * - ECO, local step
+     - 06:11
+     - 25 far clock-sink groups, 33 tie cells, one input and the clock port
+       buffered (124 cells); its route 1,630, 380, 365, 4, 0 violations
+   * - ECO, timing step
+     - 06:29
+     - 36 useful-skew buffers, then repair; its route 1,284 to 0
+       violations; flow timing before setup -0.173 ns and hold -0.071 ns,
+       after +0.048 and +0.059 ns
+   * - finishing, GDS, fill, views
+     - 06:36
+     - one Liberty view a corner, each in a session of its own, and the
+       closed abstract
+   * - decap, spares, scan
+     - 06:38
+     - all pass: worst decap window 5.50%, 5.57% in all, spares 2.21%;
+       **SCAN PASS**, 4 chains, 6,392 clocks
+
+The detailed route's iterations, against the first pass's:
+
+.. code-block:: text
+
+   second pass  20223  7617  7180  281  15  0
+   first pass   22939  9250  9450  672  171  89  86  86  4 ... 0 (25th)
+
+.. image:: images/dsc_slice_repairs_final.png
+
+*The finished partition of the second pass.*
+
+The partition's sign-off in ``make signoff`` (06:37 to 07:48, six jobs)
+passed every check but ``record``, which compared the run's figures with
+release 1.0's in runs/signoff.csv: power 62.827 against 45.458 mW, since
+the power window changed, and wire 3.377 m against 3.485 m. ``signoff run
+signoff/dsc_slice.toml --only
+size,bench,placement,routing,power,slack,exceptions,constrained --record``
+(own ``--out``, SIGNOFF PARTIAL, 8 passed) then wrote the partition's rows,
+committed at a1405df with nothing else.
+
+.. list-table:: Partition sign-off figures (make signoff at 000ac9f)
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup, every mode, slow
+     - +0.0485 ns, the line buffer's read into ``u_line_buffer/rdata[23]``
+       (func and mbist)
+   * - hold, every mode, fast
+     - +0.0591 ns, ``u_reader/staged_word[0][13]`` into the rate buffer's
+       capture register ``rdata[19]`` (its scan data pin)
+   * - port skew of ``clk_core``, func
+     - 0.419 ns (slow), 0.260 (typical), 0.191 (fast), at most 0.5
+   * - power over the steady state, typical
+     - 62.83 mW, 100% of 187,505 pins annotated
+   * - static drop, ideal supplies on the TopMetal1 pins
+     - VDD 0.118% (1.41 mV), VSS 0.115% (1.38 mV), at most 0.25%
+   * - routing, antenna, LVS, DRC
+     - 0 violations, 0 antenna nets, LVS clean, 0 DRC markers with the
+       kit's extra rules (69 minutes)
+   * - bench, gate level, coverage, mutants
+     - 15 of 15; 24 of 24; 99.5% of lines and 98.1% of branches; 90% of all
+       and 90% of control mutants
+   * - size
+     - 42,766 cells as the sign-off counts them (48,037 in the synthesized
+       netlist)
+
+.. code-block:: text
+
+   Endpoint: u_line_buffer/rdata[23]$_DFFE_PP_
+                       0.0358    0.0007    4.1060 ^ u_line_buffer/u_macro/A_CLK (RM_IHPSG13_1P_512x64_c2_bm_bist)
+        1   26.1174    0.0961    6.8116   10.9176 ^ u_line_buffer/u_macro/A_DOUT[23] (RM_IHPSG13_1P_512x64_c2_bm_bist)
+                       0.1205    0.0001   11.3177 ^ u_line_buffer/rdata[23]$_DFFE_PP_/D (sg13g2_sdfrbpq_1)
+                       0.0408    0.0001   11.9455 ^ u_line_buffer/rdata[23]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+                                -0.2500   11.6955   clock uncertainty
+                                -0.3486   11.3662   library setup time
+                                           0.0485   slack (MET)
