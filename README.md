@@ -200,6 +200,7 @@ Other targets:
 | `make top-synth`, `make top-floorplan`, `make top-place`, `make top-cts`, `make top-grt`, `make top-route`, `make top-eco`, `make top-eco2`, `make top-final` | top-level flow by stage under `build/napoli_dsc`; a stage reruns only when its inputs' content changes (`make top-regrid` rebuilds the grid of the placed top outside the stages) |
 | `make -j4 handoff`, `make handoff-doc` | the hand-off views under `build/handoff` from both levels' final databases and sign-off output, each read back, with density reports; about 6.5 minutes once both sign-off runs exist (see the integration notes) |
 | `make rc-fit` | per-layer wire parasitics fitted to the partition's sign-off extraction |
+| `make slice-pin-density` | signal pins in 20 by 20 um bins of the placed and globally routed partition, in `build/dsc_slice/reports/pin_density_*.rpt` |
 | `make slice-scan`, `make top-scan`, `make reset-check`, `make reset-check-final`, `make flat-timing`, `make lane-netlist`, `make top-density`, `make top-check` | the project's own checks on built netlists and layouts |
 | `make signoff` | both levels to GDS and every sign-off check |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases` |
