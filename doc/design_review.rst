@@ -54,8 +54,12 @@ one ``make signoff`` from a clean checkout of bada444, with the same figures
        the sign-off's constraints and on-chip variation, meets setup and
        hold +0.0426 ns in every mode (run ``napoli_dsc_eco_07``). The one
        ``make signoff`` of release 1.0 from a clean checkout of bada444
-       repeats every one of these figures (run ``release_1_0_clean``). The
-       throughput case of this row is closed.
+       repeats every one of these figures (run ``release_1_0_clean``). On
+       the repaired RTL's layout, in ``make signoff`` at 4657cdf, the
+       partition meets +0.0485 ns and +0.0591 ns and the top +0.0899 ns and
+       +0.0622 ns in every mode and corner; flat timing meets
+       +0.0486 ns and +0.0591 ns in every mode (run
+       ``repairs_after_1_0``). The throughput case of this row is closed.
    * - R2
      - Lane i's first pixels need lane i-1's last chroma of the same line, and
        4:2:0 needs chroma line k+2 for output line 2k+1. Four slice lines plus 13
@@ -199,7 +203,9 @@ one ``make signoff`` from a clean checkout of bada444, with the same figures
        checks (runs ``napoli_dsc_route_03`` and ``napoli_dsc_route_04``). The routed figure is reported beside
        it, 58.3% on the second routed top (run ``napoli_dsc_signoff_01``).
        The release 1.0 build reads 53.3% and 1.640:1 and passes all eight
-       floorplan checks (run ``release_1_0``). Closed.
+       floorplan checks (run ``release_1_0``); the repaired RTL's top reads
+       53.5% and 1.640:1 and passes all eight (run ``repairs_after_1_0``).
+       Closed.
    * - S1
      - The scheduler advanced the lanes only with the decoders, so the last four
        lines of a frame stayed in the lanes until the next frame arrived.

@@ -198,13 +198,12 @@ add its own total budget less 1.6%.
 The sign-off measures the drops at the power averaged over the workload's
 steady state, the span of the workload run in which the slices decode and
 the lanes output at once (27,867 to 70,917 ns, 5,125 core clocks). That
-span stands for sustained decode of a tall frame. On the synthesized
-netlists its power is about 1.3 to 1.4 times the average over the whole
-run, which also counts reset, the TAP reads, the fill before the first
-pixel and the drain after the last group. The figures below are release
-1.0's, measured at that release's whole-run average power, 290.72 mW for
-the block with each partition's 45.46 mW. The next sign-off measures them at
-the steady-state power.
+span stands for sustained decode of a tall frame. Its power is about 1.3
+to 1.4 times the average over the whole run, which also counts reset, the
+TAP reads, the fill before the first pixel and the drain after the last
+group. The figures below are the sign-off's on the layout of commit
+4657cdf (run record "Repairs after release 1.0"): 389.66 mW for the block,
+with each partition's 62.83 mW.
 
 .. list-table::
    :header-rows: 1
@@ -213,19 +212,22 @@ the steady-state power.
      - drop
      - budget
    * - ``napoli_dsc``, VDD
-     - 1.207% (14.5 mV)
+     - 1.23% (14.8 mV)
      - 1.35%
    * - ``napoli_dsc``, VSS
-     - 1.154% (13.8 mV)
+     - 1.07% (12.8 mV)
      - 1.35%
-   * - ``dsc_slice``
-     - 0.115% (1.37 mV)
+   * - ``dsc_slice``, VDD
+     - 0.118% (1.41 mV)
+     - 0.25%
+   * - ``dsc_slice``, VSS
+     - 0.115% (1.38 mV)
      - 0.25%
 
-In release 1.0 the two levels together dropped at most 1.32%, and 1.65% at
-1.25 times that power, because a static drop grows in proportion to the
-current. The mean current of a tap is the block's power over 1.2 V and the
-ten taps of its rail, 24.2 mA at release 1.0's power.
+The two levels together drop at most 1.35% (VDD), and 1.69% at 1.25 times
+that power, because a static drop grows in proportion to the current. The
+mean current of a tap is the block's power over 1.2 V and the ten taps of
+its rail, 32.5 mA.
 
 Timing views and modes
 ----------------------
@@ -465,11 +467,9 @@ of the 36 slacks, by up to 0.663 ns.
 Open items
 ----------
 
-The figures of release 1.0 (commit bada444), from its one ``make signoff``
-from a clean checkout and the ``--release`` runs after it (run
-``release_1_0_clean``); they equal those of the earlier release build (runs
-``release_1_0`` and ``napoli_dsc_eco_07``). Both levels are signed off, and no item
-is open against a limit.
+The figures of the layout of commit 4657cdf, from its ``make signoff`` and
+the ``--release`` runs after it (run record "Repairs after release 1.0").
+One project check fails there: a decap window of the top (below).
 
 .. list-table::
    :header-rows: 1
@@ -478,41 +478,38 @@ is open against a limit.
      - figure
      - cause or state
    * - port skew of ``clk_core`` at the top, slow corner
-     - 0.318 ns over 138 registers on port paths, against at most 0.5 ns
-     - met; at 82cf359 the first flop of scan chain 18, which takes
-       ``scan_in[18]`` and hangs behind a clock gate, came 0.545 ns late,
-       and the ECO now moves such a register's clock pin up its own branch
+     - 0.237 ns over 138 registers on port paths, against at most 0.5 ns
+     - met; the ECO moves a late port register's clock pin up its own
+       branch
    * - worst setup slack, ``func``, slow corner
-     - partition +0.0552 ns; top +0.133 ns on register paths (two scan
-       lockup latches borrow time and read 0.000 ns); flat over both
-       levels 0.000 ns at the same latches, +0.564 ns across the boundary
-     - met; the top's is a memory read in lane 3's chroma buffer
+     - partition +0.0485 ns; top +0.0899 ns; flat over both levels +0.0486 ns,
+       +0.206 ns across the boundary
+     - met; the partition's is a line buffer read, the top's the write data
+       of lane 0's chroma buffer
    * - worst hold slack, every mode, fast corner
-     - partition +0.0466 ns; top +0.0426 ns; flat +0.0426 ns, and
-       +0.052 ns on a path into a partition
+     - partition +0.0591 ns; top +0.0622 ns; flat +0.0591 ns, and
+       +0.105 ns on a path into a partition
      - met. The partition's views hold its internal clock latency as a
-       number that the 5% derate never reaches, and read up to 0.19 ns
-       more hold slack at its inputs than the netlists; the top's ECO
-       leaves 0.25 ns (0.30 ns at the scan inputs) through the views.
-       A chip that times the block through its views should keep such a
-       margin at paths into the partitions as well
+       number that the 5% derate never reaches, and read more hold slack
+       at its inputs than the netlists (up to 0.19 ns on release 1.0's
+       layout); the top's ECO keeps a margin through the views at the
+       partitions' inputs. A chip that times the block through its views
+       should keep such a margin at paths into the partitions as well
    * - static drop from the taps, power and current a tap
      - under Supply
-     - met at both levels at release 1.0's whole-run average power, with
-       ideal sources at the taps; the next sign-off measures at the
-       steady-state power
+     - met at both levels at the steady-state power, with ideal sources at
+       the taps
    * - clock insertion delay of each clock at each corner
-     - mean arrival at the top's registers: ``clk_core`` 7.08 ns (slow),
-       4.57 ns (typical), 3.20 ns (fast); ``clk_link`` 0.98, 0.62, 0.42 ns;
-       ``jtag_tck`` 0.76, 0.50, 0.34 ns. The spread of ``clk_core`` was
-       measured on the fourth top: 6.43 to 8.12 ns at slow; inside a
-       partition, from its clock pin, 3.32 to 4.29 ns at slow
-     - the means are the release's sign-off figures; the Liberty views
-       give the final arcs
+     - mean arrival at the top's port registers: ``clk_core`` 7.29 ns
+       (slow), 4.71 ns (typical), 3.29 ns (fast); ``clk_link`` 0.87, 0.56,
+       0.39 ns; ``jtag_tck`` 0.69, 0.44, 0.30 ns
+     - the sign-off's figures; the Liberty views give the final arcs
    * - decap in 100 um windows
-     - every window at 5% or more at both levels: top worst 5.28%, 5.72%
-       in all; partition worst 5.50%
-     - met
+     - partition: every window at 5% or more, worst 5.50%; top: 5.71% in
+       all, and one window of 517 at 0.00%, (32, 21) over lane 0's delay
+       buffer, whose only logic is 6.7 um2 of a clock buffer and a spare
+       flop cut by its edge
+     - missed at the top by that window; listed in signoff/pending
    * - ``scan_out`` after reset in function mode
      - 0 of 22 bits unknown on the final netlists (1,477 checks)
      - each ``scan_out`` is gated low while ``test_scan_en`` is low

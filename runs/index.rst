@@ -437,12 +437,17 @@ produce the figure.
      - top 53.3% placed
    * - :doc:`repairs_after_1_0`
      - both
-     - the repaired RTL: partition routed clean, then its ECO route
-       stood at 1,220 violations after ten iterations; the top placed on the partition's clock tree views
-       with the wider TopMetal1 straps
-     - -0.527 (partition, global route estimate); 0.000 (top, placed)
-     - -
-     - -
-     - 0 (partition)
-     - 0 after the first route, 1,220 in the ECO route (partition)
-     - top 80.0% placed with partitions and memories
+     - the repaired RTL: a first partition pass whose ECO route did not
+       converge (865 chroma cells placed over the line buffer); a second
+       with the line buffer in the loop region, routed and signed off
+       (``make signoff`` at 4657cdf, partition SIGNOFF PASS and
+       ``--release`` PASS); the top rebuilt on its views,
+       SIGNOFF PASS (31 checks); one
+       top decap window fails ``make top-density``
+     - +0.0485 (partition), +0.0899 (top)
+     - 0
+     - +0.0591 (partition), +0.0622 (top), fast
+     - 0
+     - 0 at both levels; partition LVS clean, 0 DRC markers with the
+       extra rules; top LVS clean, 0 DRC markers
+     - top 53.5% placed

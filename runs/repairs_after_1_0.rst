@@ -375,3 +375,119 @@ committed at a1405df with nothing else.
                                 -0.2500   11.6955   clock uncertainty
                                 -0.3486   11.3662   library setup time
                                            0.0485   slack (MET)
+
+The top
+~~~~~~~
+
+The first ``make signoff`` at 000ac9f (started 06:37) built the top from
+synthesis on the partition's new views while the partition's sign-off ran.
+Since that run's partition sign-off had failed ``record`` only, it could
+not end with exit status 0, so once the partition's figures were recorded
+it was stopped at 09:02, in the top's second ECO round, and ``make signoff
+NUM_CORES=8`` started again at 4657cdf (a clean checkout; the build folder
+kept). The second run took every stage up to the first ECO round from the
+first, since their inputs were unchanged, ran the second round again, and
+ran the partition's sign-off again beside it.
+
+.. list-table:: Top stages (UTC, 24 December)
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - result
+   * - synthesis, floorplan, placement
+     - 06:48
+     - 8 of 8 floorplan checks; 53.5% flat, 1.640:1; 64,331 cells;
+       setup -0.001 ns (slow, ideal clock)
+   * - tree, global route
+     - 07:16
+     - no overflow (14.10% of the resources; Metal3 30.02%, Metal2 27.61%,
+       TopMetal1 0.17%)
+   * - detailed route
+     - 08:10
+     - 54 minutes with two antenna rounds; 0 violations, 0 antenna nets
+   * - ECO round 1
+     - 08:52
+     - local step: 41 far clock-sink groups, 70 tie cells, three clock
+       ports, one input; timing step: 20 useful-skew buffers, memory clock
+       pins, repair. Flow timing (both corners loaded) before setup
+       -0.431 ns, hold -0.080 ns, 49 slew misses; after -0.019, -0.045, 0
+   * - ECO round 2 (second run)
+     - 09:48
+     - 19 tie cells moved, 13 useful-skew buffers, hold margin at the
+       partitions' inputs; flow timing after: setup -0.013 ns, hold
+       +0.007 ns, 0 slew misses
+   * - finishing, GDS merge, density fill
+     - 09:58
+     - each kit cell once; fill kept inside each level
+   * - density and scan checks
+     - 10:03
+     - **SCAN PASS**, 22 chains, 8,407 clocks; decap and spare check fails
+       one window (below)
+
+The flow's timing reads both corners in one session, and its -0.013 ns is
+not the sign-off's, which times one corner at a time and reads +0.0899 ns.
+
+The failing window is (32, 21) of the top's 100 um grid, x 3,195.4 to
+3,294.2 um and y 2,070.5 to 2,167.3 um. It lies over lane 0's delay buffer
+(from y 2,072.0 um), and its only logic is the upper 0.94 um of the row
+below the memory: ``clkbuf_3_6_3_spare_clock_4`` (``sg13g2_buf_16``) and
+the spare flop ``spare_21_14_0_sdfrbpq``, 6.7 um2 in the window. The check
+counts a cell's area in each window it overlaps, and the window has no row
+of its own for a decap cell.
+
+.. image:: images/napoli_dsc_repairs_final.png
+
+*The routed top of this commit.*
+
+Sign-off and project checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=8`` at 4657cdf ran from 09:03 to 11:25 UTC and
+ended with exit status 1, for ``make top-density`` alone. The top's
+figures were recorded beside its sign-off with ``signoff run
+signoff/napoli_dsc.toml --only
+size,bench,placement,routing,power,slack,exceptions,constrained --record``
+(own ``--out``, committed at 63a682c), before that sign-off's ``record``
+check ran. ``--release`` runs at both levels, each with its own
+``--out``, followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - partition sign-off (make signoff; ``--release``)
+     - **SIGNOFF PASS**, 29 checks, DRC with the extra rules; **SIGNOFF
+       PASS** with ``--release``
+   * - top sign-off (make signoff; ``--release``)
+     - **SIGNOFF PASS**, 31 checks; **SIGNOFF PASS** with ``--release``.
+       Setup +0.0899 ns (``u_lane0.in_line_start`` into lane 0's chroma
+       buffer ``A_DIN[24]``), hold +0.0622 ns (into lane 3's chroma
+       buffer), port skew 0.237 ns (slow), 389.66 mW, static drop VDD
+       1.23% (14.8 mV) and VSS 1.07% (12.8 mV), LVS clean, DRC 0 markers
+       on every deck, gate level 24 of 24, coverage 98.8% and 97.4%,
+       mutants 93.3% and 85%
+   * - ``make slice-density``, ``make slice-scan``, ``make top-scan``
+     - pass; **SCAN PASS** at both levels (4 chains, 6,392 clocks; 22
+       chains, 8,407 clocks)
+   * - ``make top-density``
+     - **fails** one window of 517 (above); 5.71% of decap in all, spares
+       2.69%, every square covered
+   * - ``make reset-check``, ``make reset-check-final``
+     - pass: 1,477 checks, 0 unknown control bits on the synthesized and
+       the final netlists; with a reset cut open, 2,027 unknown bits
+   * - ``make flat-timing``
+     - met in every mode: setup +0.0486 ns (+0.206 ns across the
+       boundary), hold +0.0591 ns (+0.105 ns across the boundary),
+       parasitics on 100% of the drivers
+   * - ``make lane-netlist``
+     - pass: exactly 2,573 lane steps on every pixel of the workload,
+       4:2:2, 4:2:0 and throttled cases, 0 unequal clocks
+
+Together the levels drop 1.35% on VDD at the steady-state power (1.23% of
+the top and 0.118% of a partition), 1.69% at 1.25 times that power,
+under the requirement's 2%.
+
+Not run on this layout: ``make handoff`` (the integration notes' density
+windows and pin tables are of earlier layouts and name their runs).

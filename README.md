@@ -21,61 +21,65 @@ Sign-off now takes power and static IR over the workload's steady state,
 where the slices decode and the lanes output at once, and the top's grid has
 wider TopMetal1 straps for it.
 
-**This commit is not signed off.** The repaired RTL passes the bench,
-coverage and mutants at both levels. Its layout is not finished: the
-partition routed with no violation, but the ECO's detailed route stood at
-1,220 violations after ten iterations, so
-the partition has no final views yet and the top has only been placed, on
-the views of the partition's clock tree stage. Both are listed in
-signoff/pending. Release 1.0 remains the last signed-off layout:
+**Status at this commit.** Both levels are laid out again on the repaired
+RTL. One `make signoff NUM_CORES=8` at 4657cdf (2.4 hours; a clean checkout, with the
+build folder of earlier runs kept: stages rerun only where their inputs'
+content changed; the top's stages up to its first ECO round came from an
+earlier run at 000ac9f with the same inputs, on the partition's new views)
+ran every sign-off and project check
+([repairs after release 1.0](runs/repairs_after_1_0.rst)):
 
-- the partition: SIGNOFF PASS in `make signoff` (29 checks, DRC with the
-  kit's extra rules) and in `signoff run --release`;
-- the top: SIGNOFF PASS in `make signoff` and in `signoff run --release`
-  (31 checks). Port skew is 0.318 ns (at most 0.5).
+- the partition: SIGNOFF PASS (29 checks, DRC with the kit's extra rules),
+  and SIGNOFF PASS in `signoff run --release`;
+- the top: SIGNOFF PASS, and again in `signoff run --release` (31 checks; DRC 0 markers on the front-end,
+  back-end, well and density decks; port skew 0.237 ns, at most 0.5);
+- the project's checks: scan shift, decap and spare density of the
+  partition, the four-state reset checks, flat timing and lane latency
+  pass. One fails:
+  `make top-density` finds one 100 um window with 6.7 um2 of logic and no
+  decap. The window lies over lane 0's delay buffer, and the logic is the
+  upper 0.94 um of a clock buffer and a spare flop in the row below the
+  memory, which the window's edge cuts. It is listed in signoff/pending;
+  `make signoff` therefore ends with exit status 1.
 
-One `make signoff NUM_CORES=8` from a clean checkout of bada444 built both
-levels and ran every sign-off and project check in 5.2 hours, with exit
-status 0 ([release 1.0, clean run](runs/release_1_0_clean.rst)).
+Release 1.0 (bada444) remains the last layout with every check passed.
 
-![napoli_dsc routed](runs/images/napoli_dsc_release_1_0_clean.png)
+![napoli_dsc routed](runs/images/napoli_dsc_repairs_final.png)
 
-*The routed block of release 1.0: the four partitions in one column, the
+*The routed block of this commit: the four partitions in one column, the
 stream logic in the 300 um west strip beside its pins, the memory column
 with each lane's chroma line buffer and delay buffer facing across its
 channel, and the lanes' logic towards the east edge.*
 
 ## Targets and results
 
-Layout figures come from the clean-checkout `make signoff` of release 1.0 at
-bada444 ([release 1.0, clean run](runs/release_1_0_clean.rst)); the runs named
-in the table made the same figures on the earlier release build and give
-their detail. They are not yet measured on the repaired RTL. The throughput,
-bench, coverage and mutant rows are measured on this commit's RTL.
+Figures come from the `make signoff` at 4657cdf and the `--release` runs
+after it ([repairs after release 1.0](runs/repairs_after_1_0.rst)), unless
+a row names another run.
 
 | target | specification | measured | run | status |
 | --- | --- | --- | --- | --- |
-| throughput | at least 470 Mpx/s | 474.8 Mpx/s | bench `test=workload`, sign-off `bench` at both levels | met on RTL |
-| core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | setup +0.0552 ns (func and mbist, slow), hold +0.0466 ns (shift, fast), every mode and corner | [release 1.0](runs/release_1_0.rst), sign-off at 82cf359 and `--release` | met |
-| core clock, top | same | setup +0.133 ns on register paths (lane 3 chroma buffer read into `rdata[0]`); two scan lockup latches borrow time and read 0.000 ns, within their window; hold +0.0426 ns (shift and func, fast), every mode and corner | [top ECO 07](runs/napoli_dsc_eco_07.rst), sign-off and `--release` | met |
-| port skew | registers on port paths within 500 ps of the mean clock arrival, every corner | partition passes; top 0.318 ns (0.545 ns at 82cf359, before the ECO moved late port registers up their branches) | [top ECO 07](runs/napoli_dsc_eco_07.rst), sign-off `clocks` | met |
-| flat timing | both levels' final netlists and SPEF, the top's signed-off constraints, on-chip variation | setup met (0.000 ns at the lockup latches, which borrow; +0.564 ns across the boundary); hold +0.0426 ns, +0.052 ns across the boundary, every mode | `make flat-timing` in [top ECO 07](runs/napoli_dsc_eco_07.rst) | met |
-| utilization | 53% flat over both levels' cells and the memories, measured when placed; 1.6:1 | 53.3% placed, 1.640:1; 58.3% on the second routed top, reported beside it | [release 1.0](runs/release_1_0.rst) (floorplan check), [routing](runs/napoli_dsc_route_02.rst) | met |
-| channels, pin sides | at most 30 um; stream west, pixels east | 26.46 um; 255 pins on their sides | [release 1.0](runs/release_1_0.rst) (floorplan check, 8 of 8) | met |
-| lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel of the four cases (workload, 4:2:2, 4:2:0, throttled) on the final netlists; RTL as before | `make -C tests/lane`, `make lane-netlist` in [release 1.0](runs/release_1_0.rst) | met |
-| bench | every run passes on RTL | every run passes: 12 runs with the eight parts for the repaired defects (sign-off `bench`: 15 of 15 items at the partition, 17 of 17 at the top) | [repairs after release 1.0](runs/repairs_after_1_0.rst) | met on RTL |
-| gate-level and BIST | every run on the final netlist, BIST with a faulty memory | 24 of 24 at each level, on the partition's final netlist and on the top's final netlist with its four partitions | sign-off `gatesim` in [release 1.0](runs/release_1_0.rst) | met |
-| coverage | 90% of lines and branches | top 98.8% and 97.4%; partition 99.5% and 98.1% | sign-off `coverage` in CI on this commit's RTL | met on RTL |
-| mutants | 26 of 30 and 14 of 20 caught | top 93.3% of all and 85% of control mutants; partition 90% and 90% | sign-off `mutants` in CI on this commit's RTL | met on RTL |
-| scan | chains of at most 2,000, one clock each, lockup latches | 16 partition chains of 1,271 flops, the top's five of 1,632 to 1,633 and one of 546; all 22 shifted through the final netlists without a mismatch (8,197 clocks) | `make top-scan` in [release 1.0](runs/release_1_0.rst) | met |
-| reset | no control output unknown after reset, four-state | synthesized and final netlists: 1,477 checks, 0 unknown control bits each; the same check with a reset cut open finds 2,003 | `make reset-check`, `make reset-check-final` in [release 1.0](runs/release_1_0.rst) | met |
-| crossings | every crossing listed and of a known scheme | partition 4 of 4, top 7 of 7 | sign-off `crossings` in [release 1.0](runs/release_1_0.rst) | met |
-| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 5.50%, 5.57% in all, spares 2.22%, every square covered; top: worst window 5.28% (0 of 504 short), 5.72% in all, spares 2.79%, every square covered | `make slice-density`, `make top-density` in [release 1.0](runs/release_1_0.rst) | met |
-| partition size | about 48,000 cells; the sign-off plans 96,000 and allows 1.5 times that | 42,210 cells in the synthesized netlist as the sign-off counts them | sign-off `size` in [release 1.0](runs/release_1_0.rst) | met |
-| top size | about 50,000 cells of its own; the sign-off plans 100,000 and allows 1.5 times that | 49,879 logic cells (104,240 in the synthesized netlist with the partitions and memories) | sign-off `size` in [release 1.0](runs/release_1_0.rst) | met |
-| routing, antenna | no router violation, no antenna violation | partition 0 and 0; top 0 and 0 | sign-off `routing`, `antenna` in [release 1.0](runs/release_1_0.rst) | met |
-| LVS, DRC | clean on the filled, merged GDS | partition: LVS clean, DRC 0 markers with the kit's extra rules (and on the main decks in `--release`); top: LVS clean, DRC 0 markers on the front-end, back-end, well and density decks, each partition a black box from its own passing run | [release 1.0](runs/release_1_0.rst) | met |
-| static IR | under 1.6% a rail at the workload's power (2% at 1.25 times): top 1.35%, partition 0.25% | release 1.0, at its whole-run average power (290.72 mW): partition 0.115%, top VDD 1.207% and VSS 1.154%. Now measured over the steady state, not yet run; estimate top 1.0 to 1.1% VDD and 1.2 to 1.3% VSS with the wider straps | [repairs after release 1.0](runs/repairs_after_1_0.rst) | open |
+| throughput | at least 470 Mpx/s | 474.8 Mpx/s | bench `test=workload`, sign-off `bench` at both levels | met |
+| core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | setup +0.0485 ns (func and mbist, slow: line buffer read into `rdata[23]`), hold +0.0591 ns (fast), every mode and corner | sign-off and `--release` | met |
+| core clock, top | same | setup +0.0899 ns (func and mbist, slow: `u_lane0.in_line_start` into the chroma buffer's `A_DIN[24]`), hold +0.0622 ns (fast, into lane 3's chroma buffer), every mode and corner | sign-off | met |
+| port skew | registers on port paths within 500 ps of the mean clock arrival, every corner | partition 0.419 ns (slow); top 0.237 ns (slow, `clk_core`, 138 registers) | sign-off `clocks` | met |
+| flat timing | both levels' final netlists and SPEF, the top's signed-off constraints, on-chip variation | setup +0.0486 ns, +0.206 ns across the boundary; hold +0.0591 ns, +0.105 ns across the boundary, every mode; parasitics on 100% of the drivers | `make flat-timing` | met |
+| utilization | 53% flat over both levels' cells and the memories, measured when placed; 1.6:1 | 53.5% placed, 1.640:1 | floorplan check of the placed top | met |
+| channels, pin sides | at most 30 um; stream west, pixels east | 26.46 um; 255 pins on their sides | floorplan check, 8 of 8 | met |
+| lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel of the four cases (workload, 4:2:2, 4:2:0, throttled) on the final netlists, 0 unequal clocks | `make lane-netlist` | met |
+| bench | every run passes | 12 runs a level with the eight parts for the repaired defects: 15 of 15 items at the partition, 17 of 17 at the top | sign-off `bench` | met |
+| gate-level and BIST | every run on the final netlist, BIST with a faulty memory | partition 24 of 24; top 24 of 24, on the top's final netlist with its four partitions | sign-off `gatesim` | met |
+| coverage | 90% of lines and branches | top 98.8% and 97.4%; partition 99.5% and 98.1% | sign-off `coverage` | met |
+| mutants | 26 of 30 and 14 of 20 caught | top 93.3% of all and 85% of control mutants; partition 90% and 90% | sign-off `mutants` | met |
+| scan | chains of at most 2,000, one clock each, lockup latches | 4 partition chains of 1,271 and 1,272 flops (16 at the top), the top's five of 1,674 and 1,675 and one of 546; all 22 shifted through the final netlists without a mismatch (8,407 clocks) | `make slice-scan`, `make top-scan` | met |
+| reset | no control output unknown after reset, four-state | synthesized and final netlists: 1,477 checks, 0 unknown control bits each; the same check with a reset cut open finds 2,027 | `make reset-check`, `make reset-check-final` | met |
+| crossings | every crossing listed and of a known scheme | partition 4 of 4, top 7 of 7 | sign-off `crossings` | met |
+| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 5.50%, 5.57% in all, spares 2.21%, every square covered; top: 5.71% in all, spares 2.69%, every square covered, but one window of 517 at 0.00% (6.7 um2 of logic cut by its edge, under lane 0's delay buffer) | `make slice-density`, `make top-density` | **missed** (one top window) |
+| partition size | about 48,000 cells; the sign-off plans 96,000 and allows 1.5 times that | 42,766 cells as the sign-off counts them (48,037 in the synthesized netlist) | sign-off `size` | met |
+| top size | about 50,000 cells of its own; the sign-off plans 100,000 and allows 1.5 times that | 50,630 logic cells (106,220 in the synthesized netlist with the partitions and memories) | sign-off `size` | met |
+| routing, antenna | no router violation, no antenna violation | partition 0 and 0; top 0 and 0 | sign-off `routing`, `antenna` | met |
+| LVS, DRC | clean on the filled, merged GDS | partition: LVS clean, DRC 0 markers with the kit's extra rules (and on the main decks in `--release`); top: LVS clean, DRC 0 markers on the front-end, back-end, well and density decks, each partition a black box from its own passing run | sign-off `lvs`, `drc` | met |
+| static IR | under 1.6% a rail at the workload's power (2% at 1.25 times): top 1.35%, partition 0.25% | over the steady state: top VDD 1.23% (14.8 mV) and VSS 1.07% (12.8 mV) at 389.7 mW; partition VDD 0.118% and VSS 0.115% at 62.83 mW; together 1.35%, 1.69% at 1.25 times | sign-off `power`, `ir` | met |
 
 The first synthesis gave more than twice the plan's first estimates, and the
 planned sizes were set again from it. The color history,
@@ -115,27 +119,18 @@ the merged GDS was retired with that.
 
 ## Open work
 
-- The layout of the repaired RTL. The partition's first detailed route
-  reached 0 violations after a long tail of shorts on Metal2 in the
-  predictor's neighbour logic beside the line buffer (x 2,300 to 2,450 um).
-  The detailed route of the ECO step that follows did not converge (1,220
-  violations after ten iterations of nine minutes). A detailed route of the
-  clean routed partition with no change ends its first iteration at 252
-  violations, the ECO's at 4,232, and 1,664 of the ECO route's 2,047
-  markers lie in the first route's hotspot, near two of the ECO's new
-  clock buffers. The next pass gives that logic more room at placement.
-  The top's layout and both sign-off runs follow.
-- Static IR at the steady-state power is measured by neither level yet. The
-  synthesized netlists put that power at 1.27 to 1.39 times the whole-run
-  average, which would take the top's release 1.0 drop to 1.51 to 1.66% on
-  its old grid. On the placed top, the wider TopMetal1 straps gave 0.63
-  times the old grid's worst drop on VDD and 0.81 times on VSS at equal
-  currents, so we expect 1.0 to 1.1% on VDD and 1.2 to 1.3% on VSS against the
-  share of 1.35%.
-  VSS has the least margin.
+- One 100 um decap window of the top fails `make top-density`: window
+  (32, 21), x 3,195 to 3,294 um and y 2,071 to 2,167 um, lies over lane 0's
+  delay buffer, and its only logic is the upper 0.94 um of a clock buffer
+  (`clkbuf_3_6_3_spare_clock_4`) and a spare flop in the row just below the
+  memory, 6.7 um2, with no row inside the window for a decap cell. The
+  check counts a cell's area in every window it overlaps. A repair moves
+  those two cells clear of the window edge, or puts decap beside them in
+  the same row, by ECO on the routed top; then the top's final stages and
+  both its sign-off runs follow again.
 - The flow's sessions hold the slow and the fast corner at once, so the
   register that `at_mean_arrival` names as the port budgets' reference
-  is the one nearest the mean at both together. On the release layout it
+  is the one nearest the mean at both together. On release 1.0's layout it
   is clocked 0.354 ns (fast) and 0.759 ns (slow) later than the
   sign-off's. The ECO's timing repair therefore reads hold on paths from
   the inputs 0.354 ns better and setup on them 0.759 ns worse than
@@ -144,12 +139,12 @@ the merged GDS was retired with that.
   (`flow/napoli_dsc/boundary_hold.tcl`); the flow's own repair does not.
 - The hold-margin step times each new delay cell with its pin loads only,
   as the split net has no extraction yet; the cell then drove up to
-  0.111 pF of wire. Read in the sign-off's fast extraction of the release
-  layout, the 64 pins it treated end between 0.119 ns below and 0.089 ns
+  0.111 pF of wire. Read in the sign-off's fast extraction of release
+  1.0's layout, the 64 pins it treated end between 0.119 ns below and 0.089 ns
   above the slack it logged (median 0.019 ns above), all at +0.278 ns or
   more. Two chain-2 scan inputs end under the step's own 0.30 ns target
   (`u_slice0` +0.285, `u_slice2` +0.278 ns, shift mode); the target is a
-  flow margin, and sign-off's hold is met with +0.0426 ns.
+  flow margin, and sign-off's hold is met (+0.0622 ns at this commit).
 
 ## Using the repository
 
