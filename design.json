@@ -111,7 +111,7 @@
       "+test=bist_fault +fault_mem=u_slice2.u_line_buffer",
       "+test=bist_fault +fault_mem=u_slice1.u_rate_buffer,u_lane3.u_delay_buffer",
       "+test=malformed,status_count",
-      "+test=early_end,out_of_step,lone_first,missing_first",
+      "+test=early_end,out_of_step,lone_first,missing_first,behind_whole",
       "+test=set_reset"
     ]
   },

@@ -141,6 +141,15 @@ def lone_first_chunks(params, seeds):
     return packets
 
 
+def with_chunk_twice(frame, line, slice_index):
+    """The frame's packets with one slice's chunk of one line sent twice in a row."""
+    packets = frame_packets(frame, collections.Counter())
+    chunks = [words for words in packets if (words[0][1] >> 60) & 0xF == 3]
+    target = chunks[4 * line + slice_index]
+    position = next(i for i, words in enumerate(packets) if words is target)
+    return packets[:position + 1] + [list(target)] + packets[position + 1:]
+
+
 def out_of_step_params(index):
     """A 96x4 set of its own for each whole frame of the out_of_step case."""
     control = (LOW_QP_CONTROL, MID_QP_CONTROL, {})[index % 3]
@@ -235,6 +244,25 @@ def define_cases():
     missing_first += [Frame(out_of_step_params(1), ("palette", "gradient", "mixed")[index], 763 + index,
                             stream_config(3 + index), send_params=False) for index in range(3)]
 
+    # Each round: a whole 96x12 frame, a stream fault right behind it and two whole 96x4 frames, back
+    # to back. The faults: a chunk of slice 0 with first set alone; the first two lines of a 96x12
+    # frame without slice 1's chunk of line 0; the same lines with slice 2's chunk of line 0 twice.
+    tall = [ParameterSet(slice_width=96, pic_height=12, bpp16=108, chroma_format=1, **MID_QP_CONTROL),
+            ParameterSet(slice_width=96, pic_height=12, bpp16=116, chroma_format=0),
+            ParameterSet(slice_width=96, pic_height=12, bpp16=100, chroma_format=1, **LOW_QP_CONTROL)]
+    faults = [lone_first_chunks(tall[0], (771,)),
+              frame_packets(Frame(tall[1], "edges", 774, send_params=False, lines=2, lost=((0, 1),)),
+                            collections.Counter()),
+              with_chunk_twice(Frame(tall[2], "texture", 777, send_params=False, lines=2), 0, 2)]
+    behind_whole = []
+    for index in range(3):
+        behind_whole += [Mark(), Frame(tall[index], ("mixed", "palette", "gradient")[index], 770 + 3 * index,
+                                       stream_config(index)),
+                         Mark(), Unfollowed([faults[index]]), Mark()]
+        behind_whole += [Frame(out_of_step_params(2 * index + other), ("texture", "edges")[other],
+                               780 + 2 * index + other, stream_config(3 + 2 * index + other))
+                         for other in range(2)]
+
     set_reset = []
     for new_set in new_sets:
         for cut in range(4):
@@ -298,6 +326,12 @@ def define_cases():
              "without slice 2's chunk of line 0, three whole frames with the same set and "
              "configurations of their own; marks: the damaged frame and the first whole frame after it",
              missing_first),
+        Case("behind_whole", "three rounds back to back, each a whole 96x12 frame (4:2:0, 4:2:2, 4:2:0) "
+             "with its set and configuration, a fault right behind it (a chunk of slice 0 with first set "
+             "alone; lines 0 and 1 of a 96x12 frame without slice 1's chunk of line 0; those lines with "
+             "slice 2's chunk of line 0 twice) and two whole 96x4 frames with sets and configurations of "
+             "their own; marks: each round's whole frame, its fault and the frames after it",
+             behind_whole),
         Case("set_reset", "200x4 4:2:0 set, configuration and frame A, then a set of other rate "
              "control (200x6 four times, 200x4 four times), configuration and frame B, then frame C "
              "as chunks coded for the second set; C is listed twice, decoded with either set; "

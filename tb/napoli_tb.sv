@@ -1129,6 +1129,14 @@ module napoli_tb;
     window_count++;
   endfunction
 
+  // A window in which no frame may be lost: the run ignores the output after the frame before the mark
+  // until the first frame at or after it has left whole
+  function automatic void add_exact_window(int mark_index);
+    add_loss_window(mark_index);
+    if (window_count > 0)
+      window_last[window_count - 1] = window_first[window_count - 1];
+  endfunction
+
   function automatic void open_window();
     if (window_index < window_count && expect_next == frame_first(window_first[window_index])) begin
       start_seek(window_first[window_index], window_last[window_index], 1'b0);
@@ -1565,6 +1573,7 @@ module napoli_tb;
     logic [15:0] expected_fail;
     logic        tdo;
     int          frame;
+    int          errors_expected;
     real         phase;
     real         taken_phase [2];
     int          start_delay [2];
@@ -1605,7 +1614,7 @@ module napoli_tb;
       "throttled":                                                         case_name = "format_420";
       "bist_fault":                                                        case_name = "";
       "early_end", "out_of_step", "lone_first", "missing_first", "set_reset",
-      "link_reset_group", "bist_reset", "status_count":                    case_name = test_name;
+      "link_reset_group", "bist_reset", "status_count", "behind_whole":    case_name = test_name;
       default: begin
         report_error($sformatf("unknown test %s", test_name));
         stop_run();
@@ -1862,6 +1871,40 @@ module napoli_tb;
         offer_end = link_count;
         wait_for_output(20000);
         check_events("whole frames after it", chunk_packets(mark(0), mark(1), 2, 1'b0), 1);
+      end
+
+      // A stream fault right behind a whole frame, offered back to back with the frames after it, in three
+      // rounds: a lone first chunk of slice 0, a frame that lost slice 1's chunk of line 0, and one with
+      // slice 2's chunk of line 0 twice. The whole frame leaves whole, the fault gives exactly one
+      // resynchronization, and the frames after it leave whole. In the first two rounds no pixel may come
+      // between the whole frame and the next; in the third the slices start the damaged frame, so its
+      // pixels are ignored until the next frame has left whole.
+      "behind_whole": begin
+        resyncs_expected = 0;
+        errors_expected = 0;
+        for (int round = 0; round < 3; round++) begin
+          if (chunk_packets(mark(3 * round + 1), mark(3 * round + 2), 0, 1'b1) != 1)
+            report_error($sformatf("case %s: round %0d's fault does not hold one chunk of slice 0 with first set",
+                                   case_name, round));
+          if (round == 2)
+            add_exact_window(3 * round + 2);
+          offer_end = (round < 2) ? mark(3 * round + 3) : link_count;
+          wait_for_link();
+          // Slice 1's chunk of line 1 comes without its first chunk and is skipped with a slice error;
+          // slice 2's second chunk of line 0 ends the damaged frame early with one
+          if (round == 1)
+            errors_expected += chunk_packets(mark(3 * round + 1), mark(3 * round + 2), 1, 1'b0);
+          if (round == 2)
+            errors_expected += chunk_packets(mark(3 * round + 1), mark(3 * round + 2), 2, 1'b1) - 1;
+          resyncs_expected++;
+          if (round < 2) begin
+            wait_for_frames_before(frame_from_link(mark(3 * round + 3)), 30000, $sformatf("round %0d", round));
+            repeat (TIMEOUT_WATCH_CLOCKS) @(posedge clk_core);
+          end else begin
+            wait_for_output(30000);
+          end
+          check_events($sformatf("round %0d", round), errors_expected, resyncs_expected);
+        end
       end
 
       // Link reset while a new parameter set is on its way: the frame after it decodes with one whole set

@@ -20,9 +20,10 @@ export LAYER_PARASITICS_FILE = $(COMMON_FLOW)/layer_rc.tcl
 
 # Decap, spare clusters and boundary diodes go in after placement, ahead of
 # the tree, and decap is topped up before global routing, where the tree
-# and its repair have diluted it.
+# and its repair have diluted it, over logic where a window's only rows
+# cross its edge and have no free site (pre_global_route.tcl).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(COMMON_FLOW)/pre_global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export DECAP_FRACTION = 0.05
 export DECAP_MARGIN = 0.1
 export DECAP_WINDOW = 100

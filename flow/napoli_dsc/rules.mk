@@ -56,7 +56,8 @@ TOP_PLACE_INPUTS = $(addprefix $(TOP_ROOT)/flow/napoli_dsc/,post_global_place.tc
 TOP_CTS_INPUTS = $(addprefix $(TOP_ROOT)/flow/napoli_dsc/,backend.mk pre_cts.tcl post_cts.tcl memory_clocks.tcl) \
   $(addprefix $(TOP_ROOT)/flow/common/,post_cts.tcl insert_decap_spares.tcl clock_tree.tcl) \
   $(TOP_ROOT)/constraints/napoli_dsc/flow.sdc
-TOP_ROUTE_INPUTS = $(TOP_ROOT)/flow/napoli_dsc/fastroute.tcl $(TOP_ROOT)/flow/common/pre_global_route.tcl
+TOP_ROUTE_INPUTS = $(TOP_ROOT)/flow/napoli_dsc/fastroute.tcl $(TOP_ROOT)/flow/napoli_dsc/pre_global_route.tcl \
+  $(TOP_ROOT)/flow/common/pre_global_route.tcl $(TOP_ROOT)/flow/common/insert_decap_spares.tcl
 TOP_ECO_INPUTS = $(addprefix $(TOP_ROOT)/flow/common/,eco.tcl eco_local.tcl eco_extract.tcl eco_skew.tcl \
   eco_memory.tcl clock_tree.tcl unique_names.tcl) \
   $(addprefix $(TOP_ROOT)/flow/napoli_dsc/,eco_local.tcl memory_clocks.tcl port_clocks.tcl boundary_hold.tcl)

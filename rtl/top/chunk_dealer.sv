@@ -1,9 +1,9 @@
 // Deals the parser's words to the four slice links, one word a clock, through
 // a two-entry skid buffer for each slice. A word that has waited 4096 clocks
 // on a full slice with no advance is a stream time-out, and so is a frame
-// start that the parser has held as long at a full frame queue. The scheduler
-// and the parser ask for the same action (resync) when the slices are out of
-// step. On a time-out and on a link reset the words waiting in every skid
+// start that the parser has held as long at a full frame queue or after a
+// failed first-chunk check. The scheduler asks for the same action (resync)
+// when the slices are out of step. On a time-out and on a link reset the words waiting in every skid
 // buffer are dropped and a flush (kind 3, one word) takes their place.
 // Nothing is dealt while BIST holds traffic.
 
@@ -88,8 +88,8 @@ module chunk_dealer (
 
   // Stream time-out
   // The count runs while the dealer's word waits on a full skid buffer or the
-  // parser waits at a full frame queue, and restarts with every advance and
-  // every word dealt.
+  // parser holds a frame start, and restarts with every advance and every
+  // word dealt.
   assign waiting     = ((deal_valid & skid_full[deal_slice]) | frame_wait) & ~hold & ~timeout;
   assign timeout_hit = (waiting & ~advance & (wait_count == 12'd4095)) | resync;
 

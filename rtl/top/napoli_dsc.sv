@@ -146,7 +146,6 @@ module napoli_dsc #(
   logic                timeout;
   logic                stream_abort;
   logic                malformed;
-  logic                order_resync;
 
   assign stream_abort = timeout | link_abort;
 
@@ -167,8 +166,6 @@ module napoli_dsc #(
     .frame_full     (frame_full),
     .frame_wait     (frame_wait),
     .frame_settings (push_settings),
-    .hold           (traffic_stop),
-    .order_resync   (order_resync),
     .abort_timeout  (timeout),
     .abort_link     (link_abort),
     .malformed      (malformed)
@@ -212,7 +209,7 @@ module napoli_dsc #(
     .chunk_kind  (chunk_kind),
     .chunk_last  (chunk_last),
     .frame_wait  (frame_wait),
-    .resync      (sched_resync | order_resync),
+    .resync      (sched_resync),
     .advance     (sched_advance),
     .hold        (traffic_stop),
     .link_abort  (link_abort),

@@ -6,8 +6,8 @@
 // slices after every abort, and pushes the fields that the scheduler and lanes
 // need into the frame queue at the chunk of slice 0 with first set. Between
 // two such chunks each of slices 1 to 3 must get exactly one chunk with first
-// set, and if not, the parser asks for a resync before it deals the next
-// frame's first chunk. Link words enter through a skid buffer, so word_ready
+// set, and if not, the parser holds the next frame's first chunk until the
+// dealer's time-out. Link words enter through a skid buffer, so word_ready
 // is a register.
 
 module stream_parser #(
@@ -32,9 +32,6 @@ module stream_parser #(
   input  logic         frame_full,
   output logic         frame_wait,
   output logic [181:0] frame_settings,
-
-  input  logic         hold,
-  output logic         order_resync,
 
   input  logic         abort_timeout,
   input  logic         abort_link,
@@ -224,25 +221,29 @@ module stream_parser #(
     end
   end
 
-  // Frame start held back by a full frame queue
-  // The dealer's time-out also counts these clocks, because a queue that
-  // fills with frames the slices never start would otherwise stop the stream
-  // for good.
+  // Frame start held back by a full frame queue or a failed first-chunk check
+  // The dealer's time-out also counts these clocks. A queue that fills with
+  // frames the slices never start would otherwise stop the stream for good,
+  // and after a failed check the time-out is the resynchronization: it comes
+  // only after 4096 clocks without an advance, when every frame dealt before
+  // the damage has left the slices, so the flush takes the damaged frame
+  // alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_wait <= 1'b0;
     end else begin
-      frame_wait <= ~abort & (state == HEADER) & ~redeal & in_valid & frame_start & ~in_last & frame_full
-                  & ~order_bad;
+      frame_wait <= ~abort & (state == HEADER) & ~redeal & in_valid & frame_start & ~in_last
+                  & (frame_full | order_bad);
     end
   end
 
   // First chunks of slices 1 to 3 since the last frame start
   // A slice that lost its first chunk, or got two, decodes another frame than
   // slice 0 from then on, and with equal frame heights the scheduler cannot
-  // see it. The frame-start header stays on the input while the dealer
-  // flushes, so after the abort and the set's redeal it starts the next frame.
-  // There is nothing to compare after reset or an abort (order_check low).
+  // see it. The next frame-start header then waits on the input for the
+  // time-out's flush, and after the abort and the set's redeal it starts the
+  // next frame. There is nothing to compare after reset or an abort
+  // (order_check low).
   logic            order_check;
   logic [3:1][1:0] first_count;
   logic            frame_taken;
@@ -274,17 +275,6 @@ module stream_parser #(
           first_count[i] <= first_count[i] + 2'd1;
         end
       end
-    end
-  end
-
-  // The dealer's flush is a clock behind this register and the abort two,
-  // so one request a header is enough.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      order_resync <= 1'b0;
-    end else begin
-      order_resync <= ~abort & ~hold & ~order_resync & (state == HEADER) & ~redeal & in_valid & frame_start
-                    & ~in_last & order_bad;
     end
   end
 
