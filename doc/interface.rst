@@ -347,3 +347,8 @@ Resource conflicts
    * - a frame start while the frame queue is full
      - the parser waits; after 4096 clocks with no advance the stream is
        resynchronized in the same way
+   * - a frame start after one of slices 1 to 3 got no chunk with ``first``
+       set, or more than one, since the previous frame start
+     - the parser waits while the slices decode what they hold; after 4096
+       clocks with no advance the stream is resynchronized in the same way,
+       and the frames whose packets came before the fault leave whole

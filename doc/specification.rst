@@ -624,10 +624,14 @@ frame that was cut.
 The parser checks the stream for the same fault, which the scheduler cannot
 see when the frames have equal heights. Between two chunks of slice 0 with
 ``first`` set, each of slices 1 to 3 must get exactly one chunk with
-``first`` set. If one gets none or more than one, the parser resynchronizes
-with the time-out's action before it deals the second frame start, and that
-chunk then starts the next frame. The check begins at the first frame start
-after a reset, a time-out or a resynchronization.
+``first`` set. If one gets none or more than one, the parser holds the
+second frame start on its input and deals nothing more, so the slices decode
+what they hold and the stream then times out (below). The time-out comes
+only after 4096 clocks without an advance, when every frame whose packets
+came before the fault has left the slices whole, so its flush drops the
+damaged frame alone; the held chunk then starts the next frame. The check
+begins at the first frame start after a reset, a time-out or a
+resynchronization.
 
 The lanes' ``empty`` flags come back through two stages as well, so the
 scheduler sees the answer to a step five clocks after it sent the step. It
@@ -644,8 +648,9 @@ and the settings load cost about 2,600 clocks a frame, the lane latency and
 25 to 27 clocks, whatever the width (0.25% at 1600 lines of 640 pixels).
 
 The stream is out of step with the slices when for 4096 clocks in a row a word
-waits on a full slice or the parser waits with a frame-start packet because
-the frame queue is full, and no advance is sent and no word dealt. The dealer
+waits on a full slice or the parser waits with a frame-start packet, because
+the frame queue is full or the first-chunk check above has failed, and no
+advance is sent and no word dealt. The dealer
 then times out. It drops the current chunk, sends a flush to all four slices
 and pulses ``irq_stream_error``, the frame queue is emptied, and the scheduler
 drains the lanes and waits for the next frame. A link reset has the same

@@ -107,6 +107,7 @@ changes since:
 | 9899520 | the pixel output finishes a group whose first pixel has left | a link reset let a pixel out with luma 0 |
 | cb7da56 | `bist_en` clears at the first clock edge in reset | a core reset during BIST changed `BIST_EN` next to an access |
 | eafaa69 | the slice-error backlog holds 255 | STATUS lost slice errors raised by several slices at once |
+| b9f824e | a failed first-chunk check holds the next frame start for the stream time-out, in place of an immediate flush | the flush cut the last lines of a whole frame dealt right before the fault |
 
 ## Off-grid markers inside the partitions
 
