@@ -59,7 +59,11 @@ one ``make signoff`` from a clean checkout of bada444, with the same figures
        partition meets +0.0485 ns and +0.0591 ns and the top +0.0899 ns and
        +0.0622 ns in every mode and corner; flat timing meets
        +0.0486 ns and +0.0591 ns in every mode (run
-       ``repairs_after_1_0``). The throughput case of this row is closed.
+       ``repairs_after_1_0``). With the first-chunk recovery the top, laid
+       out again, meets +0.1437 ns and +0.0554 ns, and flat timing
+       +0.0486 ns and +0.0362 ns in every mode, in ``make signoff`` at
+       f1bfae7 (run ``recovery_behind_whole``). The throughput case of this
+       row is closed.
    * - R2
      - Lane i's first pixels need lane i-1's last chroma of the same line, and
        4:2:0 needs chroma line k+2 for output line 2k+1. Four slice lines plus 13
@@ -204,8 +208,9 @@ one ``make signoff`` from a clean checkout of bada444, with the same figures
        it, 58.3% on the second routed top (run ``napoli_dsc_signoff_01``).
        The release 1.0 build reads 53.3% and 1.640:1 and passes all eight
        floorplan checks (run ``release_1_0``); the repaired RTL's top reads
-       53.5% and 1.640:1 and passes all eight (run ``repairs_after_1_0``).
-       Closed.
+       53.5% and 1.640:1 and passes all eight (run ``repairs_after_1_0``),
+       as does its layout with the first-chunk recovery (run
+       ``recovery_behind_whole``). Closed.
    * - S1
      - The scheduler advanced the lanes only with the decoders, so the last four
        lines of a frame stayed in the lanes until the next frame arrived.

@@ -26,7 +26,8 @@ The tables below are written from the block's abstract by
 handoff``). The committed copy was written from the abstract of the fourth
 top after its second ECO round (run ``napoli_dsc_eco_05``). Against the
 copy from the second routed top, every signal pin is where it was, and the
-supply taps' centres moved by 0.01 um at most.
+supply taps' centres moved by 0.01 um at most. Written again from the
+abstract of the layout of f1bfae7, the tables are unchanged.
 
 .. include:: integration_pins.rst
 
@@ -202,8 +203,8 @@ span stands for sustained decode of a tall frame. Its power is about 1.3
 to 1.4 times the average over the whole run, which also counts reset, the
 TAP reads, the fill before the first pixel and the drain after the last
 group. The figures below are the sign-off's on the layout of commit
-4657cdf (run record "Repairs after release 1.0"): 389.66 mW for the block,
-with each partition's 62.83 mW.
+f1bfae7 (run record "Recovery behind a whole frame, and the top's layout
+with it"): 387.27 mW for the block, with each partition's 62.83 mW.
 
 .. list-table::
    :header-rows: 1
@@ -212,10 +213,10 @@ with each partition's 62.83 mW.
      - drop
      - budget
    * - ``napoli_dsc``, VDD
-     - 1.23% (14.8 mV)
+     - 1.13% (13.6 mV)
      - 1.35%
    * - ``napoli_dsc``, VSS
-     - 1.07% (12.8 mV)
+     - 1.08% (12.9 mV)
      - 1.35%
    * - ``dsc_slice``, VDD
      - 0.118% (1.41 mV)
@@ -224,10 +225,10 @@ with each partition's 62.83 mW.
      - 0.115% (1.38 mV)
      - 0.25%
 
-The two levels together drop at most 1.35% (VDD), and 1.69% at 1.25 times
+The two levels together drop at most 1.25% (VDD), and 1.56% at 1.25 times
 that power, because a static drop grows in proportion to the current. The
 mean current of a tap is the block's power over 1.2 V and the ten taps of
-its rail, 32.5 mA.
+its rail, 32.3 mA.
 
 Timing views and modes
 ----------------------
@@ -407,12 +408,15 @@ be set on the command line (``HANDOFF``, ``HANDOFF_TOP_FINAL``,
 and ``HANDOFF_TOP_SLICE_VIEWS`` for the partition views that the top was
 built with). The scripts' own test is ``make -C tests/handoff``.
 
-On the signed-off layouts (the partition's ECO-06 pass and the top after
-its second ECO round, run ``napoli_dsc_eco_05``) the target took 6 min 22 s
-with four jobs (36 min of CPU), most of it in the top's density report
-(6 minutes on four threads). All 36 worst slacks matched the sign-off's
-exactly, the abstract read back with 255 pins and ten taps on each rail,
-and every layer's density passed at both levels:
+On the first signed-off layouts (the partition's ECO-06 pass and the top
+after its second ECO round, run ``napoli_dsc_eco_05``) the target took
+6 min 22 s with four jobs (36 min of CPU), most of it in the top's density
+report (6 minutes on four threads). On the layout of f1bfae7 (run record
+"Recovery behind a whole frame, and the top's layout with it") it took
+2 min 19 s with four jobs after ``make signoff``, whose outputs it reused.
+All 36 worst slacks matched the sign-off's exactly, the abstract read back
+with 255 pins and ten taps on each rail, and every layer's density passed
+at both levels (figures of f1bfae7):
 
 .. list-table:: Density after fill, merged GDS of ``napoli_dsc``
    :header-rows: 1
@@ -422,44 +426,44 @@ and every layer's density passed at both levels:
      - lowest 800 um window
      - highest 800 um window
    * - Activ
-     - 36.44%
-     - 34.20%
-     - 38.68%
+     - 36.63%
+     - 34.36%
+     - 38.89%
    * - GatPoly
-     - 18.48%
-     - 17.47%
-     - 19.59%
+     - 18.39%
+     - 17.56%
+     - 19.54%
    * - Metal1
-     - 43.20%
-     - 40.81%
-     - 47.54%
+     - 43.05%
+     - 40.89%
+     - 47.18%
    * - Metal2
-     - 40.00%
-     - 32.16%
-     - 50.10%
+     - 40.02%
+     - 32.49%
+     - 50.46%
    * - Metal3
-     - 40.01%
-     - 32.57%
-     - 46.83%
+     - 40.03%
+     - 33.17%
+     - 45.99%
    * - Metal4
-     - 44.49%
-     - 39.41%
-     - 47.09%
+     - 44.74%
+     - 40.17%
+     - 47.28%
    * - Metal5
-     - 44.58%
-     - 37.49%
-     - 46.31%
+     - 44.60%
+     - 38.79%
+     - 47.14%
    * - TopMetal1
-     - 38.30%
-     - 35.17%
-     - 41.60%
+     - 49.36%
+     - 36.24%
+     - 70.13%
    * - TopMetal2
      - 51.29%
      - 30.17%
      - 63.25%
 
 The partition's GDS, 643 um tall, has one row of seven windows; its
-closest figure to a limit is Metal2 at 35.79% of the chip against the
+closest figure to a limit is Metal2 at 35.60% of the chip against the
 35% minimum. Earlier, on the second routed top, a partition Liberty view
 other than the one the top was signed off with made the target fail on 16
 of the 36 slacks, by up to 0.663 ns.
@@ -467,9 +471,10 @@ of the 36 slacks, by up to 0.663 ns.
 Open items
 ----------
 
-The figures of the layout of commit 4657cdf, from its ``make signoff`` and
-the ``--release`` runs after it (run record "Repairs after release 1.0").
-One project check fails there: a decap window of the top (below).
+The figures of the layout of commit f1bfae7, from its ``make signoff`` and
+the ``--release`` runs beside it (run record "Recovery behind a whole frame,
+and the top's layout with it"). Every sign-off and project check passes
+there.
 
 .. list-table::
    :header-rows: 1
@@ -478,17 +483,18 @@ One project check fails there: a decap window of the top (below).
      - figure
      - cause or state
    * - port skew of ``clk_core`` at the top, slow corner
-     - 0.237 ns over 138 registers on port paths, against at most 0.5 ns
+     - 0.205 ns over 138 registers on port paths, against at most 0.5 ns
      - met; the ECO moves a late port register's clock pin up its own
        branch
    * - worst setup slack, ``func``, slow corner
-     - partition +0.0485 ns; top +0.0899 ns; flat over both levels +0.0486 ns,
-       +0.206 ns across the boundary
-     - met; the partition's is a line buffer read, the top's the write data
-       of lane 0's chroma buffer
+     - partition +0.0485 ns; top +0.1437 ns; flat over both levels +0.0486 ns,
+       +0.185 ns across the boundary
+     - met; the partition's is a line buffer read, the top's the parser's
+       kept set into the frame settings
    * - worst hold slack, every mode, fast corner
-     - partition +0.0591 ns; top +0.0622 ns; flat +0.0591 ns, and
-       +0.105 ns on a path into a partition
+     - partition +0.0591 ns; top +0.0554 ns; flat +0.0362 ns, on the path
+       from the top's ``scan_in[0]`` into the first register of partition
+       0's scan chain
      - met. The partition's views hold its internal clock latency as a
        number that the 5% derate never reaches, and read more hold slack
        at its inputs than the netlists (up to 0.19 ns on release 1.0's
@@ -500,16 +506,16 @@ One project check fails there: a decap window of the top (below).
      - met at both levels at the steady-state power, with ideal sources at
        the taps
    * - clock insertion delay of each clock at each corner
-     - mean arrival at the top's port registers: ``clk_core`` 7.29 ns
-       (slow), 4.71 ns (typical), 3.29 ns (fast); ``clk_link`` 0.87, 0.56,
-       0.39 ns; ``jtag_tck`` 0.69, 0.44, 0.30 ns
+     - mean arrival at the top's port registers: ``clk_core`` 7.42 ns
+       (slow), 4.79 ns (typical), 3.36 ns (fast); ``clk_link`` 0.92, 0.59,
+       0.41 ns; ``jtag_tck`` 0.69, 0.45, 0.31 ns
      - the sign-off's figures; the Liberty views give the final arcs
    * - decap in 100 um windows
-     - partition: every window at 5% or more, worst 5.50%; top: 5.71% in
-       all, and one window of 517 at 0.00%, (32, 21) over lane 0's delay
-       buffer, whose only logic is 6.7 um2 of a clock buffer and a spare
-       flop cut by its edge
-     - missed at the top by that window; listed in signoff/pending
+     - partition: every window at 5% or more, worst 5.50%; top: every
+       window of 502 with logic at 5% or more, worst 5.33%, 5.71% in all
+     - met; where a window's only row crosses its edge under a memory and
+       has no free site, the top's flow puts decap over that row's movable
+       logic before global routing
    * - ``scan_out`` after reset in function mode
      - 0 of 22 bits unknown on the final netlists (1,477 checks)
      - each ``scan_out`` is gated low while ``test_scan_en`` is low

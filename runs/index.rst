@@ -451,3 +451,17 @@ produce the figure.
      - 0 at both levels; partition LVS clean, 0 DRC markers with the
        extra rules; top LVS clean, 0 DRC markers
      - top 53.5% placed
+   * - :doc:`recovery_behind_whole`
+     - both
+     - the first-chunk check holds the frame start for the time-out; the
+       top laid out again on that RTL with decap over logic in window-edge
+       rows; ``make signoff`` at f1bfae7, exit status 0: SIGNOFF PASS at
+       both levels, and again with ``--release``; every project check
+       passes, ``make top-density`` included
+     - +0.0485 (partition), +0.1437 (top)
+     - 0
+     - +0.0591 (partition), +0.0554 (top), fast
+     - 0
+     - 0 at both levels; partition LVS clean, 0 DRC markers with the
+       extra rules; top LVS clean, 0 DRC markers
+     - top 53.5% placed

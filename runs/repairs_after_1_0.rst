@@ -54,6 +54,9 @@ Defects and repairs
      - The backlog holds 255, as many as the count can reach.
 
 The specification, the interface and the integration notes give the new rules.
+The parser's resynchronization at once after a failed first-chunk check was
+later replaced by a hold of the frame start until the stream time-out, since
+it cut a whole frame dealt right before the fault (:doc:`recovery_behind_whole`).
 
 Bench
 -----

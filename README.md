@@ -15,36 +15,37 @@ and later frames misframed, lost chunks could hang the block, a link reset or
 time-out could leave the slices on another parameter set than the parser, a
 link reset could let a pixel out with luma 0, a core reset during BIST
 changed `BIST_EN` next to a memory access, and STATUS lost slice errors. The
-RTL at this commit repairs all six, and the bench has a part for each that
-fails on release 1.0 and passes now ([repairs after release 1.0](runs/repairs_after_1_0.rst)).
-Sign-off now takes power and static IR over the workload's steady state,
-where the slices decode and the lanes output at once, and the top's grid has
-wider TopMetal1 straps for it.
+RTL repairs all six, and the bench has a part for each that fails on release
+1.0 and passes now ([repairs after release 1.0](runs/repairs_after_1_0.rst)).
+The repair of the parser's first-chunk check is itself mended: after a
+failed check the parser holds the next frame start for the stream time-out,
+so a whole frame dealt right before a fault leaves whole, and the bench's
+`behind_whole` part shows it
+([recovery behind a whole frame](runs/recovery_behind_whole.rst)).
+Sign-off takes power and static IR over the workload's steady state, where
+the slices decode and the lanes output at once.
 
-**Status at this commit.** Both levels are laid out again on the repaired
-RTL. One `make signoff NUM_CORES=8` at 4657cdf (2.4 hours; a clean checkout, with the
-build folder of earlier runs kept: stages rerun only where their inputs'
-content changed; the top's stages up to its first ECO round came from an
-earlier run at 000ac9f with the same inputs, on the partition's new views)
-ran every sign-off and project check
-([repairs after release 1.0](runs/repairs_after_1_0.rst)):
+**Status at this commit.** The partition's layout is that of the repaired
+RTL (its RTL and flow inputs have not changed since), and the top is laid
+out again on the RTL of b9f824e. One `make signoff NUM_CORES=8` at f1bfae7
+(15:41 to 20:36 UTC; a clean checkout, with the build folder of earlier
+runs kept: stages rerun only where their inputs' content changed, so the
+partition's stages came from that folder and the top's ran from synthesis)
+ended with exit status 0, and `signoff run --release` passed at both levels
+([recovery behind a whole frame](runs/recovery_behind_whole.rst)):
 
 - the partition: SIGNOFF PASS (29 checks, DRC with the kit's extra rules),
   and SIGNOFF PASS in `signoff run --release`;
-- the top: SIGNOFF PASS, and again in `signoff run --release` (31 checks; DRC 0 markers on the front-end,
-  back-end, well and density decks; port skew 0.237 ns, at most 0.5);
-- the project's checks: scan shift, decap and spare density of the
-  partition, the four-state reset checks, flat timing and lane latency
-  pass. One fails:
-  `make top-density` finds one 100 um window with 6.7 um2 of logic and no
-  decap. The window lies over lane 0's delay buffer, and the logic is the
-  upper 0.94 um of a clock buffer and a spare flop in the row below the
-  memory, which the window's edge cuts. It is listed in signoff/pending;
-  `make signoff` therefore ends with exit status 1.
+- the top: SIGNOFF PASS, and again in `signoff run --release` (31 checks; DRC
+  0 markers on the front-end, back-end, well and density decks; LVS clean;
+  port skew 0.205 ns, at most 0.5);
+- every project check: scan shift at both levels, decap and spare density
+  at both levels (`make top-density` included), the four-state reset checks,
+  flat timing and lane latency.
 
-Release 1.0 (bada444) remains the last layout with every check passed.
+Release 1.0 (bada444) remains the last release.
 
-![napoli_dsc routed](runs/images/napoli_dsc_repairs_final.png)
+![napoli_dsc routed](runs/images/napoli_dsc_recovery_final.png)
 
 *The routed block of this commit: the four partitions in one column, the
 stream logic in the 300 um west strip beside its pins, the memory column
@@ -53,33 +54,35 @@ channel, and the lanes' logic towards the east edge.*
 
 ## Targets and results
 
-Figures come from the `make signoff` at 4657cdf and the `--release` runs
-after it ([repairs after release 1.0](runs/repairs_after_1_0.rst)), unless
-a row names another run.
+Figures come from the `make signoff` at f1bfae7 and the `--release` runs
+beside it ([recovery behind a whole frame](runs/recovery_behind_whole.rst)),
+unless a row names another run. The partition's figures are those of its
+layout in [repairs after release 1.0](runs/repairs_after_1_0.rst), which
+this `make signoff` signed off again with the same figures.
 
 | target | specification | measured | run | status |
 | --- | --- | --- | --- | --- |
 | throughput | at least 470 Mpx/s | 474.8 Mpx/s | bench `test=workload`, sign-off `bench` at both levels | met |
 | core clock, partition | 8.4 ns at slow, 1.08 V, 125 C, 5% OCV; hold at fast | setup +0.0485 ns (func and mbist, slow: line buffer read into `rdata[23]`), hold +0.0591 ns (fast), every mode and corner | sign-off and `--release` | met |
-| core clock, top | same | setup +0.0899 ns (func and mbist, slow: `u_lane0.in_line_start` into the chroma buffer's `A_DIN[24]`), hold +0.0622 ns (fast, into lane 3's chroma buffer), every mode and corner | sign-off | met |
-| port skew | registers on port paths within 500 ps of the mean clock arrival, every corner | partition 0.419 ns (slow); top 0.237 ns (slow, `clk_core`, 138 registers) | sign-off `clocks` | met |
-| flat timing | both levels' final netlists and SPEF, the top's signed-off constraints, on-chip variation | setup +0.0486 ns, +0.206 ns across the boundary; hold +0.0591 ns, +0.105 ns across the boundary, every mode; parasitics on 100% of the drivers | `make flat-timing` | met |
+| core clock, top | same | setup +0.1437 ns (func and mbist, slow: the parser's kept set into `frame_settings`), hold +0.0554 ns (fast, shift: `u_lane3.u_vertical.chroma[11]` into lane 2's seam register), every mode and corner | sign-off | met |
+| port skew | registers on port paths within 500 ps of the mean clock arrival, every corner | partition 0.419 ns (slow); top 0.205 ns (slow, `clk_core`, 138 registers; 0.495 ns in shift mode, whose limit is 1.5) | sign-off `clocks` | met |
+| flat timing | both levels' final netlists and SPEF, the top's signed-off constraints, on-chip variation | setup +0.0486 ns, +0.185 ns across the boundary; hold +0.0362 ns, across the boundary (top scan input `scan_in[0]` into the first register of partition 0's chain), every mode; parasitics on 100% of the drivers | `make flat-timing` | met |
 | utilization | 53% flat over both levels' cells and the memories, measured when placed; 1.6:1 | 53.5% placed, 1.640:1 | floorplan check of the placed top | met |
 | channels, pin sides | at most 30 um; stream west, pixels east | 26.46 um; 255 pins on their sides | floorplan check, 8 of 8 | met |
 | lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel of the four cases (workload, 4:2:2, 4:2:0, throttled) on the final netlists, 0 unequal clocks | `make lane-netlist` | met |
-| bench | every run passes | 12 runs a level with the eight parts for the repaired defects: 15 of 15 items at the partition, 17 of 17 at the top | sign-off `bench` | met |
+| bench | every run passes | 12 runs a level with the parts for the repaired defects and `behind_whole`: 15 of 15 items at the partition, 17 of 17 at the top | sign-off `bench` | met |
 | gate-level and BIST | every run on the final netlist, BIST with a faulty memory | partition 24 of 24; top 24 of 24, on the top's final netlist with its four partitions | sign-off `gatesim` | met |
 | coverage | 90% of lines and branches | top 98.8% and 97.4%; partition 99.5% and 98.1% | sign-off `coverage` | met |
 | mutants | 26 of 30 and 14 of 20 caught | top 93.3% of all and 85% of control mutants; partition 90% and 90% | sign-off `mutants` | met |
 | scan | chains of at most 2,000, one clock each, lockup latches | 4 partition chains of 1,271 and 1,272 flops (16 at the top), the top's five of 1,674 and 1,675 and one of 546; all 22 shifted through the final netlists without a mismatch (8,407 clocks) | `make slice-scan`, `make top-scan` | met |
 | reset | no control output unknown after reset, four-state | synthesized and final netlists: 1,477 checks, 0 unknown control bits each; the same check with a reset cut open finds 2,027 | `make reset-check`, `make reset-check-final` | met |
 | crossings | every crossing listed and of a known scheme | partition 4 of 4, top 7 of 7 | sign-off `crossings` | met |
-| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 5.50%, 5.57% in all, spares 2.21%, every square covered; top: 5.71% in all, spares 2.69%, every square covered, but one window of 517 at 0.00% (6.7 um2 of logic cut by its edge, under lane 0's delay buffer) | `make slice-density`, `make top-density` | **missed** (one top window) |
+| decap, spares | 5% in every 100 um window; 2% with one per 150 um square | partition: worst window 5.50%, 5.57% in all, spares 2.21%, every square covered; top: worst window 5.33% of 502, 5.71% in all, spares 2.71%, every square covered | `make slice-density`, `make top-density` | met |
 | partition size | about 48,000 cells; the sign-off plans 96,000 and allows 1.5 times that | 42,766 cells as the sign-off counts them (48,037 in the synthesized netlist) | sign-off `size` | met |
-| top size | about 50,000 cells of its own; the sign-off plans 100,000 and allows 1.5 times that | 50,630 logic cells (106,220 in the synthesized netlist with the partitions and memories) | sign-off `size` | met |
+| top size | about 50,000 cells of its own; the sign-off plans 100,000 and allows 1.5 times that | 51,249 logic cells (107,065 in the synthesized netlist with the partitions and memories) | sign-off `size` | met |
 | routing, antenna | no router violation, no antenna violation | partition 0 and 0; top 0 and 0 | sign-off `routing`, `antenna` | met |
 | LVS, DRC | clean on the filled, merged GDS | partition: LVS clean, DRC 0 markers with the kit's extra rules (and on the main decks in `--release`); top: LVS clean, DRC 0 markers on the front-end, back-end, well and density decks, each partition a black box from its own passing run | sign-off `lvs`, `drc` | met |
-| static IR | under 1.6% a rail at the workload's power (2% at 1.25 times): top 1.35%, partition 0.25% | over the steady state: top VDD 1.23% (14.8 mV) and VSS 1.07% (12.8 mV) at 389.7 mW; partition VDD 0.118% and VSS 0.115% at 62.83 mW; together 1.35%, 1.69% at 1.25 times | sign-off `power`, `ir` | met |
+| static IR | under 1.6% a rail at the workload's power (2% at 1.25 times): top 1.35%, partition 0.25% | over the steady state: top VDD 1.13% (13.6 mV) and VSS 1.08% (12.9 mV) at 387.3 mW; partition VDD 0.118% and VSS 0.115% at 62.83 mW; together 1.25%, 1.56% at 1.25 times | sign-off `power`, `ir` | met |
 
 The first synthesis gave more than twice the plan's first estimates, and the
 planned sizes were set again from it. The color history,
@@ -120,15 +123,6 @@ the merged GDS was retired with that.
 
 ## Open work
 
-- One 100 um decap window of the top fails `make top-density`: window
-  (32, 21), x 3,195 to 3,294 um and y 2,071 to 2,167 um, lies over lane 0's
-  delay buffer, and its only logic is the upper 0.94 um of a clock buffer
-  (`clkbuf_3_6_3_spare_clock_4`) and a spare flop in the row just below the
-  memory, 6.7 um2, with no row inside the window for a decap cell. The
-  check counts a cell's area in every window it overlaps. A repair moves
-  those two cells clear of the window edge, or puts decap beside them in
-  the same row, by ECO on the routed top; then the top's final stages and
-  both its sign-off runs follow again.
 - The flow's sessions hold the slow and the fast corner at once, so the
   register that `at_mean_arrival` names as the port budgets' reference
   is the one nearest the mean at both together. On release 1.0's layout it
@@ -145,7 +139,7 @@ the merged GDS was retired with that.
   above the slack it logged (median 0.019 ns above), all at +0.278 ns or
   more. Two chain-2 scan inputs end under the step's own 0.30 ns target
   (`u_slice0` +0.285, `u_slice2` +0.278 ns, shift mode); the target is a
-  flow margin, and sign-off's hold is met (+0.0622 ns at this commit).
+  flow margin, and sign-off's hold is met (+0.0554 ns at this commit).
 
 ## Using the repository
 
@@ -178,8 +172,9 @@ synthesized and the final netlists, flat timing across the hierarchy and
 lane latency on the final netlists. Each check runs to its end, and the
 target fails at the end if one failed. It runs outside CI: release 1.0 took
 5.2 hours with `NUM_CORES=8` on a 15-core machine from a clean checkout
-(an earlier machine of the same kind routed at half that speed), and 2.4
-hours again when only the top's ECO inputs had changed. `make -j4 handoff`
+(an earlier machine of the same kind routed at half that speed), 2.4
+hours again when only the top's ECO inputs had changed, and 4.9 hours when
+the top's RTL had changed and the partition's inputs had not. `make -j4 handoff`
 after it takes about 2.5 minutes.
 
 The sign-off command covers the gate-level simulation of every bench run on
