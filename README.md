@@ -30,8 +30,10 @@ RTL (its RTL and flow inputs have not changed since), and the top is laid
 out again on the RTL of b9f824e. One `make signoff NUM_CORES=8` at f1bfae7
 (15:41 to 20:36 UTC; a clean checkout, with the build folder of earlier
 runs kept: stages rerun only where their inputs' content changed, so the
-partition's stages came from that folder and the top's ran from synthesis)
-ended with exit status 0, and `signoff run --release` passed at both levels
+partition's stages came from that folder and the top's were built anew,
+its synthesis and floorplan in a run on the same inputs stopped at
+placement; the top's recorded figures were committed while its sign-off
+ran, at 5285b5b) ended with exit status 0, and `signoff run --release` passed at both levels
 ([recovery behind a whole frame](runs/recovery_behind_whole.rst)):
 
 - the partition: SIGNOFF PASS (29 checks, DRC with the kit's extra rules),
