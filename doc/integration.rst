@@ -358,9 +358,9 @@ registers in :doc:`interface`. A BIST run takes four steps.
 2. The core stops traffic. ``link_ready`` falls and the scheduler sends no
    advance. When nothing has moved for 128 core clocks, all 16 memories are
    tested in parallel with March C- (10 operations a word, 5,120 clocks for
-   512 words), each by its own engine. Counted from the RTL, the
-   request reaches done in about 5,260 core clocks (44 us at 8.4 ns) once
-   traffic has drained.
+   512 words), each by its own engine. From an idle block, done is set
+   5,250 to 5,270 core clocks (about 44 us at 8.4 ns) after the Update-DR
+   of the start; traffic still to drain adds its own wait.
 3. Load BIST_STATUS (``1001``) and read its 18 bits until bit 16 (done) is
    1. Bit 17 reads 1 while the run is under way. Bits 15:0 hold one fail bit
    per memory and read 0 until done. Their map is under Memory BIST in

@@ -1060,7 +1060,16 @@ to go idle, keeps every memory's enables low for a clock on each side of each
 at ``clk_core`` speed, each engine beside its memories. The lanes' engines
 start two clocks after the slices', through the lane control links. Read
 data is captured at the macro's pins and compared a clock later. The
-controller then reports done and one fail bit per memory. Traffic stays
+controller then reports done and one fail bit per memory. Each engine makes
+one access a clock, ten to a word, so the March itself takes 5,120 clocks.
+Counted from the rising ``jtag_tck`` edge that leaves Update-DR with the
+start, an idle block sets done 5,250 to 5,270 core clocks later: the
+request's synchronizer, the 128 quiet clocks, the clock on each side of each
+``BIST_EN`` change, the March, the lanes' two-clock offset and the compare.
+Traffic to drain adds its own wait, so done never comes earlier. BIST_STATUS
+shows done in every Capture-DR from the fourth rising ``jtag_tck`` edge after
+it is set (two synchronizer stages and the stage that lets the fail bits
+settle first). Traffic stays
 stopped until a core reset, which must follow BIST. A core reset that ends a
 run, finished or not, drops the enables at once and ``BIST_EN`` at the first
 core clock edge in reset, so the edges on both sides of the ``BIST_EN``

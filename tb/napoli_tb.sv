@@ -18,6 +18,15 @@ module napoli_tb;
   localparam logic [3:0]  IR_STATUS    = 4'b1010;
   localparam logic [3:0]  IR_BYPASS    = 4'b1111;
 
+  localparam real TCK_PERIOD_NS = 50.0;
+
+  // BIST timing from the rising jtag_tck edge that leaves Update-DR with the start: from an idle block
+  // done is set 5,250 to 5,270 core clocks later, never earlier, and BIST_STATUS shows it from the
+  // fourth rising jtag_tck edge after that
+  localparam int BIST_DONE_MIN_CLOCKS = 5250;
+  localparam int BIST_DONE_MAX_CLOCKS = 5270;
+  localparam int BIST_STATUS_TCK_EDGES = 4;
+
   // Design ports
   logic         clk_core;
   logic         clk_link;
@@ -208,7 +217,7 @@ module napoli_tb;
         begin
           #3.1;
           forever begin
-            #25.0;
+            #(TCK_PERIOD_NS / 2.0);
             jtag_tck = ~jtag_tck;
           end
         end
@@ -660,11 +669,15 @@ module napoli_tb;
       report_error($sformatf("Capture-IR gave %b, expected %b", captured[3:0], IR_CAPTURE));
   endtask
 
+  // Time of the last Capture-DR: the rising jtag_tck edge that leaves Capture-DR
+  real dr_capture_time;
+
   task automatic dr_scan(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
     logic tdo;
     jtag_step(1'b1, 1'b0, tdo);
     jtag_step(1'b0, 1'b0, tdo);
     jtag_step(1'b0, 1'b0, tdo);
+    dr_capture_time = $realtime;
     jtag_shift(length, data_in, data_out);
   endtask
 
@@ -781,11 +794,28 @@ module napoli_tb;
     return mask;
   endfunction
 
+  // The BIST_STATUS scan just made, captured with done as given, against the BIST timing: no capture
+  // before the earliest done may show it, and from an idle block every capture from the fourth rising
+  // jtag_tck edge after the latest done must show it. In mid-traffic the drain comes on top, so only the
+  // first holds.
+  task automatic check_bist_done_time(input logic done, input real start_time, input logic from_idle);
+    real clocks;
+    clocks = (dr_capture_time - start_time) / core_period_ns;
+    if (done === 1'b1 && clocks < real'(BIST_DONE_MIN_CLOCKS))
+      report_error($sformatf("BIST_STATUS shows done %0.1f core clocks after the start, earlier than %0d",
+                             clocks, BIST_DONE_MIN_CLOCKS));
+    if (from_idle && done !== 1'b1 &&
+        dr_capture_time - start_time >= real'(BIST_DONE_MAX_CLOCKS) * core_period_ns + real'(BIST_STATUS_TCK_EDGES) * TCK_PERIOD_NS)
+      report_error($sformatf("BIST_STATUS shows no done %0.1f core clocks after the start from an idle block, later than %0d and %0d TCK",
+                             clocks, BIST_DONE_MAX_CLOCKS, BIST_STATUS_TCK_EDGES));
+  endtask
+
   // Poll BIST_STATUS until done; bits 15:0 fail, 16 done, 17 running
   task automatic run_bist(input logic [15:0] expected_fail, input logic during_traffic);
     logic [63:0] status;
     logic        was_running;
     int          polls;
+    real         start_time;
     ir_scan(IR_BIST_CTRL);
     if (during_traffic) begin
       wait_mid_traffic(1'b0);
@@ -794,6 +824,7 @@ module napoli_tb;
       monitor_mode = IGNORE;
     end
     start_bist();
+    start_time = $realtime;
     if (during_traffic) begin
       repeat (64) @(posedge clk_link);
       if (link_ready)
@@ -806,6 +837,7 @@ module napoli_tb;
 
     ir_scan(IR_BIST_STAT);
     dr_scan(18, 64'h0, status);
+    check_bist_done_time(status[16], start_time, !during_traffic);
     was_running = status[17];
 
     // Any instruction is served while BIST runs, and a second start is ignored
@@ -819,11 +851,13 @@ module napoli_tb;
     polls = 0;
     while (status[16] !== 1'b1 && polls < 200) begin
       dr_scan(18, 64'h0, status);
+      check_bist_done_time(status[16], start_time, !during_traffic);
       if (status[17] === 1'b1)
         was_running = 1'b1;
       polls++;
     end
-    note($sformatf("BIST done after %0d polls at %0.1f ns: BIST_STATUS %h", polls, part_time(), status[17:0]));
+    note($sformatf("BIST done after %0d polls at %0.1f ns, captured %0.1f core clocks after the start: BIST_STATUS %h",
+                   polls, part_time(), (dr_capture_time - start_time) / core_period_ns, status[17:0]));
     if (status[16] !== 1'b1)
       report_error("BIST not done after 200 polls of BIST_STATUS");
     else if (status[17] !== 1'b0)
