@@ -72,7 +72,7 @@ this `make signoff` signed off again with the same figures.
 | utilization | 53% flat over both levels' cells and the memories, measured when placed; 1.6:1 | 53.5% placed, 1.640:1 | floorplan check of the placed top | met |
 | channels, pin sides | at most 30 um; stream west, pixels east | 26.46 um; 255 pins on their sides | floorplan check, 8 of 8 | met |
 | lane latency | 2,573 lane steps, equal on all lanes | exactly 2,573 on every pixel of the four cases (workload, 4:2:2, 4:2:0, throttled) on the final netlists, 0 unequal clocks | `make lane-netlist` | met |
-| bench | every run passes | 12 runs a level with the parts for the repaired defects and `behind_whole`: 15 of 15 items at the partition, 17 of 17 at the top | sign-off `bench` | met |
+| bench | every run passes | 12 runs a level with the parts for the repaired defects (`behind_whole` in the top's list only) and the BIST runs timed against the specification: 15 of 15 items at the partition, 17 of 17 at the top | sign-off `bench`, again at b07cd01 with `--only lock,design,bench,coverage,mutants` at both levels | met |
 | gate-level and BIST | every run on the final netlist, BIST with a faulty memory | partition 24 of 24; top 24 of 24, on the top's final netlist with its four partitions | sign-off `gatesim` | met |
 | coverage | 90% of lines and branches | top 98.8% and 97.4%; partition 99.5% and 98.1% | sign-off `coverage` | met |
 | mutants | 26 of 30 and 14 of 20 caught | top 93.3% of all and 85% of control mutants; partition 90% and 90% | sign-off `mutants` | met |
