@@ -45,6 +45,16 @@ ran, at 5285b5b) ended with exit status 0, and `signoff run --release` passed at
   at both levels (`make top-density` included), the four-state reset checks,
   flat timing and lane latency.
 
+Since b07cd01 the bench also times BIST_STATUS against the specification's
+BIST duration (see the bench description). That bench passed
+`signoff run --only lock,design,bench,coverage,mutants` at both levels at
+b07cd01, with the same mutant draws as before. A `make signoff NUM_CORES=8`
+at b07cd01, begun with an empty build folder on another machine of the same
+kind, rebuilt the partition from its RTL with the same figures and passed its
+sign-off (SIGNOFF PASS, 29 checks, gate-level 24 of 24 runs with the timed
+BIST). The top's layout had not been rebuilt in that run by this commit, so
+the top's gate-level runs have not yet been made with the timed BIST.
+
 Release 1.0 (bada444) remains the last release.
 
 ![napoli_dsc routed](runs/images/napoli_dsc_recovery_final.png)
